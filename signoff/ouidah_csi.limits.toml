@@ -1,0 +1,80 @@
+# Ouidah-CSI sign-off limits, from the block specification.
+# One level, signed off flat. Modes: func (functional) and shift (scan shift at 100 MHz).
+
+kind = "block"
+kit = "asap7"
+cells = 100000                      # ceiling: twice the planned 50,000 placed cells
+
+[limits]
+ir_drop_pct = 2.0                   # static drop per rail, 4 mW for each active SRAM
+
+[timing]
+max_delay_ns = 2.5                  # longest bound on a crossing or an asynchronous input: one fabric period
+
+# Core clock: 850 MHz at SS, 0.63 V, 100 C.
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+# Fabric clock: 400 MHz, asynchronous to the core clock, AHB-Lite only.
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+# Scan shift: 100 MHz on both clock ports.
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
+
+# Estimate stream from the adjacent estimator.
+[[timing.port]]
+name = ["est_*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# Report stream to the encoder across the modem.
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+# AHB-Lite on the fabric clock.
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# Every other port, and every port in scan shift: 40% of its clock's period outside the block.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[routing]
+top_layer = "M7"                    # signals on M1 to M7
+top_supply_layer = "M9"             # M8 and M9 for power
+
+[power]
+macro_mw = { fakeram_256x128 = 4.0 }
+
+# Latency: the report leaves at most 85,000 core cycles after the last estimate beat.
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 85000
+
+# Intake throughput: one PRB every ceil(544 / LANES) core cycles, sustained.
+[[goal]]
+figure = "prb_lane_cycles"
+value = "bench_max_prb_cycles * bench_lanes"
+max = 546
