@@ -1,0 +1,372 @@
+Ouidah-CSI specification
+========================
+
+Ouidah-CSI turns CSI-RS channel estimates into the Type II precoder report of
+TS 38.214 clause 5.2.2.2.3. One instance serves every component carrier of the
+modem. It accumulates the transmit covariance of each subband from the
+estimate stream, finds the wideband beam group and the L strongest beams,
+projects every covariance onto those beams, takes its eigenvectors with three
+cyclic Jacobi sweeps and quantizes them into wideband amplitudes and subband
+amplitudes and phases. The report leaves on a 64-bit valid/ready stream.
+
+The block is one level, ``ouidah_csi``, hardened as an ASAP7 macro. The core
+clock ``clk`` runs at 850 MHz (1.176 ns) and the fabric clock ``hclk`` at
+400 MHz, asynchronous to it. Ports, registers and formats are in
+:doc:`interface`. The width of every internal signal is derived in
+:doc:`widths`. The review findings and the tests that cover them are in
+:doc:`design_review`.
+
+.. toctree::
+
+   interface
+   widths
+   design_review
+
+Configuration
+-------------
+
+Software writes the configuration over AHB-Lite. The core takes a copy of it
+before each occasion (see `Configuration copy`_), so every value below is
+constant for the length of an occasion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Values
+     - Meaning
+   * - ``layout``
+     - 0 to 3
+     - antenna layout N1 x N2: 4x2, 8x1, 2x2, 4x1
+   * - ``beams``
+     - 2 to 4
+     - L, beams per polarization
+   * - ``rank``
+     - 1 or 2
+     - number of layers reported
+   * - ``num_subbands``
+     - 1 to 18
+     - subbands in the occasion
+   * - ``subband_size``
+     - 4, 8, 16, 32
+     - PRBs per subband
+   * - ``first_prb``
+     - 0 to 511
+     - PRB index of the occasion's first PRB
+
+The derived sizes are used throughout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - N1, N2
+     - O1, O2
+     - N = N1 N2
+     - ports P = 2N
+     - grid beams NB = N1 O1 N2 O2
+   * - 0
+     - 4, 2
+     - 4, 4
+     - 8
+     - 16
+     - 128
+   * - 1
+     - 8, 1
+     - 4, 1
+     - 8
+     - 16
+     - 32
+   * - 2
+     - 2, 2
+     - 4, 4
+     - 4
+     - 8
+     - 64
+   * - 3
+     - 4, 1
+     - 4, 1
+     - 4
+     - 8
+     - 16
+
+An occasion covers ``num_subbands`` x ``subband_size`` consecutive PRBs, at
+most 288. Subband s holds the PRBs from ``first_prb + s * subband_size``
+onward. Ports 0 to N-1 are the first polarization and N to 2N-1 the second.
+Within a polarization, port n1 N2 + n2 sits at column n1 and row n2 of the
+array.
+
+Occasion schedule
+-----------------
+
+Every step takes a number of cycles that depends on the configuration only.
+
+#. Intake. For each PRB, P beats (ports 0 to P-1 in order) enter the sample
+   buffer, and the lanes accumulate the PRB's covariance into the subband's
+   bank.
+#. Wideband sum. The subband covariances are added into the wideband
+   covariance.
+#. Beam power. Every grid beam's power is computed on the wideband
+   covariance, then the orthogonal group and the L strongest beams of that
+   group are chosen.
+#. Wideband eigenvectors. The wideband covariance is projected onto the 2L
+   beams, diagonalized by three Jacobi sweeps and quantized. The strongest
+   coefficient, the wideband amplitudes and, at rank 2, the two eigenvectors
+   are kept.
+#. Subbands. For s = 0 to ``num_subbands`` - 1: projection, three sweeps,
+   layer assignment (rank 2) and quantization against the kept wideband
+   results, straight into the report buffer.
+#. Report. Once the last subband is written, ``rpt_valid`` rises for the
+   first beat.
+
+The register file holds one matrix at a time, so no subband depends on
+another subband's eigenvectors, only on the kept wideband results.
+
+Arithmetic
+----------
+
+All values are two's-complement integers. The notation is:
+
+- ``rnd(x, k)``: rounding right shift, ``floor((x + 2^(k-1)) / 2^k)`` for
+  k > 0 and ``x`` for k = 0. Ties round half up, toward plus infinity.
+- ``satW(x)``: saturation to a W-bit signed range.
+- Complex values carry the same operation on the real and imaginary parts.
+- A complex product is formed exactly and accumulated exactly. Rounding and
+  saturation happen only where a formula below writes them.
+
+Every write into a bank, the register file or a kept register saturates. The
+analysis in :doc:`widths` shows that no input in range reaches a saturation
+bound, so saturation is a guard, not a function.
+
+Estimates and covariance
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beat data holds antenna a (0 to 3) in bits ``24a+23 : 24a``: the real part in
+the low 12 bits and the imaginary part in the high 12 bits, Q1.11. Let
+``h[p][a]`` be the estimate of port p at antenna a.
+
+For every PRB and every pair i <= j the contribution is::
+
+    x[i][j] = sum over a of h[i][a] * conj(h[j][a])
+
+which is exact in 27 bits. The subband covariance is the exact sum of its PRBs'
+contributions, stored as ``sat32``. Only the upper triangle is stored, in
+row-major order: entry ``e(i, j) = i P - i (i - 1) / 2 + (j - i)``, so there
+are E = P(P+1)/2 entries (136 or 36) in E/2 words. Word w holds entry 2w in
+bits 63:0 (real part in 31:0) and entry 2w+1 in bits 127:64. Subband s lives
+in bank ``s mod 6`` from address ``68 * (s div 6)``.
+
+The wideband covariance is formed after the last beat::
+
+    G[i][j] = sat32(rnd(sum over s of S_s[i][j], 3))
+
+and word w of it lives in bank ``w mod 6`` at address ``204 + (w div 6)``.
+The shift by 3 keeps 288 PRBs in 32 bits.
+
+For i > j a covariance is read as ``conj(X[j][i])``.
+
+Normalization
+~~~~~~~~~~~~~
+
+Before beam power or projection, a covariance X is scaled by its own shift::
+
+    m  = max over i of Re X[i][i]
+    sh = max(0, bitlen(m) - 16)
+    Xn[i][j] = sat18(rnd(X[i][j], sh))
+
+``bitlen(m)`` is the number of bits of the non-negative value m (0 for 0).
+The largest diagonal entry of Xn is then below 2^16, and every entry of a
+positive semidefinite matrix is bounded by it.
+
+Grid table and beams
+~~~~~~~~~~~~~~~~~~~~
+
+Beam b occupies words 2b and 2b+1 of the grid table. Coefficient n (0 to 7)
+lies in word ``2b + n div 4``, at bits ``32 (n mod 4) + 15 : 32 (n mod 4)``
+(real) and the 16 bits above (imaginary), Q1.14. Only n < N is read. Grid
+beam ``b = m1 * N2 O2 + m2`` is the DFT beam (m1, m2) of TS 38.214; its
+coefficient n1 N2 + n2 weights the port of that column and row.
+
+Beam power
+~~~~~~~~~~
+
+For every grid beam b with coefficients w, and each polarization t::
+
+    y[i]   = sat24(rnd(sum over j < N of Gn[tN+i][tN+j] * w[j], 14))
+    p[b,t] = sat28(rnd(sum over i < N of Re(conj(w[i]) * y[i]), 14))
+    p[b]   = p[b,0] + p[b,1]
+
+Group and beam selection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The beams of group (q1, q2) are ``m1 = O1 n1 + q1``, ``m2 = O2 n2 + q2`` for
+n1 < N1 and n2 < N2, and their index within the group is ``n = N1 n2 + n1``.
+
+- The group power is the sum of the group's N beam powers. The group with the
+  largest power is chosen; on a tie the lowest ``q1 O2 + q2`` wins.
+- Within the chosen group the L beams with the largest power are chosen; on a
+  tie the lower n wins. They are ordered by increasing n: s_0 < ... < s_(L-1).
+- ``i_1_2 = sum over l < L of C(N - 1 - s_l, L - l)``, with C(x, y) = 0 for
+  x < y, as TS 38.214 clause 5.2.2.2.3 gives it.
+
+The beam-domain basis B has 2L columns. Column k (t = k div L) holds beam
+``s_(k mod L)``'s coefficients in rows tN to tN+N-1 and zeros elsewhere.
+
+Projection
+~~~~~~~~~~
+
+For each covariance X (wideband first, then each subband), with its own Xn::
+
+    Y[i][k] = sat24(rnd(sum over j < N of Xn[i][tN+j] * w_k[j], 14))       t = k div L
+    C[k][l] = sat24(rnd(sum over i < N of conj(w_k[i]) * Y[tN+i][l], 14))  t = k div L, k <= l
+
+The beam-domain matrix A (size M = 2L) takes C for k < l, ``conj(C[k][l])``
+below the diagonal, and ``Re C[k][k]`` with a zero imaginary part on the
+diagonal, so A is Hermitian exactly.
+
+Jacobi sweeps
+~~~~~~~~~~~~~
+
+The eigenvector matrix V starts as the identity in Q1.22 (``2^22`` on the
+diagonal). Three sweeps run, each of M-1 rounds of M/2 disjoint pairs. Round
+r (0 to M-2) uses ``ring[k] = 1 + (k + r) mod (M - 1)`` for k = 0 to M-2 and
+the pairs, in this order::
+
+    (0, ring[0]), (ring[1], ring[M-2]), (ring[2], ring[M-3]), ...
+
+Each pair is taken as (p, q) with p < q. At M = 6 and 8 a round's first pair
+shares no index with the previous round's last pair; at M = 4 it always does.
+
+For pair (p, q) the angle unit takes ``a = Re A[p][p]``, ``b = Re A[q][q]``
+and ``z = A[p][q]`` and returns c, sigma, d_p and d_q (below). Then, for every
+k other than p and q::
+
+    A'[k][p] = sat24(rnd(c * A[k][p] + conj(sigma) * A[k][q], 16))
+    A'[k][q] = sat24(rnd(-sigma * A[k][p] + c * A[k][q], 16))
+    A'[p][k] = conj(A'[k][p]),  A'[q][k] = conj(A'[k][q])
+
+and ``A'[p][p] = d_p``, ``A'[q][q] = d_q``, ``A'[p][q] = A'[q][p] = 0``. For
+every k, including p and q::
+
+    V'[k][p] = sat24(rnd(c * V[k][p] + conj(sigma) * V[k][q], 16))
+    V'[k][q] = sat24(rnd(-sigma * V[k][p] + c * V[k][q], 16))
+
+This applies ``A <- G^H A G`` and ``V <- V G`` with
+``G = [[c, -sigma], [conj(sigma), c]]`` on rows and columns p and q.
+
+Rotations of one round are disjoint, so the angle of the next pair may be
+computed while the previous update runs. An angle starts only after every
+update that writes its pivots has been written back, which keeps the result
+equal to the sequential order above.
+
+Angle unit
+~~~~~~~~~~
+
+The angle unit is an iterative CORDIC with n = 16 iterations a pass, three
+iterations a cycle. Angles are binary: a full turn is 2^20. The table is
+``atan[i] = round(atan(2^-i) * 2^20 / (2 pi))`` for i = 0 to 15, and
+``KINV = 39797`` (``round(2^16 / K)``, K the gain of 16 iterations).
+Shifts are arithmetic (floor).
+
+Vectoring, ``vec(x, y, z)``: for i = 0 to 15, with d = +1 if y >= 0 and -1
+otherwise::
+
+    x, y, z = x + d (y >> i),  y - d (x >> i),  z + d atan[i]
+
+Rotation, ``rot(x, y, z)``: for i = 0 to 15, with d = +1 if z >= 0 and -1
+otherwise::
+
+    x, y, z = x - d (y >> i),  y + d (x >> i),  z - d atan[i]
+
+Pass 1, the pivot's phase. ``(x, y) = (4 Re z, 4 Im z)``, ``z0 = 0``; if
+x < 0 then ``(x, y) = (-x, -y)`` and ``z0 = 2^19``. Run ``vec`` and keep the
+16 directions d_i. A second datapath starts from ``(KINV, 0)`` and replays
+them as ``xc, yc = xc - d (yc >> i), yc + d (xc >> i)``; if x was negated,
+``(xc, yc)`` is negated at the end. Then ``u = (xc, yc)`` is the phase factor
+in Q1.16 and ``r = rnd(x_16 * KINV, 18)`` is the pivot's magnitude.
+
+Pass 2, twice the rotation angle. ``(x, y) = (2 (a - b), 4 r)``, ``z0 = 0``;
+if x < 0 then ``(x, y) = (y, -x)`` and ``z0 = 2^18``. Run ``vec``. Then
+``theta = rnd(z_16, 1)`` and ``rho = rnd(x_16 * KINV, 17)``, and::
+
+    d_p = sat24(rnd(a + b + rho, 1))
+    d_q = sat24(rnd(a + b - rho, 1))
+
+Pass 3, cosine and sine. ``rot(KINV, 0, theta)`` gives ``c = sat18(x_16)`` and
+``s = y_16``. Then ``sigma = sat18(rnd(s * u, 16))``, real and imaginary part
+each.
+
+The angle unit takes 1 + 3 ceil(16 / 3) + 1 cycles or a few more for the
+multiplies, at most 26, from pivot read to c and sigma. An assertion in the
+RTL checks the fixed count in every simulation.
+
+Eigenvalues and layers
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the sweeps the eigenvalue of column k is ``Re A[k][k]``. Layer 1 takes
+the column with the largest one (lowest k on a tie) and layer 2 the largest of
+the rest. The eigenvector is that column of V.
+
+For the wideband covariance, the quantizer keeps ``sat16(rnd(v, 8))`` of each
+layer's eigenvector (Q1.14).
+
+At rank 2 each subband's two eigenvectors e1, e2 are assigned to layers by
+their overlap with the kept wideband eigenvectors k1, k2::
+
+    t(x, y) = rnd(sum over i of conj(kx[i]) * ey[i], 22)
+    o(x, y) = Re t(x, y)^2 + Im t(x, y)^2
+
+If ``o(1,1) + o(2,2) >= o(1,2) + o(2,1)`` then e1 is layer 1, otherwise the
+two are swapped. A subband whose strongest eigenvector follows the second
+wideband layer is then quantized against the right reference.
+
+Quantization
+~~~~~~~~~~~~
+
+Each layer's eigenvector v (Q1.22, 2L coefficients) is reduced to
+``q[i] = sat16(rnd(v[i], 8))`` and its coefficient powers are
+``P[i] = Re q[i]^2 + Im q[i]^2``.
+
+Wideband, per layer:
+
+- The strongest coefficient ``i*`` has the largest P (lowest i on a tie).
+  With ``T = P[i*]``, the wideband amplitude ``k1[i]`` is the number of
+  thresholds j = 0 to 6 that P[i] passes, where threshold 0 is
+  ``P[i] * 2^7 >= T`` and threshold j >= 1 is
+  ``P[i] * 2^(23 - j) >= T * 92682``. The levels are those of the clause's
+  wideband amplitude table, and each decision threshold lies halfway between
+  two levels on a logarithmic scale; 92682 is ``round(2^16 sqrt 2)``. The
+  strongest coefficient always has ``k1 = 7``.
+- The coefficients with ``k1 > 0`` other than ``i*`` are ranked by k1, higher
+  first, lower i on a tie. The first ``min(M_l, K2) - 1`` of them carry a
+  subband amplitude and an 8-PSK phase, where M_l is the number of
+  coefficients with ``k1 > 0`` and K2 is 4 for L = 2 or 3 and 6 for L = 4.
+  The rest with ``k1 > 0`` carry a QPSK phase only. Coefficients with
+  ``k1 = 0`` and ``i*`` carry nothing.
+
+Subband, per layer, with e its eigenvector and ``q``, ``P`` formed as above:
+
+- ``z[i] = rnd(q[i] * conj(q[i*]), 8)``. Its phase ``phi[i]`` comes from a
+  pass-1 vectoring of z[i] in the angle unit, taken modulo 2^20.
+- 8-PSK phase: ``(phi + 2^16) >> 17`` modulo 8. QPSK phase:
+  ``(phi + 2^17) >> 18`` modulo 4.
+- Subband amplitude: ``k2[i] = 1`` when
+  ``P[i] * 2^(23 - k1[i]) >= P[i*] * 46341``, else 0. The threshold sits
+  halfway between the two subband levels on a logarithmic scale; 46341 is
+  ``round(2^16 / sqrt 2)``.
+
+Configuration copy
+------------------
+
+The core asks the fabric side for a snapshot of CTRL and CONFIG after each
+core reset, after each report has been sent and whenever the fabric side
+flags a configuration write, provided no occasion is running. While a copy is
+in flight ``est_ready`` is low. The copy is what the intake uses to find an
+occasion's first beat, so a core reset alone never leaves the intake waiting
+for a PRB that the fabric registers no longer name.
+
+Reset
+-----
+
+Reset lengths, crossing behaviour and what each reset does alone are given in
+:doc:`interface`.
