@@ -1,0 +1,204 @@
+Design review
+=============
+
+The plan was reviewed by reading before design work, in three passes:
+ordinary operation; limits, errors and mode changes; budgets. A second set of
+cases against the plan and the requirements followed. Each finding below names its failing case, its
+severity, the fix that went into the specification, and the test or run that
+shows the fix. The state column says whether that test or run has passed on
+the current design.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-01
+     - The register file holds one matrix, so quantizing after all 19
+       projections loses the subband eigenvectors; subband phases need the
+       wideband strongest coefficient.
+     - high
+     - Wideband projection, sweeps and quantization first; each subband
+       quantized straight into the report buffer.
+     - bench runs full, partial (rank 2 and rank 1)
+     - open
+   * - DR-02
+     - At a round boundary an overlapped angle reads pivots that the
+       previous update is still writing (L = 2; 2L = 6 at three lanes).
+     - high
+     - An angle starts only after every update that writes its pivots is
+       written back; rounds ordered to avoid the previous round's last
+       pair; the latency formula counts the waits.
+     - RTL assertion on pivot reads; bench runs at L = 2, 3, 4
+     - open
+   * - DR-03
+     - A grid-table reload meets an occasion's beam-power reads on the
+       single-port SRAM.
+     - high
+     - Writes refused with ERROR while the table is in use; the core decides
+       between a write and a first beat in one cycle.
+     - bench run gridwrite
+     - open
+   * - DR-04
+     - A reset of one domain alone leaves a crossing half done, and the
+       command is replayed after the reset.
+     - high
+     - Both halves of every crossing held in reset while either domain is;
+       ERROR for core-side accesses during core reset; reset lengths count
+       the other clock's synchronizer cycles.
+     - bench runs resets, minreset
+     - open
+   * - DR-05
+     - A stalled report stream either loses beats or moves the latency, and
+       ``rpt_ready`` would reach the engine's enables.
+     - medium
+     - A report buffer of a whole report before the port; latency measured
+       to the rise of ``rpt_valid``.
+     - bench run stalls
+     - open
+   * - DR-06
+     - After a core reset alone the intake takes a mid-occasion beat as an
+       occasion's start.
+     - high
+     - Beats dropped until port 0 of the configured first PRB.
+     - bench run resets
+     - open
+   * - DR-07
+     - Flops behind closed clock gates miss a synchronous reset and keep
+       random values.
+     - high
+     - Reset ORed into the enable of every clock gate whose flops have a
+       reset value.
+     - bench run minreset from a random start; sign-off gate simulation
+       from random starts
+     - open
+   * - DR-08
+     - Unflipped SRAMs put clock and address pins 78 to 84 um from the
+       logic, breaking clock slew and adding delay to the 55 ps hold.
+     - high
+     - Macros flipped so clock, enable and address face the logic.
+     - placed and routed timing and clock slew at the SRAM pins
+     - open
+   * - DR-09
+     - The angle unit as first described needs 35 cycles against 26.
+     - high
+     - Phase factor from a second datapath replaying pass 1; three passes of
+       16 iterations at three a cycle.
+     - RTL assertion of the fixed angle latency; angle paths in the placed
+       timing report
+     - open
+   * - DR-10
+     - Choosing LANES on the synthesized cell count overshoots 50,000
+       placed cells.
+     - medium
+     - LANES set on the placed count with scan and repair.
+     - cell counts at synthesis and placement
+     - open
+   * - DR-11
+     - The first outline estimate gave 55.4% utilization, not 54%.
+     - low
+     - Outline computed by script from the synthesized netlist.
+     - utilization script at the floorplan
+     - open
+   * - DR-12
+     - SRAM timing taken without the 10% derate on its typical-only view.
+     - medium
+     - 240 ps clock-to-output and 55 ps setup and hold in every budget.
+     - sign-off timing paths at the SRAM pins
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-13
+     - Rank 2: a subband whose stronger eigenvector follows the second
+       wideband layer is quantized against the first layer's strongest
+       coefficient; the model followed the same plan, so bit-exact tests
+       passed.
+     - high
+     - Each subband's two eigenvectors are assigned to layers by their
+       overlap with the kept wideband eigenvectors, in model and RTL.
+     - model test of the assignment; bench run layerswap
+     - open
+   * - DR-14
+     - The next occasion's report overwrites a report that the encoder has
+       not finished reading.
+     - high
+     - The first beat of an occasion is held off until the previous
+       report's last beat is taken.
+     - bench run stalls
+     - open
+   * - DR-15
+     - After a core reset the intake looks for the first PRB in a cleared
+       configuration copy and never finds it when ``first_prb`` is not 0.
+     - high
+     - The core takes a configuration copy after every reset and before each
+       occasion, and ``est_ready`` stays low until it holds one.
+     - bench run resets with ``first_prb`` 24
+     - open
+   * - DR-16
+     - A grid write answered OKAY from the fabric's delayed view of the
+       busy flag reaches a table already in use.
+     - high
+     - The core alone decides between a write and a first beat; the bus
+       waits for its answer.
+     - bench run gridwrite
+     - open
+   * - DR-17
+     - A core reset during a report joins its remaining beats to the next
+       report at the encoder.
+     - medium
+     - ``rpt_first`` marks each report's first beat; the encoder drops an
+       unfinished report when it sees it.
+     - bench run resets
+     - open
+   * - DR-18
+     - A fabric reset clears crossing data while the core is capturing it,
+       so the core stores a torn word.
+     - high
+     - Crossing data in holding registers without reset, loaded only when a
+       request is launched; only request and acknowledge are reset.
+     - bench run minreset, reset in each cycle of a crossing
+     - open
+
+Changes after the review
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Case
+     - Severity
+     - Change
+     - Test or run
+     - State
+   * - DR-19
+     - One subband's read-modify-write keeps its bank busy in every cycle
+       (68 reads and 68 writes in the 136 cycles of a PRB), so the wideband
+       sum cannot share the banks during intake as the plan had it.
+     - medium
+     - The wideband covariance is formed after the last beat as the rounded
+       sum of the subband covariances, at a fixed cost of a few hundred
+       cycles in the latency.
+     - bench runs full and partial, latency against the formula
+     - open
