@@ -13,13 +13,14 @@ The block is one level, ``ouidah_csi``, hardened as an ASAP7 macro. The core
 clock ``clk`` runs at 850 MHz (1.176 ns) and the fabric clock ``hclk`` at
 400 MHz, asynchronous to it. Ports, registers and formats are in
 :doc:`interface`. The width of every internal signal is derived in
-:doc:`widths`. The review findings and the tests that cover them are in
+:doc:`widths`, and the floorplan and clocking are in :doc:`floorplan`. The review findings and the tests that cover them are in
 :doc:`design_review`.
 
 .. toctree::
 
    interface
    widths
+   floorplan
    design_review
 
 Configuration
