@@ -21,6 +21,7 @@ clock ``clk`` runs at 850 MHz (1.176 ns) and the fabric clock ``hclk`` at
    interface
    widths
    floorplan
+   integration
    design_review
 
 Configuration
