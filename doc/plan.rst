@@ -204,8 +204,10 @@ Group and beam selection
 The beams of group (q1, q2) are ``m1 = O1 n1 + q1``, ``m2 = O2 n2 + q2`` for
 n1 < N1 and n2 < N2, and their index within the group is ``n = N1 n2 + n1``.
 
-- The group power is the sum of the group's N beam powers. The group with the
-  largest power is chosen; on a tie the lowest ``q1 O2 + q2`` wins.
+- The chosen group is the one that holds the strongest grid beam (largest
+  p[b], lowest b on a tie). The sum of a group's N beam powers cannot serve,
+  because the N beams of a group are orthonormal and their sum is the trace
+  of the covariance for every group.
 - Within the chosen group the L beams with the largest power are chosen; on a
   tie the lower n wins. They are ordered by increasing n: s_0 < ... < s_(L-1).
 - ``i_1_2 = sum over l < L of C(N - 1 - s_l, L - l)``, with C(x, y) = 0 for
