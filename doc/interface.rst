@@ -186,8 +186,9 @@ to P-1 within a PRB, and marks the last beat with ``est_last``.
   overwrites an unread one.
 - During an occasion the intake counts beats. A beat whose port, PRB or
   ``est_last`` differs from the count's expectation sets the occasion's
-  framing error flag (report bit and STATUS.FRAME_ERR); the occasion still
-  ends on the count.
+  framing error flag (report bit and STATUS.FRAME_ERR). Such a beat still
+  takes its counted place (its data is used as the counted port's), and the
+  occasion still ends on the count.
 - ``est_ready`` is low while the core is in reset, while a configuration copy
   is in flight, and from the last beat of an occasion until the core can
   start the next one.

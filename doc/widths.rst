@@ -107,10 +107,6 @@ group make ``B^H B`` the identity up to the same rounding.
      - 2^20 (1 + 2^-12)
      - 22, held in 28
      - two polarizations
-   * - group power
-     - 2^23 (1 + 2^-12)
-     - 25
-     - N beams
    * - projection Y[i][k]
      - 2^20 (1 + 2^-13)
      - 22, held in 24
