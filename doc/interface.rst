@@ -321,8 +321,12 @@ The reset value of CONFIG is layout 0, L = 2, rank 1, one subband of 4 PRBs,
 - CORE_READY is the core's reset state as the fabric side sees it: 1 when the
   core is out of reset.
 - BUSY is 1 from an occasion's first beat until its report is in the buffer.
-- GRID_ERR is set when a grid-table write is refused. FRAME_ERR is set when an
-  occasion had a framing error.
+- GRID_ERR is set when a slice-3 grid-table write ends with ERROR, because
+  the core refused it or was in reset. A wrong transfer size does not set it.
+  FRAME_ERR is set when an occasion had a framing error.
+- Unlisted register bits read 0 and ignore writes. CONFIG is stored as
+  written, without a range check; values outside the ranges of :doc:`plan`
+  give an undefined report.
 
 Grid-table writes
 ~~~~~~~~~~~~~~~~~
@@ -361,10 +365,13 @@ their own domains. Every flop resets synchronously.
      - occasion abandoned, report buffer emptied, ``est_ready`` and
        ``rpt_valid`` low, configuration copy cleared
      - registers kept; CORE_READY falls; a grid write in flight ends with
-       ERROR
+       ERROR unless the core's answer arrived before the reset was seen (a
+       write that ends with ERROR this way may already be in the table)
    * - ``hresetn`` low
      - a running occasion goes on with its copy; no new configuration copy
-       is taken until the fabric side is out of reset
+       is taken until the fabric side is out of reset, and the configuration
+       then counts as changed, so the next copy holds the reset values
+       (ENABLE 0)
      - registers to reset values; the bus sees ``ahb_hreadyout`` high
    * - both low
      - as for each alone
@@ -375,10 +382,16 @@ request survives a reset of one domain and none is replayed after it. The data
 of a crossing sits in holding registers without reset, loaded only when a new
 request is launched, so a reset during a capture cannot tear a word.
 
+Both resets must be asserted at power-up.
+
 Minimum reset length: ``rst_n`` and ``hresetn`` must each stay low for at
-least 8 cycles of ``clk`` and 8 cycles of ``hclk`` (20 ns). This covers the
-two-stage reset synchronizers, the synchronized copy of each reset in the
-other domain and the clock-gate latch cycle.
+least 8 cycles of ``clk`` and 8 cycles of ``hclk`` (20 ns). The structures
+need less: ``rst_n`` must cover the two-stage synchronizer and 8 cycles of
+internal reset, so that the fabric half of each crossing, which sees the core
+reset within 3 ``hclk`` edges, is cleared too (9 ``clk`` cycles, 10.6 ns);
+``hresetn`` needs 2 ``hclk`` cycles (5.0 ns). The clock gates add no cycle,
+because the reset is ORed into each gate's enable and the latch passes it in
+the same cycle.
 
 Requests that meet
 ------------------
