@@ -165,7 +165,9 @@ The wideband covariance is formed after the last beat::
 and word w of it lives in bank ``w mod 6`` at address ``204 + (w div 6)``.
 The shift by 3 keeps 288 PRBs in 32 bits.
 
-For i > j a covariance is read as ``conj(X[j][i])``.
+For i > j a covariance is read as ``conj(X[j][i])``. Where a covariance is
+normalized, the stored upper entry is rounded first and then conjugated,
+because ``rnd(-x)`` differs from ``-rnd(x)`` on a tie.
 
 Normalization
 ~~~~~~~~~~~~~
