@@ -269,8 +269,7 @@ Latency
 
 The latency is counted in ``clk`` cycles from the cycle in which the
 occasion's last beat transfers to the cycle in which ``rpt_valid`` rises. It
-depends on the configuration only. The formula is given in
-:doc:`plan` once the schedule is fixed.
+depends on the configuration only, and its formula is given in :doc:`plan`.
 
 Registers
 ---------

@@ -352,7 +352,7 @@ Wideband, per layer:
 
 Subband, per layer, with e its eigenvector and ``q``, ``P`` formed as above:
 
-- ``z[i] = rnd(q[i] * conj(q[i*]), 8)``. Its phase ``phi[i]`` comes from a
+- ``z[i] = sat24(rnd(q[i] * conj(q[i*]), 8))``. Its phase ``phi[i]`` comes from a
   pass-1 vectoring of z[i] in the angle unit, taken modulo 2^20.
 - 8-PSK phase: ``(phi + 2^16) >> 17`` modulo 8. QPSK phase:
   ``(phi + 2^17) >> 18`` modulo 4.
@@ -360,6 +360,46 @@ Subband, per layer, with e its eigenvector and ``q``, ``P`` formed as above:
   ``P[i] * 2^(23 - k1[i]) >= P[i*] * 46341``, else 0. The threshold sits
   halfway between the two subband levels on a logarithmic scale; 46341 is
   ``round(2^16 / sqrt 2)``.
+
+Latency
+-------
+
+The latency runs from the cycle in which the occasion's last beat transfers
+to the cycle in which ``rpt_valid`` rises. Every step's cycle count depends on
+the configuration only. With P ports, N = P/2, E = P(P+1)/2 entries,
+W = E/2 words, NB grid beams, M = 2L, rank R and S subbands::
+
+    latency  = E + (W + 1) T_sum + P + T_beam + T_eig + T_quant_wb
+               + S (P + 8 + T_eig + T_quant_sb) + 27
+
+    T_sum    = max(S + 1, 3)
+    T_beam   = (NB/4 + N/4) (N + 2 N^2 + 4 N) + L N + N^2/4 + 38
+    T_eig    = 4 N^2 + 2 M N + 52 + 3 M (M - 1)/2 (T_angle + 1) + T_wait
+    T_angle  = 23
+    T_wait   = 184 at M = 4, else 0
+    T_quant_wb = M + 4 + R (11 M + 6)
+    T_quant_sb = M + 3 + R (8 M + 15) + (16 M + 27 at R = 2)
+
+The terms are, in order: the last PRB's entries, the wideband sum, the
+normalization of the wideband covariance, beam power and selection, the
+wideband eigenvectors and their quantization, then per subband its
+normalization, eigenvectors and quantization. The rotation loop takes
+T_angle + 1 = 24 cycles per rotation: the pivot read and the 23 cycles of the
+angle unit, with the previous update running alongside. At M = 4 each round
+boundary adds a wait of 23 cycles, because the next pivots share an index
+with the last update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Latency (cycles)
+   * - 4x2, L = 4, rank 2, 18 subbands (full load)
+     - 60,340
+   * - 2x2, L = 4, rank 1, 9 subbands (partial load)
+     - 24,223
+
+The full-load figure is 71% of the 85,000-cycle limit.
 
 Configuration copy
 ------------------

@@ -717,7 +717,7 @@ def quantize_subband(vector, wideband):
     phi = []
     for i in range(len(q)):
         record("z.acc", cmul(q[i], conj(q[star])))
-        value = crnd(cmul(q[i], conj(q[star])), 8)
+        value = csat(crnd(cmul(q[i], conj(q[star])), 8), 24)
         record("z", value)
         z.append(value)
         phi.append(pass1(value, "phase").phase)
@@ -855,10 +855,36 @@ def report_beats(occasion, framing_error=0):
 
 # LATENCY
 
-def latency_cycles(cfg):
-    """Cycles from the last estimate beat to the rise of rpt_valid.
+ANGLE_CYCLES = 23      # angle unit, start to rotation factors
 
-    The RTL schedule has not fixed this count yet. Until it does, the function
-    returns 0, which the testbench reads as "latency not given".
-    """
-    return 0
+
+def eigen_cycles(cfg):
+    m, n = cfg.m, cfg.n
+    rotations = 3 * (m - 1) * m // 2
+    boundary_waits = 184 if m == 4 else 0
+    return 4 * n * n + 2 * m * n + 52 + rotations * (ANGLE_CYCLES + 1) + boundary_waits
+
+
+def beam_power_cycles(cfg):
+    n = cfg.n
+    passes = cfg.grid_beams // 4 + n // 4
+    return passes * (n + 2 * n * n + 4 * n) + cfg.beams * n + n * n // 4 + 38
+
+
+def quant_cycles(cfg, wideband):
+    m, rank = cfg.m, cfg.rank
+    if wideband:
+        return m + 4 + rank * (11 * m + 6)
+    assignment = 16 * m + 27 if rank == 2 else 0
+    return m + 3 + rank * (8 * m + 15) + assignment
+
+
+def latency_cycles(cfg):
+    """Cycles from the last estimate beat to the rise of rpt_valid."""
+    ports = cfg.ports
+    words = cfg.entries // 2
+    sum_pass = max(cfg.num_subbands + 1, 3)
+    wideband = (cfg.entries + (words + 1) * sum_pass + ports + beam_power_cycles(cfg)
+                + eigen_cycles(cfg) + quant_cycles(cfg, True))
+    subband = ports + 8 + eigen_cycles(cfg) + quant_cycles(cfg, False)
+    return wideband + cfg.num_subbands * subband + 27
