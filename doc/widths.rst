@@ -156,13 +156,23 @@ spare.
 Angle unit
 ----------
 
-The three passes run on 28-bit x and y registers. Pass 1 takes ``4 z`` with
-``|z| <= sqrt(2) 2^23``, and the CORDIC gain K = 1.6468 takes the vector to at
-most ``2^26.3``. Pass 2 takes ``(2 (a - b), 4 r)`` with a and b below 2^23 in
-magnitude, which reaches at most ``2^26.5``. Both fit 28 bits with sign.
-Pass 3 starts from ``(KINV, 0)`` with ``KINV K = 2^16``, so c and s stay
-within ``2^16`` plus their error and fit 18 bits. Angles are binary, a full
-turn being 2^20, so the accumulated angle wraps without overflow.
+Pass 1 takes ``4 z`` with ``|z| <= sqrt(2) 2^23``. Each iteration grows the
+vector by ``sqrt(1 + 4^-i)`` plus less than one unit per part from the
+floored shifts, so after 16 iterations it is at most ``K |v0| + 40`` with
+K = 1.6468, which is below 2^26.3. Pass 2 takes ``(2 (a - b), 4 r)`` with a
+and b below 2^23 in magnitude and r below 2^23.5, which reaches at most
+2^26.51. In vectoring x starts non-negative and never decreases, so x fits 27
+bits without sign in passes 1 and 2. y never exceeds the larger of its start
+and ``x >> i``, so it fits 27 bits with sign. Pass 3 starts from ``(KINV, 0)``
+with ``KINV K = 2^16``, so c and s stay within 2^16 plus their error and fit
+18 bits; x may go slightly negative there when the rotation passes 90
+degrees.
+
+Angles are binary, a full turn being 2^20. The atan table sums to 290,924,
+so pass 1 ranges over [-290,924, 815,212] and pass 2 over [-290,924,
+553,068]. ``theta = rnd(z, 1)`` needs the pass-2 angle unwrapped, so the angle
+register is 21 bits with sign. The phase of pass 1 is taken modulo 2^20 only
+at the end.
 
 Sixteen iterations leave a residual angle below ``atan(2^-15)``, about
 3 x 10^-5 rad. Each iteration truncates its two shifted terms, which adds at
