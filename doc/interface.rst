@@ -352,7 +352,12 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and released synchronously inside
-their own domains. Every flop resets synchronously.
+their own domains. Every flop resets synchronously. A domain's reset ends at
+the second rising edge of its clock after its reset pin rises, so the first
+cycle after a reset is the cycle that starts at that edge. An AHB address
+phase sampled at the third rising edge of ``hclk`` after ``hresetn`` rises, or
+later, is served; the master must not start a transfer earlier, because the
+slave still ignores it with ``ahb_hreadyout`` high.
 
 .. list-table::
    :header-rows: 1
