@@ -1,0 +1,63 @@
+# DESIGN
+export DESIGN_NAME     = ouidah_csi
+export DESIGN_NICKNAME = ouidah_csi
+export PLATFORM        = asap7
+
+export SYNTH_NETLIST_FILES ?= build/synth/ouidah_csi.v
+export SDC_FILE            ?= constraints/ouidah_csi_func.sdc
+
+# LIBRARIES
+# Both corners are loaded, so that placement repairs setup at the slow
+# corner and hold is seen at the fast one.
+export ASAP7_USE_VT    ?= RVT LVT SLVT
+export CORNER          = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
+
+# FLOORPLAN
+export FLOORPLAN_UTILIZATION = 54
+export FLOORPLAN_ASPECT      = 1.6
+export FLOORPLAN_MARGIN      = 2.16
+export PRE_FLOORPLAN_TCL     = flow/floorplan.tcl
+export FOOTPRINT_TCL         = flow/pins.tcl
+export POST_FLOORPLAN_TCL    = flow/scan_swap.tcl
+export PIN_LAYER_H           = M4
+export PIN_LAYER_V           = M5
+
+# MACROS
+export MACRO_PLACEMENT_TCL  = flow/macros.tcl
+export BANK_SRAMS           = u_cov_banks
+export GRID_SRAM            = u_grid
+export POST_MACRO_PLACE_TCL = flow/regions.tcl
+# The shared pin channel carries the 534 signals of two SRAMs south on M3,
+# M5 and M7 at about half their tracks, and its rows stay over 14 um wide
+# inside the 2 um halos, so that they get well taps.
+export MACRO_CHANNEL        = 18.36
+export MACRO_GAP            = 0
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export AHB_INSTANCE         = u_ahb
+export AHB_REGION_DENSITY   = 50
+export AHB_REGION_GAP       = 6
+
+# POWER GRID
+export PDN_TCL = flow/pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.55
+export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = flow/place_repair.tcl
+export SCAN_CHAINS            = 16
+export SCAN_ASYNC_INPUTS      = rst_n hresetn
+export TNS_END_PERCENT        = 100

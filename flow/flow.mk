@@ -1,0 +1,66 @@
+# LAYOUT FLOW
+# OpenROAD-flow-scripts on the synthesized netlist, with the floorplan,
+# macro, pin, power-grid, scan and placement scripts of flow/.
+
+include tools/flow_tools.mk
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/ouidah_csi.v)
+FLOW_SDC     ?= $(or $(FUNC_SDC),constraints/ouidah_csi_func.sdc)
+FLOW_VIEWER  ?= openroad
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/ouidah_csi/base
+FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
+FLOORPLAN_SCRIPTS = flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/pins.tcl flow/macro_row.tcl \
+  flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
+  OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC)
+
+# DEF copy of a stage's database, for restarts in other tools and pictures
+define flow_def
+	$(ORFS) run RUN_SCRIPT=flow/write_def.tcl RUN_LOG_NAME_STEM=$(1)_def \
+	  LAYOUT_ODB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).def
+endef
+
+.PHONY: floorplan place place-picture check-floorplan check-floorplan-bad place-report
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call flow_def,2_floorplan)
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(ORFS) do-place
+	$(call flow_def,3_3_place_gp)
+	$(call flow_def,3_place)
+
+place-report: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+# Picture from the DEF; the place-and-route tool draws none
+place-picture: $(FLOW_WORK)/ouidah_csi_placed.png
+
+$(FLOW_WORK)/ouidah_csi_placed.png: $(FLOW_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=3_picture LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_PNG=$@
+
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check \
+	  LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb
+
+# The check must fail on a damaged copy of the placed design
+check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=flow/damage_layout.tcl RUN_LOG_NAME_STEM=3_damage \
+	  LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb DAMAGED_ODB=$(FLOW_WORK)/3_place_damaged.odb
+	! $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_damaged \
+	  LAYOUT_ODB=$(FLOW_WORK)/3_place_damaged.odb

@@ -1,0 +1,3 @@
+# DEF COPY OF A SAVED DATABASE
+read_db $::env(LAYOUT_ODB)
+write_def $::env(LAYOUT_DEF)
