@@ -1,0 +1,57 @@
+DESIGN := ouidah_csi
+CONFIG := signoff/$(DESIGN).toml
+BUILD := build/f1
+PYTHON ?= python3
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+# SOURCES
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACRO_MODELS := tb/models/fakeram_256x128.v
+CELL_MODELS := $(BUILD)/models/cells.v
+
+# SYNTHESIS OUTPUT
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+
+.PHONY: test model-test bench signoff-quick lint synth early checks utilization
+
+# TESTS
+test: model-test bench signoff-quick
+
+model-test:
+	$(PYTHON) -m pytest -q tests model/tests
+
+bench: $(CELL_MODELS)
+	$(PYTHON) scripts/run_bench.py --build $(BUILD)/bench $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS))
+
+signoff-quick:
+	signoff run $(CONFIG) --only lock,design,bench
+
+lint: $(CELL_MODELS)
+	verilator --lint-only --top-module $(DESIGN) $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
+
+# The clock gate that the RTL instantiates needs a model for Verilator.
+$(CELL_MODELS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --lib $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	  --cell ICGx1_ASAP7_75t_R -o $@
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+early: $(SYNTH_NETLIST)
+	signoff run $(CONFIG) --early $(SYNTH_NETLIST)
+
+# PROJECT CHECKS
+checks: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/vt_share.py $(SYNTH_NETLIST)
+	$(PYTHON) scripts/clock_gating.py $(SYNTH_NETLIST)
+
+utilization: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/utilization.py $(SYNTH_NETLIST) \
+	  $(addprefix --lib ,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*) $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib) \
+	  --lef $(ASAP7_DIR)/lef/fakeram_256x128.lef \
+	  $(if $(FLOORPLAN_DEF),--def $(FLOORPLAN_DEF),$(error FLOORPLAN_DEF names no floorplan yet))
+
+include tools/tools.mk
+-include flow/flow.mk

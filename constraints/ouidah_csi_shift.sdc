@@ -1,0 +1,59 @@
+# TESTER CLOCK
+# One tester clock drives both clock ports in phase at 100 MHz, so clk and
+# hclk are timed together. Times are in ps and loads in fF.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+# MODE
+# Scan shift: every scan flop takes its scan input and every clock gate is
+# held open by its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# The tester holds both resets released while it shifts.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports hresetn]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has a typical view only, so its delays get twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Every port has 40% of the tester period outside the block, counted from the
+# mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+set outside [expr {0.4 * 10000}]
+
+# SCAN PORTS
+set_input_delay {*}$core -max $outside [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $outside [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# CORE PORTS
+set core_inputs [get_ports {est_* rpt_*} -filter "direction == input"]
+set_input_delay {*}$core -max $outside $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set core_outputs [get_ports {est_* rpt_*} -filter "direction == output"]
+set_output_delay {*}$core -max $outside $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# FABRIC PORTS
+set ahb_inputs [get_ports ahb_* -filter "direction == input"]
+set_input_delay {*}$fabric -max $outside $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set ahb_outputs [get_ports ahb_* -filter "direction == output"]
+set_output_delay {*}$fabric -max $outside $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs

@@ -1,0 +1,52 @@
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "checks"
+
+
+def check(script, *words):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / script), *map(str, words)],
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout.strip().splitlines()[-1]
+
+
+def utilization(floorplan):
+    return check("utilization.py", CASES / "small_pass.v", "--lib", CASES / "cells.lib",
+                 "--lef", CASES / "test_ram.lef", "--def", CASES / floorplan)
+
+
+# CLOCK GATES
+def test_gated_share_passes_at_ten_of_eleven():
+    assert check("clock_gating.py", CASES / "small_pass.v") == (0, "PASS")
+
+
+def test_gated_share_fails_at_five_of_eleven():
+    code, last = check("clock_gating.py", CASES / "small_fail.v")
+    assert code == 1 and last.startswith("FAIL")
+
+
+# THRESHOLD FLAVOURS
+def test_slvt_share_passes_at_two_of_fourteen():
+    assert check("vt_share.py", CASES / "small_pass.v") == (0, "PASS")
+
+
+def test_slvt_share_fails_at_ten_of_twenty_two():
+    code, last = check("vt_share.py", CASES / "small_fail.v")
+    assert code == 1 and last.startswith("FAIL")
+
+
+# UTILIZATION
+def test_utilization_passes_near_target():
+    assert utilization("floorplan_pass.def") == (0, "PASS")
+
+
+def test_utilization_fails_on_large_core():
+    code, last = utilization("floorplan_fail.def")
+    assert code == 1 and last.startswith("FAIL")
+
+
+def test_missing_netlist_fails():
+    code, last = check("vt_share.py", CASES / "absent.v")
+    assert code == 1 and last.startswith("FAIL")
