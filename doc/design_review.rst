@@ -6,7 +6,9 @@ ordinary operation; limits, errors and mode changes; budgets. A second set of
 cases against the plan and the requirements followed. Each finding below names its failing case, its
 severity, the fix that went into the specification, and the test or run that
 shows the fix. The state column says whether that test or run has passed on
-the current design.
+the current design. "passed (bench)" means that all twelve testbench runs
+passed in the sign-off command's bench check at commit 2b31fb9; runs named
+like place-01 are recorded in ``runs/``.
 
 First review
 ------------
@@ -29,7 +31,7 @@ First review
      - Wideband projection, sweeps and quantization first; each subband
        quantized straight into the report buffer.
      - bench runs full, partial (rank 2 and rank 1)
-     - open
+     - passed (bench)
    * - DR-02
      - At a round boundary an overlapped angle reads pivots that the
        previous update is still writing (L = 2; 2L = 6 at three lanes).
@@ -38,7 +40,7 @@ First review
        written back; rounds ordered to avoid the previous round's last
        pair; the latency formula counts the waits.
      - RTL assertion on pivot reads; bench runs at L = 2, 3, 4
-     - open
+     - passed (bench)
    * - DR-03
      - A grid-table reload meets an occasion's beam-power reads on the
        single-port SRAM.
@@ -46,7 +48,7 @@ First review
      - Writes refused with ERROR while the table is in use; the core decides
        between a write and a first beat in one cycle.
      - bench run gridwrite
-     - open
+     - passed (bench)
    * - DR-04
      - A reset of one domain alone leaves a crossing half done, and the
        command is replayed after the reset.
@@ -55,7 +57,7 @@ First review
        ERROR for core-side accesses during core reset; reset lengths count
        the other clock's synchronizer cycles.
      - bench runs resets, minreset
-     - open
+     - passed (bench)
    * - DR-05
      - A stalled report stream either loses beats or moves the latency, and
        ``rpt_ready`` would reach the engine's enables.
@@ -63,14 +65,14 @@ First review
      - A report buffer of a whole report before the port; latency measured
        to the rise of ``rpt_valid``.
      - bench run stalls
-     - open
+     - passed (bench)
    * - DR-06
      - After a core reset alone the intake takes a mid-occasion beat as an
        occasion's start.
      - high
      - Beats dropped until port 0 of the configured first PRB.
      - bench run resets
-     - open
+     - passed (bench)
    * - DR-07
      - Flops behind closed clock gates miss a synchronous reset and keep
        random values.
@@ -79,7 +81,7 @@ First review
        reset value.
      - bench run minreset from a random start; sign-off gate simulation
        from random starts
-     - open
+     - passed on RTL from reset; random start open
    * - DR-08
      - Unflipped SRAMs put clock and address pins 78 to 84 um from the
        logic, breaking clock slew and adding delay to the 55 ps hold.
@@ -94,20 +96,20 @@ First review
        16 iterations at three a cycle.
      - RTL assertion of the fixed angle latency; angle paths in the placed
        timing report
-     - open
+     - assertion passed; placed angle paths +22 ps (place-01)
    * - DR-10
      - Choosing LANES on the synthesized cell count overshoots 50,000
        placed cells.
      - medium
      - LANES set on the placed count with scan and repair.
      - cell counts at synthesis and placement
-     - open
+     - open: counts in synth-01 and place-01, no neighbour
    * - DR-11
      - The first outline estimate gave 55.4% utilization, not 54%.
      - low
      - Outline computed by script from the synthesized netlist.
      - utilization script at the floorplan
-     - open
+     - passed (place-01, 53.95%)
    * - DR-12
      - SRAM timing taken without the 10% derate on its typical-only view.
      - medium
@@ -137,7 +139,7 @@ Second review
      - Each subband's two eigenvectors are assigned to layers by their
        overlap with the kept wideband eigenvectors, in model and RTL.
      - model test of the assignment; bench run layerswap
-     - open
+     - passed (model test, bench)
    * - DR-14
      - The next occasion's report overwrites a report that the encoder has
        not finished reading.
@@ -145,7 +147,7 @@ Second review
      - The first beat of an occasion is held off until the previous
        report's last beat is taken.
      - bench run stalls
-     - open
+     - passed (bench)
    * - DR-15
      - After a core reset the intake looks for the first PRB in a cleared
        configuration copy and never finds it when ``first_prb`` is not 0.
@@ -153,7 +155,7 @@ Second review
      - The core takes a configuration copy after every reset and before each
        occasion, and ``est_ready`` stays low until it holds one.
      - bench run resets with ``first_prb`` 24
-     - open
+     - passed (bench)
    * - DR-16
      - A grid write answered OKAY from the fabric's delayed view of the
        busy flag reaches a table already in use.
@@ -161,7 +163,7 @@ Second review
      - The core alone decides between a write and a first beat; the bus
        waits for its answer.
      - bench run gridwrite
-     - open
+     - passed (bench)
    * - DR-17
      - A core reset during a report joins its remaining beats to the next
        report at the encoder.
@@ -169,7 +171,7 @@ Second review
      - ``rpt_first`` marks each report's first beat; the encoder drops an
        unfinished report when it sees it.
      - bench run resets
-     - open
+     - passed (bench)
    * - DR-18
      - A fabric reset clears crossing data while the core is capturing it,
        so the core stores a torn word.
@@ -177,7 +179,7 @@ Second review
      - Crossing data in holding registers without reset, loaded only when a
        request is launched; only request and acknowledge are reset.
      - bench run minreset, reset in each cycle of a crossing
-     - open
+     - passed (bench)
 
 Changes after the review
 ------------------------
@@ -185,7 +187,6 @@ Changes after the review
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 28 18 10
-
    * - Id
      - Case
      - Severity
@@ -201,4 +202,4 @@ Changes after the review
        sum of the subband covariances, at a fixed cost of a few hundred
        cycles in the latency.
      - bench runs full and partial, latency against the formula
-     - open
+     - passed (bench)
