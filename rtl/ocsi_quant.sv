@@ -762,7 +762,13 @@ module ocsi_quant
     if (beat_clear) begin
       beat <= '0;
     end else begin
-      beat[{layer, phase_index, 2'b00} +: 4] <= field;
+      // Constant slices only, because the netlist view writes a variable
+      // part-select on the left as a negative-base select read as zero.
+      for (int k = 0; k < 16; k++) begin
+        if ({layer, phase_index} == 4'(k)) begin
+          beat[4 * k +: 4] <= field;
+        end
+      end
     end
   end
 
