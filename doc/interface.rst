@@ -166,7 +166,8 @@ Ports
      - out
      - 16
      -
-     - scan chain outputs
+     - scan chain outputs; with ``scan_en`` low each shows its chain's last
+       flop and has no defined value
 
 Estimate stream
 ---------------
