@@ -50,3 +50,29 @@ def test_utilization_fails_on_large_core():
 def test_missing_netlist_fails():
     code, last = check("vt_share.py", CASES / "absent.v")
     assert code == 1 and last.startswith("FAIL")
+
+
+# POWER RATIOS
+def power(full, partial, idle):
+    folder = CASES / "power"
+    return check("power_ratio.py", "--full", folder / full, "--partial", folder / partial,
+                 "--idle", folder / idle)
+
+
+def test_power_ratios_pass_within_limits():
+    assert power("full.json", "partial.json", "idle.json") == (0, "PASS")
+
+
+def test_power_ratios_fail_on_partial_load():
+    code, last = power("full.json", "partial_high.json", "idle.json")
+    assert code == 1 and last == "FAIL"
+
+
+def test_power_ratios_fail_on_idle():
+    code, last = power("full.json", "partial.json", "idle_high.json")
+    assert code == 1 and last == "FAIL"
+
+
+def test_power_ratios_fail_without_figure():
+    code, last = power("full.json", "no_figure.json", "idle.json")
+    assert code == 1 and last.startswith("FAIL")
