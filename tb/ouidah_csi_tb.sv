@@ -1116,6 +1116,142 @@ module ouidah_csi_tb;
       note("the sweep of a grid write against a first beat saw one outcome only");
   endtask
 
+  function automatic int binomial(int n, int k);
+    int value;
+    if (k < 0 || n < k) return 0;
+    value = 1;
+    for (int i = 0; i < k; i++) value = value * (n - i) / (i + 1);
+    return value;
+  endfunction
+
+  // Grid word of the first beam that occasion k's report chooses (its coefficients 0 to 3),
+  // found from q1, q2 and i_1_2 of report beat 0; -1 when i_1_2 names no beam set.
+  function automatic int chosen_beam_word(int k);
+    logic [63:0] beat;
+    int n1_size;
+    int n2_size;
+    int o1;
+    int o2;
+    int group_size;
+    int beams;
+    int sum;
+    int rank_index;
+    int first;
+    int n;
+    int m1;
+    int m2;
+    beat = case_mem[occ_header[k] + 1 + occ_beats[k]][63:0];
+    case (case_config[1:0])
+      2'd0: begin n1_size = 4; n2_size = 2; o1 = 4; o2 = 4; end
+      2'd1: begin n1_size = 8; n2_size = 1; o1 = 4; o2 = 1; end
+      2'd2: begin n1_size = 2; n2_size = 2; o1 = 4; o2 = 4; end
+      default: begin n1_size = 4; n2_size = 1; o1 = 4; o2 = 1; end
+    endcase
+    group_size = n1_size * n2_size;
+    beams = int'(case_config[4:2]);
+    n = -1;
+    for (int mask = 0; mask < (1 << group_size) && n < 0; mask++) begin
+      if ($countones(mask) != beams) continue;
+      sum = 0;
+      rank_index = 0;
+      first = -1;
+      for (int s = 0; s < group_size; s++) begin
+        if (mask[s]) begin
+          if (first < 0) first = s;
+          sum += binomial(group_size - 1 - s, beams - rank_index);
+          rank_index++;
+        end
+      end
+      if (sum == int'(beat[10:4])) n = first;
+    end
+    if (n < 0) return -1;
+    m1 = o1 * (n % n1_size) + int'(beat[1:0]);
+    m2 = o2 * (n / n1_size) + int'(beat[3:2]);
+    return 2 * (m1 * n2_size * o2 + m2);
+  endfunction
+
+  // One occasion with a slice-3 write of zeros launched a set number of fabric cycles after a
+  // reference edge of hclk, and the first beat a set number of core cycles after it. A negative
+  // fabric delay leaves the write out. A write that is taken is undone before the next occasion.
+  task automatic release_point(input int k, input int word, input int fabric_delay, input int core_delay,
+                               output int status, output longint report_hclk);
+    occasion_run run;
+    logic [31:0] data;
+    longint start_cycle;
+    int restore;
+    status = AHB_OKAY;
+    if (fabric_delay >= 0) grid_slices(word, '0);
+    wait_copy();
+    run = make_run(k);
+    pending.push_back(run);
+    @(posedge hclk);
+    start_cycle = cycle;
+    fork
+      begin
+        repeat (core_delay) @(posedge clk);
+        drive_beats(run);
+      end
+      if (fabric_delay >= 0) begin
+        repeat (fabric_delay) @(posedge hclk);
+        grid_commit(word, '0, status);
+      end
+    join
+    wait_report(run);
+    check_latency(run);
+    report_hclk = longint'($floor(real'(run.valid_cycle - start_cycle) * clk_period / HCLK_PERIOD));
+    if (fabric_delay < 0) return;
+    if (status == AHB_OKAY) begin
+      grid_write(word, grid_word(word), restore);
+      if (restore != AHB_OKAY) fail($sformatf("grid word %0d restore after the release sweep: %s", word, status_name(restore)));
+    end
+    read_status(data);
+    if (data[GRID_ERR] !== (status == AHB_ERROR))
+      fail($sformatf("STATUS.GRID_ERR %b after a %s grid write", data[GRID_ERR], status_name(status)));
+    if (data[GRID_ERR] === 1'b1) clear_status_errors();
+  endtask
+
+  // A slice-3 write is swept to the last core cycle in which the table is in use. The fabric
+  // delay that first gets OKAY is searched with the first beat fixed; then the first beat moves
+  // later one core cycle at a time, so the write is decided one cycle earlier each time, and
+  // the first ERROR is a write decided in that last cycle. The write zeroes a beam that the
+  // report chooses, so every following report shows whether a refused write reached the table.
+  task automatic gridwrite_release(int k);
+    int word;
+    int status;
+    int low;
+    int high;
+    int middle;
+    int core_delay;
+    int core_limit;
+    longint report_hclk;
+    word = chosen_beam_word(k);
+    if (word < 0 || word >= grid_words) begin
+      fail($sformatf("occasion %0d report names no beam of the %0d-word table", k, grid_words));
+      return;
+    end
+    release_point(k, word, -1, 0, status, report_hclk);
+    low = 0;
+    high = int'(report_hclk);
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      release_point(k, word, middle, 0, status, report_hclk);
+      if (status == AHB_OKAY) high = middle;
+      else low = middle;
+    end
+    core_limit = int'($ceil(HCLK_PERIOD / clk_period)) + 1;
+    status = AHB_OKAY;
+    for (core_delay = 1; core_delay <= core_limit && status == AHB_OKAY; core_delay++)
+      release_point(k, word, high, core_delay, status, report_hclk);
+    if (status != AHB_ERROR)
+      fail($sformatf("no grid write refused at the table's release with fabric delay %0d", high));
+    else
+      $display("grid write refused at the table's release: fabric delay %0d, first beat delayed %0d core cycles",
+               high, core_delay - 1);
+
+    // The table after the last refused write
+    run_occasion(make_run(k), 0);
+  endtask
+
   task automatic test_gridwrite();
     int first;
     int cross_cycles;
@@ -1132,6 +1268,7 @@ module ouidah_csi_tb;
     end
     measure_grid_crossing(cross_cycles);
     gridwrite_meet(first, cross_cycles + 4);
+    gridwrite_release(first);
   endtask
 
   // Core cycles that a slice-3 write spends on the bus.
@@ -1462,7 +1599,7 @@ module ouidah_csi_tb;
     replays = longint'(occasions);
     case (test_name)
       "full", "partial", "idle": return 100000 + longint'(WINDOW_OCCASIONS) * OCCASION_PERIOD;
-      "gridwrite": replays += 24;
+      "gridwrite": replays += 44;
       "resets": replays += 4;
       "l2_8x1", "minreset": replays += 2;
       default: ;
