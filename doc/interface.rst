@@ -344,6 +344,11 @@ word or with ERROR when it refused.
   copied the chosen beams' coefficients out of the table. A write that is
   pending in the cycle in which a first beat is accepted is refused, because
   the beat was offered before the write arrived.
+- With ``clk`` at 850 MHz and ``hclk`` at 400 MHz, a slice-3 write that the
+  core writes ends with OKAY 6 ``hclk`` cycles after its data phase starts,
+  or 7 when a synchronizer resolves late: the request takes three to four
+  ``clk`` cycles through the core's synchronizer and decision, which always
+  falls within two ``hclk`` periods.
 - A refused write changes nothing in the table and sets STATUS.GRID_ERR.
 - A slice-3 write while the core is in reset, as the fabric side sees it,
   gets ERROR at once.

@@ -27,6 +27,8 @@ module ouidah_csi_tb;
   localparam int RESET_SETTLE = 5;         // edges after a reset falls before outputs are judged
   localparam int COPY_WAIT = 64;           // hclk cycles allowed for a configuration copy
   localparam int AHB_WAIT_LIMIT = 2000;
+  localparam int COMMIT_WAITS_MIN = 6;     // hclk cycles to the end of a slice-3 write answered by the core
+  localparam int COMMIT_WAITS_MAX = 7;
   localparam int BEAT_WAIT_LIMIT = 20000;
   localparam int FIRST_BEAT_WAIT_LIMIT = 200000;
   localparam int MAX_ERRORS = 10;
@@ -431,6 +433,9 @@ module ouidah_csi_tb;
   end
 
   // AHB MASTER
+  int commit_waits_min = -1;
+  int commit_waits_max = -1;
+
   task automatic ahb_access(input bit write, input logic [12:0] addr, input logic [31:0] wdata,
                             input logic [2:0] size, output logic [31:0] rdata, output int status);
     int waits;
@@ -504,6 +509,12 @@ module ouidah_csi_tb;
     rdata = ahb_hrdata;
     ahb_done_hcycle = hcycle;
     ahb_busy = 0;
+    if (write && addr >= ADDR_GRID && addr[3:2] == 2'd3 && status == AHB_OKAY) begin
+      commit_waits_min = (commit_waits_min < 0 || waits < commit_waits_min) ? waits : commit_waits_min;
+      commit_waits_max = waits > commit_waits_max ? waits : commit_waits_max;
+      if (waits < COMMIT_WAITS_MIN || waits > COMMIT_WAITS_MAX)
+        fail($sformatf("grid commit took %0d hclk cycles, not %0d to %0d", waits, COMMIT_WAITS_MIN, COMMIT_WAITS_MAX));
+    end
   endtask
 
   function automatic string status_name(int status);
@@ -1580,6 +1591,7 @@ module ouidah_csi_tb;
       $display("FIGURE window_end_ns %0d", longint'(window_end_ns));
     end
     $display("FIGURE lanes %0d", LANES);
+    if (commit_waits_min >= 0) $display("NOTE grid commits took %0d to %0d hclk cycles", commit_waits_min, commit_waits_max);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
