@@ -49,7 +49,7 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort high
+synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/ouidah_csi.v
 
 # REPORTS
