@@ -53,5 +53,16 @@ utilization: $(SYNTH_NETLIST)
 	  --lef $(ASAP7_DIR)/lef/fakeram_256x128.lef \
 	  $(if $(FLOORPLAN_DEF),--def $(FLOORPLAN_DEF),$(error FLOORPLAN_DEF names no floorplan yet))
 
-include tools/tools.mk
+# The layout rules come first, since the tool rules read the placed database.
 -include flow/flow.mk
+include flow/views.mk
+include tools/tools.mk
+include tests/tests.mk
+
+# EARLY SIGN-OFF OF THE PLACED DESIGN
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+
+.PHONY: early-place
+
+early-place: $(FLOW_RESULTS)/3_place.odb
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/$(DESIGN).early_place
