@@ -60,4 +60,26 @@ export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = flow/place_repair.tcl
 export SCAN_CHAINS            = 16
 export SCAN_ASYNC_INPUTS      = rst_n hresetn
+export SCAN_OUT_BUFFER        = BUFx4f_ASAP7_75t_R
 export TNS_END_PERCENT        = 100
+
+# CLOCK TREE
+# The SRAM clock pins are held off the tree and hung on it afterwards, and
+# timing is repaired only once the constraints have been read again with
+# the tree's latencies (flow/cts_prepare.tcl, flow/cts_repair.tcl).
+export PRE_CTS_TCL            = flow/cts_prepare.tcl
+export POST_CTS_TCL           = flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
+export FLOW_TIMING_SDC        = $(SDC_FILE)
+export FLOW_SHIFT_SDC        ?= constraints/ouidah_csi_shift.sdc
+export SCAN_ENABLE_PORT       = scan_en
+export SRAM_CLOCK_PIN         = clk
+export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_R
+export SRAM_CLOCK_SCENE       = fast
+export SRAM_CLOCK_ADVANCE     = 45
+export HOLD_SLACK_MARGIN      = 10
+
+# GLOBAL ROUTE
+# The repair after global routing covers hold in scan shift too.
+export PRE_GLOBAL_ROUTE_TCL   = flow/shift_mode.tcl

@@ -9,16 +9,18 @@ FLOW_WORK    ?= build/flow
 FLOW_THREADS ?= 8
 FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/ouidah_csi.v)
 FLOW_SDC     ?= $(or $(FUNC_SDC),constraints/ouidah_csi_func.sdc)
+FLOW_SHIFT_SDC ?= $(or $(SHIFT_SDC),constraints/ouidah_csi_shift.sdc)
 FLOW_VIEWER  ?= openroad
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/ouidah_csi/base
 FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
 FLOORPLAN_SCRIPTS = flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/pins.tcl flow/macro_row.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_SCRIPTS = flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_arrival.tcl flow/shift_mode.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
-  OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC)
+  OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC)
 
 # DEF copy of a stage's database, for restarts in other tools and pictures
 define flow_def
@@ -26,7 +28,8 @@ define flow_def
 	  LAYOUT_ODB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_RESULTS)/$(1).def
 endef
 
-.PHONY: floorplan place place-picture check-floorplan check-floorplan-bad place-report
+.PHONY: floorplan place place-picture check-floorplan check-floorplan-bad place-report \
+  cts cts-report grt route final route-picture
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -64,3 +67,45 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb
 	  LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb DAMAGED_ODB=$(FLOW_WORK)/3_place_damaged.odb
 	! $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_damaged \
 	  LAYOUT_ODB=$(FLOW_WORK)/3_place_damaged.odb
+
+# Clock report of a saved stage: CLOCK_REPORT_STAGE and its parasitics
+define clock_report
+	$(ORFS) run RUN_SCRIPT=flow/report_clock.tcl RUN_LOG_NAME_STEM=$(1)_clock \
+	  CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_PARASITICS=$(2)
+endef
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+	$(ORFS) do-cts
+	$(call flow_def,4_cts)
+
+cts-report: $(FLOW_RESULTS)/4_cts.odb
+	$(call clock_report,4_cts,placement)
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+	$(call flow_def,5_1_grt)
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_def,5_route)
+
+# Final database, its DEF for sign-off and the merged GDS
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(call flow_def,6_final)
+	$(ORFS) do-gds
+	$(call clock_report,6_final,extraction)
+
+route-picture: $(FLOW_WORK)/ouidah_csi_routed.png
+
+$(FLOW_WORK)/ouidah_csi_routed.png: $(FLOW_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=6_picture LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_PNG=$@ PICTURE_WIDTH=1000

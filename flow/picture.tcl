@@ -14,4 +14,5 @@ foreach layer {M8 M9 V7 V8 Pad V9} {
 }
 lappend options -display_option {"Nets/Power" false}
 lappend options -display_option {"Nets/Ground" false}
-save_image -width 1600 {*}$options $::env(LAYOUT_PNG)
+set width [expr { [info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600 }]
+save_image -width $width {*}$options $::env(LAYOUT_PNG)

@@ -5,8 +5,10 @@
 # core and takes the scan pins at the strip's foot. Within a strip the chain
 # runs north on the west half and back south on the east half. Where a chain
 # passes from one clock to another, a lockup latch on the launching clock
-# holds the data for half a cycle. No chain ends on the first stage of a
-# synchronizer, which would carry a metastable value to scan_out.
+# holds the data for half a cycle. Within a chain the smaller domains come
+# first, so that every chain ends in the largest domain, the core clock
+# against which the scan outputs are timed. No chain ends on the first stage
+# of a synchronizer, which would carry a metastable value to scan_out.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -157,7 +159,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 
   # Per domain, north on the west half and south on the east half
   set order {}
-  foreach { name size } $domains {
+  foreach { name size } [lsort -stride 2 -index 1 -integer -increasing $domain_sizes] {
     set group {}
     foreach member $members {
       if { $domain([lindex $member 3]) == $name } {
@@ -192,6 +194,10 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     if { !$found } {
       utl::error FLW 921 "Chain $chain can only end on a synchronizer's first stage."
     }
+  }
+  set tail [lindex $order end]
+  if { $domain_rank($domain($tail)) != 0 } {
+    utl::error FLW 922 "Chain $chain ends on [$tail getName] in $domain($tail), not in [lindex $domains 0]."
   }
   lappend chains $order
 }
@@ -301,7 +307,17 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     $bterm disconnect
     remove_unloaded $old
   }
-  $bterm connect $net
+
+  # The port buffers were placed before the stitch, so each scan output
+  # gets its own here. It is kept, since a port must not meet logic.
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  $buffer setLocation {*}[$previous getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 }
 close $report
 
