@@ -66,3 +66,32 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
 early-place: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/$(DESIGN).early_place
+
+# SIGN-OFF
+# The whole run judges the routed design; the project's own scripts cover
+# the scan chains, the four-state reset check, the shares of gated flops and
+# SLVT cells in the final netlist and the power of the three workloads.
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+POWER_DIR := build/power
+WORKLOADS := full partial idle
+
+.PHONY: signoff signoff-record final-checks power-reports power-ratio
+
+signoff: final views scan-flush xcheck final-checks
+	signoff run $(CONFIG) --out build/signoff/$(DESIGN)
+	$(MAKE) power-ratio
+
+signoff-record: final views
+	signoff run $(CONFIG) --record --out build/signoff/$(DESIGN)
+
+final-checks: final
+	$(PYTHON) scripts/vt_share.py $(FINAL_NETLIST)
+	$(PYTHON) scripts/clock_gating.py $(FINAL_NETLIST)
+
+power-reports: final
+	for workload in $(WORKLOADS); do \
+	  signoff run $(CONFIG) --only power -D workload=test=$$workload --out $(POWER_DIR)/$$workload || exit 1; \
+	done
+
+power-ratio: power-reports
+	$(PYTHON) scripts/power_ratio.py $(foreach workload,$(WORKLOADS),--$(workload) $(POWER_DIR)/$(workload)/report.json)

@@ -83,3 +83,9 @@ export HOLD_SLACK_MARGIN      = 10
 # GLOBAL ROUTE
 # The repair after global routing covers hold in scan shift too.
 export PRE_GLOBAL_ROUTE_TCL   = flow/shift_mode.tcl
+
+# FROZEN OUTLINE
+# Computed by flow/floorplan.tcl at 54% starting utilization from the
+# synthesized netlist of run place-01, and fixed from the first full pass on.
+export DIE_AREA               = 0 0 250.830 158.490
+export CORE_AREA              = 2.160 2.160 248.670 156.330

@@ -1,8 +1,14 @@
 include = "signoff/ouidah_csi.limits.toml"
 design = "design.json"
 
+# The power workload is the full-load run unless -D workload=... names another
+[vars]
+workload = "test=full"
+
 [files]
 synth = "build/synth/ouidah_csi.v"
+def = "build/flow/results/asap7/ouidah_csi/base/6_final.def"
+gds = "build/flow/results/asap7/ouidah_csi/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -25,6 +31,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched during layout; the RTL declares the scan ports and ties the outputs low"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from one clock's flops to the other's"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[13]", "ahb_hrdata[14]", "ahb_hrdata[15]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "read-data bits that no register of the map uses read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "only word transfers are accepted; the slave treats SEQ as NONSEQ and BUSY as IDLE, and it needs neither the burst type nor the protection"
 
 # CROSSINGS
 [[crossing]]
@@ -60,4 +82,6 @@ reason = "holding registers loaded only at a request's launch and read while the
 
 # POWER
 [power]
-workload = "test=full"
+workload = "$workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
