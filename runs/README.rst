@@ -39,6 +39,27 @@ area without taps.
      - 70,747
      - 12,424
 
+   * - route-01
+     - 27b1355
+     - detailed route, GDS
+     - +28.0
+     - 0
+     - +4.7
+     - 195 tracks over the derated capacity, all beside free tracks
+     - 0
+     - 82,036
+     - 13,523
+   * - signoff-01
+     - 27b1355
+     - whole sign-off run of route-01
+     - +28.0
+     - 0
+     - +4.7
+     - n/a
+     - 0 judged
+     - 82,036
+     - 13,523
+
 Records
 -------
 
@@ -46,3 +67,5 @@ Records
 
    synth-01
    place-01
+   route-01
+   signoff-01
