@@ -24,6 +24,10 @@ clock ``clk`` runs at 850 MHz (1.176 ns) and the fabric clock ``hclk`` at
    integration
    design_review
 
+The RTL was frozen at commit 9d0751c, after the first full pass to GDS
+(route-01). Any later RTL change names the report, review finding or failing
+test that calls for it.
+
 Configuration
 -------------
 
