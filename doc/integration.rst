@@ -42,10 +42,12 @@ assumes a registered input at the encoder.
 Supply
 ------
 
-The supply pins are the macro's M9 straps. Signals stay on M1 to M7, so the
-chip may route over the macro on M8 and M9 only with its own power straps.
-The feed points used for the static drop analysis are listed with the power
-grid once the grid is fixed.
+The supply pins are the macro's M9 straps, 23 for VDD and 23 for VSS, 1.6 um
+wide at a 10.8 um pitch. Signals stay on M1 to M7, so the chip may route over
+the macro on M8 and M9 only with its own power straps. The static drop of
+0.27% (VDD) and 0.26% (VSS) at the full-load workload assumes that the chip
+holds every one of these straps at the supply; the chip's own drop to the
+straps adds to it and must fit in what is left of the 2% budget.
 
 Test
 ----
@@ -53,3 +55,25 @@ Test
 Full scan with 16 chains. ``scan_en`` high selects shift in every chain and
 opens every clock gate. In shift mode ``clk`` and ``hclk`` must be driven in
 phase from one tester clock at up to 100 MHz.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/``: GDS, the LEF
+abstract, timing models at SS and FF, the final netlist, SPEF and SDC.
+
+- Each timing model was written in a session with only its own corner's
+  libraries, from constraints without the driving cell, so the FF model has
+  the fast clock-to-output (``clk`` to ``rpt_valid`` 265 ps at FF against
+  509 ps at SS).
+- The models fold the 5% derates into their setup, hold, pulse-width and
+  period checks but not into the clock-to-output and clock-tree arcs. Timing
+  at the chip must apply the same 1.05 late and 0.95 early cell derate to
+  the macro's arcs; without it the outputs read about 25 ps early for setup
+  and 24 ps late for hold against flat timing.
+- One SPEF serves both corners. The sign-off timing used maximum RC at the
+  slow corner and minimum RC at the fast one.
+- The delivered SDC sources the sign-off command's helper for port budgets
+  from the mean clock arrival. An integrator without it uses the flow's
+  resolved ``6_final.sdc``, whose numbers are the same.
+
