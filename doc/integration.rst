@@ -73,7 +73,8 @@ abstract, timing models at SS and FF, the final netlist, SPEF and SDC.
   and 24 ps late for hold against flat timing.
 - One SPEF serves both corners. The sign-off timing used maximum RC at the
   slow corner and minimum RC at the fast one.
-- The delivered SDC sources the sign-off command's helper for port budgets
-  from the mean clock arrival. An integrator without it uses the flow's
-  resolved ``6_final.sdc``, whose numbers are the same.
+- The delivered SDC sources the sign-off command's helper, which counts the
+  port budgets from the mean clock arrival at the macro's registers. A chip
+  flow without that helper must give the same reference, for example a
+  ``-reference_pin`` on a register clock pin near the mean arrival.
 
