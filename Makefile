@@ -14,7 +14,7 @@ SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 
-.PHONY: test model-test bench signoff-quick lint synth early checks utilization
+.PHONY: test model-test bench signoff-quick coverage-mutants lint synth early checks utilization
 
 # TESTS
 test: model-test bench signoff-quick
@@ -27,6 +27,9 @@ bench: $(CELL_MODELS)
 
 signoff-quick:
 	signoff run $(CONFIG) --only lock,design,bench
+
+coverage-mutants:
+	signoff run $(CONFIG) --only coverage,mutants -j 4 --out build/signoff/$(DESIGN).mutants
 
 lint: $(CELL_MODELS)
 	verilator --lint-only --top-module $(DESIGN) $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
