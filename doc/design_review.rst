@@ -81,14 +81,14 @@ First review
        reset value.
      - bench run minreset from a random start; sign-off gate simulation
        from random starts
-     - passed on RTL from reset; random start open
+     - passed (bench; gate simulation from three random starts and all ones, signoff-01)
    * - DR-08
      - Unflipped SRAMs put clock and address pins 78 to 84 um from the
        logic, breaking clock slew and adding delay to the 55 ps hold.
      - high
      - Macros flipped so clock, enable and address face the logic.
      - placed and routed timing and clock slew at the SRAM pins
-     - open
+     - passed (signoff-01: clock-pin slew 31.6 ps, no hold buffer on an SRAM input)
    * - DR-09
      - The angle unit as first described needs 35 cycles against 26.
      - high
@@ -129,7 +129,7 @@ Second review
      - Severity
      - Fix
      - Test or run
-     - State
+     - passed (signoff-01: SRAM paths met with the 10% derate)
    * - DR-13
      - Rank 2: a subband whose stronger eigenvector follows the second
        wideband layer is quantized against the first layer's strongest
