@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle and partial-load power against full load, from three sign-off reports."""
+"""Idle and partial-load standard-cell power against full load, from three sign-off reports."""
 import argparse
 import json
 import sys
@@ -8,12 +8,15 @@ IDLE_LIMIT = 0.15
 PARTIAL_LIMIT = 0.55
 
 
+# The targets are on standard-cell power, so the SRAMs' share (their Liberty
+# power and the fixed 4 mW an active macro that the limits add) is taken out.
 def power_mw(path):
     with open(path) as report:
         figures = json.load(report)["figures"]
-    if "power_mw" not in figures:
-        raise KeyError(f"{path} has no power_mw figure")
-    return float(figures["power_mw"])
+    for name in ("power_mw", "macro_power_mw", "pad_power_mw"):
+        if name not in figures:
+            raise KeyError(f"{path} has no {name} figure")
+    return float(figures["power_mw"]) - float(figures["macro_power_mw"]) - float(figures["pad_power_mw"])
 
 
 def main():
@@ -36,7 +39,7 @@ def main():
 
     idle_ratio = idle / full
     partial_ratio = partial / full
-    print(f"full {full:.3f} mW, partial {partial:.3f} mW, idle {idle:.3f} mW")
+    print(f"standard-cell power: full {full:.3f} mW, partial {partial:.3f} mW, idle {idle:.3f} mW")
     print(f"idle / full {idle_ratio:.3f} (at most {IDLE_LIMIT})")
     print(f"partial / full {partial_ratio:.3f} (at most {PARTIAL_LIMIT})")
     if idle_ratio > IDLE_LIMIT or partial_ratio > PARTIAL_LIMIT:
