@@ -69,3 +69,4 @@ Records
    place-01
    route-01
    signoff-01
+   power-01

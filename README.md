@@ -36,9 +36,9 @@ record. The mutant shortfall stays open in `signoff/pending`.
 | placed cells | about 50,000 | 82,036 (64,310 synthesized) | route-01 |
 | SLVT share | at most 25% | 9.9% of the final netlist | route-01 |
 | flops behind clock gates | at least 90% | 98.3% | route-01 |
-| full-load power, TT | | 58.5 mW | signoff-01 |
-| idle / full power | at most 15% | not measured yet | |
-| partial / full power | at most 55% | not measured yet | |
+| full-load power, TT, standard cells | | 14.15 mW (59.12 mW with the SRAMs) | power-01 |
+| idle / full power, standard cells | at most 15% | 13.8% | power-01 |
+| partial / full power, standard cells | at most 55% | 42.3% | power-01 |
 | static IR drop | 2% per rail | 0.27% VDD, 0.26% VSS | signoff-01 |
 | scan | 16 balanced chains | 16 chains of 1,062 to 1,063 flops, flush passes | route-01 |
 | utilization at the start | 54% | 53.95% | place-01 |
@@ -56,7 +56,7 @@ RTL freeze is at commit 9d0751c.
   implements four lanes only (one per receive antenna in the intake), so the
   lane count could not be traded against area, and the neighbouring counts
   were not measured.
-- The power ratios of the idle and partial-load workloads.
+- Idle power passes its bound with little margin (13.8% against 15%).
 - Hold at FF keeps 4.7 ps, and about 9,700 hold buffers went in, most on scan
   inputs.
 - The timing models leave the derates out of their clock-to-output arcs; see
