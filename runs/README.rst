@@ -59,6 +59,16 @@ area without taps.
      - 0 judged
      - 82,036
      - 13,523
+   * - release-01
+     - f1db6b4
+     - clean checkout to GDS and whole sign-off run, recorded
+     - +28.0
+     - 0
+     - +4.7
+     - as route-01
+     - 0 judged
+     - 82,036
+     - 13,523
 
 Records
 -------
@@ -70,3 +80,4 @@ Records
    route-01
    signoff-01
    power-01
+   release-01

@@ -18,18 +18,18 @@ The specification is [doc/plan.rst](doc/plan.rst), the interface
 
 ## Status
 
-**Not signed off.** The whole sign-off run on the routed design (signoff-01,
-layout of commit 27b1355) passed every timing, layout, DRC, LVS, drop,
-equivalence, gate-simulation and coverage check; it failed on the mutant
-bar, on two configuration items that are fixed since, and on the missing
-record. The mutant shortfall stays open in `signoff/pending`.
+**Not signed off.** The whole sign-off run from a clean checkout
+(release-01, commit f1db6b4) ends SIGNOFF OPEN: 27 checks pass, among them
+every timing, layout, DRC, LVS, drop, power, equivalence, gate-simulation and
+coverage check, and the one failing check, mutants, is on the pending list
+in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns) | +28.0 ps slack | signoff-01 |
-| hold at FF | met | +4.7 ps slack | signoff-01 |
-| fabric clock, setup and hold | 400 MHz | met (within the 36 slack items) | signoff-01 |
-| scan shift | 100 MHz | +4.67 ns setup, +4.7 ps hold | signoff-01 |
+| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns) | +28.0 ps slack | release-01 |
+| hold at FF | met | +4.7 ps slack | release-01 |
+| fabric clock, setup and hold | 400 MHz | met (within the 36 slack items) | release-01 |
+| scan shift | 100 MHz | +4.67 ns setup, +4.7 ps hold | release-01 |
 | latency, last beat to report, full load | at most 85,000 cycles | 60,340 cycles | bench, commit 2b31fb9 |
 | angle computation | at most 26 cycles | 24 cycles (pivot read and 23) | RTL assertion, every run |
 | intake, cycles per PRB x lanes | at most 546 | 136 x 4 = 544 | bench, commit 2b31fb9 |
@@ -39,7 +39,7 @@ record. The mutant shortfall stays open in `signoff/pending`.
 | full-load power, TT, standard cells | | 14.15 mW (59.12 mW with the SRAMs) | power-01 |
 | idle / full power, standard cells | at most 15% | 13.8% | power-01 |
 | partial / full power, standard cells | at most 55% | 42.3% | power-01 |
-| static IR drop | 2% per rail | 0.27% VDD, 0.26% VSS | signoff-01 |
+| static IR drop | 2% per rail | 0.27% VDD, 0.26% VSS | release-01 |
 | scan | 16 balanced chains | 16 chains of 1,062 to 1,063 flops, flush passes | route-01 |
 | utilization at the start | 54% | 53.95% | place-01 |
 
