@@ -215,6 +215,54 @@ Quantizer
      - 30
      - two squares
 
+Measured peaks
+--------------
+
+``model/measure_peaks.py`` runs the model over every generated case and 80
+occasions of random full-scale estimates and records the largest magnitude
+of each signal. Every peak lies within its static bound, and none reaches a
+saturation bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Largest magnitude
+     - Static bound
+   * - PRB contribution x
+     - 33,554,432
+     - 2^25
+   * - subband entry S
+     - 1,073,741,824
+     - 2^30
+   * - wideband sum before the shift
+     - 9,663,676,416
+     - 9 x 2^30
+   * - normalized entry Xn
+     - 65,514
+     - 2^16 + 1
+   * - beam power p[b]
+     - 697,783
+     - 2^20 (1 + 2^-12)
+   * - projection Y
+     - 159,107
+     - 2^20 (1 + 2^-13)
+   * - matrix entry C, A
+     - 407,947
+     - 2^20 + 2^8
+   * - eigenvector entry V
+     - 4,195,904
+     - 1.03 x 2^22
+   * - c, sigma
+     - 65,541, 65,542
+     - 2^17
+   * - coefficient power P
+     - 245,803,048
+     - 2^29.1
+   * - relative coefficient z
+     - 960,168
+     - 2^21.1
+
 Error bound of the report
 -------------------------
 
