@@ -128,6 +128,56 @@ Every step takes a number of cycles that depends on the configuration only.
 The register file holds one matrix at a time, so no subband depends on
 another subband's eigenvectors, only on the kept wideband results.
 
+Datapath
+--------
+
+Four complex multiply-accumulate lanes (``LANES`` = 4) serve every step that
+multiplies. Each lane takes a 24-bit complex operand A and an 18-bit complex
+operand B, forms the exact product, accumulates in 48 bits and returns
+``sat28(rnd(sum, shift))`` five cycles after the last term. The operand
+select in front of the lanes chooses the source for each step and holds the
+operands of an idle lane, whose pipeline is clock-gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane use
+     - Rate
+   * - intake
+     - lane a forms ``h[i][a] conj(h[j][a])``; the four products are added
+       into the entry
+     - one entry a cycle, 136 cycles a PRB at 16 ports
+   * - beam power
+     - lane l holds one grid beam; the normalized wideband covariance is
+       streamed to all four
+     - four beams a pass
+   * - projection
+     - lane l holds chosen beam l; Y rows and then C columns
+     - 4N^2 cycles for Y, 2MN for C
+   * - rotation update
+     - two-term products ``c x + conj(sigma) y`` for the rows of A and V
+       that each lane owns
+     - 24 cycles a rotation with the next angle overlapped
+
+- The sample buffer holds one PRB (P slots of 96 bits). Entries issue in
+  row-major order of the upper triangle, and slot i is free again after entry
+  (i, P-1), so the next PRB's beats load while the last entries of this one
+  issue and no PRB waits for its beats when ``est_valid`` is held high.
+- A subband's read-modify-write keeps its bank busy in every cycle (one read
+  and one write every two cycles, two entries a word), which is why the
+  wideband covariance is formed after the last beat and not during intake.
+- Lane l owns rows l and l+4 of A and V in the register file and writes only
+  those rows, so each entry takes its data from one lane. Only one copy of
+  each Hermitian pair is rewritten by a rotation; a flag per pair marks which
+  copy is current, and the other is read through the conjugate.
+- During the projection the register file also holds Y (P x 2L entries):
+  the rows of the first polarization in the A area and those of the second in
+  the V area.
+- The quantizer has its own small multiplier and uses the angle unit's phase
+  port once the sweeps are done; the angle unit serves one operation at a
+  time.
+
 Arithmetic
 ----------
 
