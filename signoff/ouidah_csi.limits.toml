@@ -78,3 +78,9 @@ max = 85000
 figure = "prb_lane_cycles"
 value = "bench_max_prb_cycles * bench_lanes"
 max = 546
+
+# Outline at RTL freeze: a die of 250.830 x 158.490 um (39,754 um2) for 54% starting
+# utilization. A ceiling, so an outline that a smaller netlist gives at 54% also passes.
+[[goal]]
+figure = "die_area_um2"
+max = 39755
