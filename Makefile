@@ -2,6 +2,7 @@ DESIGN := ouidah_csi
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build/f1
 PYTHON ?= python3
+MUTANT_JOBS ?= 4
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 
 # SOURCES
@@ -29,7 +30,7 @@ signoff-quick:
 	signoff run $(CONFIG) --only lock,design,bench
 
 coverage-mutants:
-	signoff run $(CONFIG) --only coverage,mutants -j 4 --out build/signoff/$(DESIGN).mutants
+	signoff run $(CONFIG) --only coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/$(DESIGN).mutants
 
 lint: $(CELL_MODELS)
 	verilator --lint-only --top-module $(DESIGN) $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)

@@ -1,7 +1,7 @@
 # CORE OUTLINE
 # The outline is sized from the synthesized netlist before scan insertion,
-# with utilization = (standard-cell area + macro area) / core area at the
-# given aspect ratio. A frozen outline in CORE_AREA and DIE_AREA is taken
+# with utilization = (standard-cell area + macro area) / core area, and the
+# die at the given aspect ratio. A frozen outline in CORE_AREA and DIE_AREA is taken
 # as it stands.
 
 if { ![env_var_exists_and_non_empty CORE_AREA] } {
@@ -31,10 +31,15 @@ if { ![env_var_exists_and_non_empty CORE_AREA] } {
   }
   set site_width [ord::dbu_to_microns [$site getWidth]]
   set row_height [ord::dbu_to_microns [$site getHeight]]
-  set core_width [expr { ceil(sqrt($core_target * $aspect) / $site_width) * $site_width }]
-  set core_height [expr { ceil($core_target / $core_width / $row_height) * $row_height }]
-
+  # The die, margins included, takes the aspect ratio. Rows are rounded up
+  # and the width is then snapped to the nearest site.
   set margin $::env(FLOORPLAN_MARGIN)
+  set core_height [expr { (sqrt(pow(($aspect - 1.0) * $margin, 2) + 4.0 * $aspect * $core_target)
+                           - ($aspect - 1.0) * $margin) / (2.0 * $aspect) }]
+  set core_height [expr { ceil($core_height / $row_height) * $row_height }]
+  set core_width [expr { $aspect * ($core_height + 2 * $margin) - 2 * $margin }]
+  set core_width [expr { round($core_width / $site_width) * $site_width }]
+
   set die_width [expr { $core_width + 2 * $margin }]
   set die_height [expr { $core_height + 2 * $margin }]
 
@@ -44,8 +49,8 @@ if { ![env_var_exists_and_non_empty CORE_AREA] } {
 
   utl::report [format "Outline: cells %.1f um2, macros %.1f um2, target core %.1f um2" \
     $cell_area $macro_area $core_target]
-  utl::report [format "Outline: core %.3f x %.3f um (%.1f um2, utilization %.2f %%), die %.3f x %.3f um" \
+  utl::report [format "Outline: core %.3f x %.3f um (%.1f um2, utilization %.2f %%), die %.3f x %.3f um (%.4f:1)" \
     $core_width $core_height [expr { $core_width * $core_height }] \
     [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }] \
-    $die_width $die_height]
+    $die_width $die_height [expr { $die_width / $die_height }]]
 }

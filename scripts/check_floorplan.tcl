@@ -62,9 +62,13 @@ result [expr { $synth_count > 0 && abs($utilization - $target) <= 0.5 }] utiliza
   [format "%.2f %% from %.1f um2 of cells and %.1f um2 of macros in %d instances, core %.1f um2 (target %s %%)" \
     $utilization $synth_cells $synth_macros $synth_count $core_area $target]
 
-set aspect [expr { $core_width / $core_height }]
-result [expr { abs($aspect - $::env(FLOORPLAN_ASPECT)) <= 0.02 }] aspect \
-  [format "core %.3f x %.3f um, %.3f:1 east-west (target %s)" $core_width $core_height $aspect $::env(FLOORPLAN_ASPECT)]
+# The die, margins included, carries the aspect ratio
+set die_width [expr { [um [$die xMax]] - [um [$die xMin]] }]
+set die_height [expr { [um [$die yMax]] - [um [$die yMin]] }]
+set aspect [expr { $die_width / $die_height }]
+result [expr { abs($aspect - $::env(FLOORPLAN_ASPECT)) <= 0.005 }] aspect \
+  [format "die %.3f x %.3f um, %.4f:1 east-west (target %s), core %.3f x %.3f um" \
+    $die_width $die_height $aspect $::env(FLOORPLAN_ASPECT) $core_width $core_height]
 
 # PLACEMENT
 set cells 0
