@@ -31,12 +31,13 @@ if { ![env_var_exists_and_non_empty CORE_AREA] } {
   }
   set site_width [ord::dbu_to_microns [$site getWidth]]
   set row_height [ord::dbu_to_microns [$site getHeight]]
-  # The die, margins included, takes the aspect ratio. Rows are rounded up
-  # and the width is then snapped to the nearest site.
+  # The die, margins included, takes the aspect ratio. Rows are rounded down,
+  # so that utilization is at least the target, and the width is then
+  # snapped to the nearest site.
   set margin $::env(FLOORPLAN_MARGIN)
-  set core_height [expr { (sqrt(pow(($aspect - 1.0) * $margin, 2) + 4.0 * $aspect * $core_target)
-                           - ($aspect - 1.0) * $margin) / (2.0 * $aspect) }]
-  set core_height [expr { ceil($core_height / $row_height) * $row_height }]
+  set linear [expr { 2.0 * $margin * ($aspect - 1.0) }]
+  set core_height [expr { (sqrt($linear * $linear + 4.0 * $aspect * $core_target) - $linear) / (2.0 * $aspect) }]
+  set core_height [expr { floor($core_height / $row_height) * $row_height }]
   set core_width [expr { $aspect * ($core_height + 2 * $margin) - 2 * $margin }]
   set core_width [expr { round($core_width / $site_width) * $site_width }]
 
