@@ -1,25 +1,81 @@
-# TIMING LIBRARIES
-# Each call loads one corner only. With two corners in one session, the model
-# of the fast corner is written with the clock-to-output of the slow one.
-if { [info exists ::env(VIEWS_LIBERTY)] } {
-  foreach liberty $::env(VIEWS_LIBERTY_FILES) {
-    read_liberty $liberty
+set step $::env(VIEWS_STEP)
+
+# PARASITICS
+# This step runs in OpenROAD on the DEF, with the rules and cut resistances
+# of the sign-off extraction, so that the SPEF is the one that sign-off timed.
+if { $step eq "parasitics" } {
+  foreach lef $::env(VIEWS_LEF_FILES) {
+    read_lef $lef
   }
+  read_def $::env(VIEWS_DEF)
+
+  # The technology LEF gives no cut resistance, and extraction would take
+  # every via as a short. The platform's figures are in kilohms.
+  set tech [ord::get_db_tech]
+  set cuts 0
+  set rc_file [open $::env(VIEWS_RC_FILE)]
+  foreach line [split [read $rc_file] \n] {
+    if { [regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms] } {
+      [$tech findLayer $cut] setResistance [expr { $kilohms * 1000.0 }]
+      incr cuts
+    }
+  }
+  close $rc_file
+  if { $cuts == 0 } {
+    error "$::env(VIEWS_RC_FILE) gives no cut resistance"
+  }
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
+  write_spef $::env(VIEWS_SPEF)
 }
 
-read_db $::env(VIEWS_ODB)
-
 # ABSTRACT
-# The supply straps on M9 are written as the pins of VDD and VSS, and as
-# obstructions, so that the top can run its own M9 only between them.
-if { [info exists ::env(VIEWS_LEF)] } {
+if { $step eq "abstract" } {
+  read_db $::env(VIEWS_ODB)
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+
+  # The grid's pins are its M9 straps. The straps of the layer below are
+  # added to the same pins, so that the top can join the grid on either
+  # layer. The database is not written back.
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    set bpin [lindex [$bterm getBPins] 0]
+    set pin_layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+    set below [$tech findRoutingLayer [expr { [$pin_layer getRoutingLevel] - 1 }]]
+    set added 0
+    foreach swire [[$bterm getNet] getSWires] {
+      foreach wire [$swire getWires] {
+        if { [$wire isVia] || [$wire getTechLayer] ne $below || [$wire getWireShapeType] ne "STRIPE" } {
+          continue
+        }
+        odb::dbBox_create $bpin $below [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+        incr added
+      }
+    }
+    if { $added == 0 } {
+      error "[$bterm getName] has no strap on [$below getName]"
+    }
+    puts "[$bterm getName]: $added straps on [$below getName] added to the pins on [$pin_layer getName]"
+  }
+
   write_abstract_lef {*}$::env(VIEWS_ABSTRACT_ARGS) $::env(VIEWS_LEF)
 }
 
 # TIMING MODEL
-# The port budgets in the constraints count from the registers' mean clock
-# arrival, which is measured only once the tree is marked as built.
-if { [info exists ::env(VIEWS_LIBERTY)] } {
+# Each call loads one corner only. With two corners in one session, the model
+# of the fast corner is written with the clock-to-output of the slow one.
+if { $step eq "model" } {
+  foreach liberty $::env(VIEWS_LIBERTY_FILES) {
+    read_liberty $liberty
+  }
+  read_db $::env(VIEWS_ODB)
+
+  # The port budgets in the constraints count from the registers' mean clock
+  # arrival, which is measured only once the tree is marked as built.
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_SDC)
   set_propagated_clock [all_clocks]
@@ -30,4 +86,67 @@ if { [info exists ::env(VIEWS_LIBERTY)] } {
 
   write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name [[ord::get_db_block] getName] \
     $::env(VIEWS_LIBERTY)
+}
+
+# CHIP CONSTRAINTS
+# The mode's constraints are copied with each mean clock arrival replaced by
+# the register clock pin nearest that mean at every corner, so that the copy
+# sources nothing and runs in any SDC reader.
+if { $step eq "constraints" } {
+  define_corners {*}$::env(VIEWS_CORNERS)
+  foreach corner $::env(VIEWS_CORNERS) {
+    foreach liberty $::env(VIEWS_LIBERTY_FILES_$corner) {
+      read_liberty -corner $corner $liberty
+    }
+  }
+  read_db $::env(VIEWS_ODB)
+  foreach corner $::env(VIEWS_CORNERS) {
+    read_spef -corner $corner $::env(VIEWS_SPEF_$corner)
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEWS_MODE_SDC)
+
+  set mode_file [open $::env(VIEWS_MODE_SDC)]
+  set text [read $mode_file]
+  close $mode_file
+
+  set header [list \
+    "# Written by flow/write_views.tcl from $::env(VIEWS_MODE_SDC) and the routed" \
+    "# database. Port budgets count from the register clock pin whose clock" \
+    "# arrival is nearest the mean over the registers at every corner:"]
+  foreach clock [lsort -unique [regexp -all -inline {at_mean_arrival\s+[^\s\]]+} $text]] {
+    set clock [lindex $clock 1]
+    set pin [lindex [at_mean_arrival $clock] end]
+    set name [get_full_name $pin]
+
+    # Midway between early and late arrival, as the mean counts it
+    set offsets {}
+    foreach corner $::env(VIEWS_CORNERS) {
+      with_output_to_variable arrival [list report_arrival -scene $corner -digits 6 $pin]
+      if { ![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $arrival -> early late] } {
+        error "no rising arrival of $clock at $name in scene $corner"
+      }
+      set offset [expr { ($early + $late) / 2.0 - [mean_clock_arrival $clock $corner] }]
+      lappend offsets [format "%s %+.2f ps" $corner $offset]
+    }
+    lappend header "#   $clock: $name ([join $offsets {, }])"
+    puts "$clock: $name ([join $offsets {, }])"
+
+    set text [string map [list "\[at_mean_arrival $clock\]" \
+      "\[list -clock $clock -reference_pin \[get_pins {$name}\]\]"] $text]
+  }
+
+  # The tree is built in the netlist that these constraints go with.
+  set text [regsub -all -line {^\s*source\s+\S+\s*$} $text "set_propagated_clock \[all_clocks\]"]
+  foreach word {source at_mean_arrival mean_clock_arrival} {
+    if { [regexp -line "^\[^#\]*\\m$word\\M" $text line] } {
+      error "the delivered constraints still hold: $line"
+    }
+  }
+
+  set output [open $::env(VIEWS_CHIP_SDC) w]
+  puts $output [join $header \n]
+  puts $output ""
+  puts -nonewline $output $text
+  close $output
 }
