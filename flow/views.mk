@@ -112,3 +112,74 @@ $(VIEWS_DIR)/$(VIEWS_DESIGN).sdc $(VIEWS_DIR)/$(VIEWS_DESIGN)_shift.sdc: $(VIEWS
 	  VIEWS_MODE_SDC=$(VIEWS_MODE_SDC) VIEWS_CHIP_SDC=$@ $(VIEWS_SESSION),$(notdir $(basename $@))_sdc)
 	test -s $@
 
+# READ-BACK
+# The views are read back as the chip reads them: the GDS by the merge, the
+# netlist flat against the cell libraries with each corner's SPEF and each
+# mode's constraints, and the abstract and timing models through a wrapper
+# that instantiates the block. Each session fails on any error, and on any
+# warning that tools/views_tools.mk does not list.
+VIEWS_READBACK_DIR ?= $(VIEWS_DIR)/readback
+VIEWS_READBACK_SDC ?= $(VIEWS_DIR)/$(VIEWS_DESIGN).sdc
+VIEWS_READBACK_SHIFT_SDC ?= $(VIEWS_DIR)/$(VIEWS_DESIGN)_shift.sdc
+VIEWS_READBACK_LEF ?= $(VIEWS_DIR)/$(VIEWS_DESIGN).lef
+VIEWS_READBACK_SESSION = $(PNR_EXE) -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/read_back_views.tcl
+
+# The kit ships only an abstract of its SRAM, and no layout.
+VIEWS_NO_LAYOUT := fakeram_256x128
+
+# Signals use M1 to M7, so the abstract must block them over the whole block
+# inside the edge band.
+VIEWS_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7
+
+# A session and its log: the log's name, then the session's settings
+define views_readback
+	READBACK_DESIGN=$(VIEWS_DESIGN) $(2) $(VIEWS_READBACK_SESSION) > $(VIEWS_READBACK_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_READBACK_DIR)/$(1).log; exit 1; }
+	$(call views_log_check,$(VIEWS_READBACK_DIR)/$(1).log)
+endef
+
+# The netlist at a corner (ss, ff) under a mode's constraints
+views_readback_netlist = READBACK_STEP=netlist READBACK_NETLIST=$(VIEWS_DIR)/$(VIEWS_DESIGN).v \
+  READBACK_LIBERTY_FILES='$(strip $(call views_libs,$(call views_upper,$(1))))' \
+  READBACK_SPEF=$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(1).spef READBACK_SDC=$(2)
+
+# The abstract and the corner's model, beside the kit's cells and SRAM
+views_readback_abstract = READBACK_STEP=abstract READBACK_LEF_FILES='$(VIEWS_LEF_FILES) $(2)' \
+  READBACK_LIBERTY_FILES='$(strip $(call views_libs,$(call views_upper,$(1)))) $(VIEWS_DIR)/$(VIEWS_DESIGN)_$(1).lib' \
+  READBACK_SDC=$(VIEWS_READBACK_SDC) READBACK_PORTS=$(VIEWS_READBACK_DIR)/ports_$(1).tsv \
+  READBACK_WRAPPER=$(VIEWS_READBACK_DIR)/$(VIEWS_DESIGN)_wrapper.v READBACK_COMPARISON=$(VIEWS_READBACK_DIR)/outputs_$(1).tsv \
+  READBACK_EDGE_DETAIL=$(VIEWS_EDGE_DETAIL) READBACK_BLOCKED_LAYERS='$(VIEWS_BLOCKED_LAYERS)'
+
+.PHONY: views-readback views-readback-bad
+
+views-readback: $(VIEWS) flow/read_back_views.tcl flow/read_back_gds.py
+	mkdir -p $(VIEWS_READBACK_DIR)
+	$(PYTHON) flow/read_back_gds.py --gds $(VIEWS_DIR)/$(VIEWS_DESIGN).gds --lef $(VIEWS_READBACK_LEF) \
+	  --netlist $(VIEWS_DIR)/$(VIEWS_DESIGN).v --design $(VIEWS_DESIGN) $(addprefix --empty ,$(VIEWS_NO_LAYOUT)) \
+	  > $(VIEWS_READBACK_DIR)/gds.log || { cat $(VIEWS_READBACK_DIR)/gds.log; exit 1; }
+	$(call views_readback,netlist_ss,$(call views_readback_netlist,ss,$(VIEWS_READBACK_SDC)) \
+	  READBACK_PORTS=$(VIEWS_READBACK_DIR)/ports_ss.tsv)
+	$(call views_readback,netlist_ff,$(call views_readback_netlist,ff,$(VIEWS_READBACK_SDC)) \
+	  READBACK_PORTS=$(VIEWS_READBACK_DIR)/ports_ff.tsv)
+	$(call views_readback,netlist_shift_ss,$(call views_readback_netlist,ss,$(VIEWS_READBACK_SHIFT_SDC)))
+	$(call views_readback,netlist_shift_ff,$(call views_readback_netlist,ff,$(VIEWS_READBACK_SHIFT_SDC)))
+	$(call views_readback,abstract_ss,$(call views_readback_abstract,ss,$(VIEWS_READBACK_LEF)))
+	$(call views_readback,abstract_ff,$(call views_readback_abstract,ff,$(VIEWS_READBACK_LEF)))
+	cat $(VIEWS_READBACK_DIR)/gds.log
+	grep -E '^(worst slack|model|outputs|abstract|timing model|supply pin|signal pins|obstruction)' \
+	  $(addprefix $(VIEWS_READBACK_DIR)/,$(addsuffix .log,netlist_ss netlist_ff netlist_shift_ss netlist_shift_ff abstract_ss abstract_ff))
+
+# The read-back must fail on constraints whose core reference pin the netlist
+# lacks, and on an abstract without the rpt_valid pin.
+VIEWS_BAD_DIR := $(VIEWS_READBACK_DIR)/bad
+
+views-readback-bad: $(VIEWS) flow/read_back_views.tcl flow/read_back_gds.py
+	mkdir -p $(VIEWS_BAD_DIR)
+	sed '0,/-reference_pin \[get_pins {/s//&missing_/' $(VIEWS_DIR)/$(VIEWS_DESIGN).sdc > $(VIEWS_BAD_DIR)/$(VIEWS_DESIGN).sdc
+	sed '/^  PIN rpt_valid$$/,/^  END rpt_valid$$/d' $(VIEWS_DIR)/$(VIEWS_DESIGN).lef > $(VIEWS_BAD_DIR)/$(VIEWS_DESIGN).lef
+	! $(MAKE) --no-print-directory views-readback VIEWS_READBACK_DIR=$(VIEWS_BAD_DIR)/sdc \
+	  VIEWS_READBACK_SDC=$(VIEWS_BAD_DIR)/$(VIEWS_DESIGN).sdc > $(VIEWS_BAD_DIR)/sdc.log 2>&1
+	grep -h "missing_" $(VIEWS_BAD_DIR)/sdc/netlist_ss.log
+	! $(MAKE) --no-print-directory views-readback VIEWS_READBACK_DIR=$(VIEWS_BAD_DIR)/lef \
+	  VIEWS_READBACK_LEF=$(VIEWS_BAD_DIR)/$(VIEWS_DESIGN).lef > $(VIEWS_BAD_DIR)/lef.log 2>&1
+	grep -h "rpt_valid" $(VIEWS_BAD_DIR)/lef/abstract_ss.log
