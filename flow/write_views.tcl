@@ -132,12 +132,17 @@ if { $step eq "constraints" } {
     lappend header "#   $clock: $name ([join $offsets {, }])"
     puts "$clock: $name ([join $offsets {, }])"
 
-    set text [string map [list "\[at_mean_arrival $clock\]" \
-      "\[list -clock $clock -reference_pin \[get_pins {$name}\]\]"] $text]
+    # The words are written out wherever the mode's file expands them, so
+    # that the copy holds plain SDC commands.
+    set words "-clock $clock -reference_pin \[get_pins {$name}\]"
+    foreach {line variable} [regexp -all -inline -line "^\[ \t\]*set\[ \t\]+(\\w+)\[ \t\]+\\\[at_mean_arrival $clock\\\]\[ \t\]*$" $text] {
+      set text [string map [list "$line\n" "" "{*}\$$variable" $words] $text]
+    }
+    set text [string map [list "{*}\[at_mean_arrival $clock\]" $words] $text]
   }
 
   # The tree is built in the netlist that these constraints go with.
-  set text [regsub -all -line {^\s*source\s+\S+\s*$} $text "set_propagated_clock \[all_clocks\]"]
+  set text [regsub -all -line {^[ \t]*source[ \t]+\S+[ \t]*$} $text "set_propagated_clock \[all_clocks\]"]
   foreach word {source at_mean_arrival mean_clock_arrival} {
     if { [regexp -line "^\[^#\]*\\m$word\\M" $text line] } {
       error "the delivered constraints still hold: $line"
