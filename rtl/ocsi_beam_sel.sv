@@ -1,5 +1,7 @@
 // Grid beam powers on the wideband covariance, group and beam selection.
-module ocsi_beam_sel (
+module ocsi_beam_sel #(
+  parameter int LANES = 4
+) (
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   scan_en,
@@ -24,8 +26,8 @@ module ocsi_beam_sel (
   output logic                   beam_first,
   output logic                   beam_last,
   output logic                   beam_power_term,
-  output logic [3:0][31:0]       beam_coef,
-  input  logic [3:0][55:0]       lane_result,
+  output logic [LANES-1:0][31:0] beam_coef,
+  input  logic [LANES-1:0][55:0] lane_result,
 
   // y store in the sample buffer
   output logic                   y_write,
@@ -46,22 +48,38 @@ module ocsi_beam_sel (
   localparam int GRID_DELAY = ocsi_pkg::GRID_RD_LATENCY;
   localparam logic [3:0] DRAIN_CYCLES = 4'd15;
 
+  // A pass gives each lane one beam. The grid is scanned in passes of LANES
+  // consecutive beams, in the order of group and then index within the
+  // group, and the chosen group is run again in passes of its own.
+  localparam int PASS_W = (LANES == 4) ? 5 : 6;
+
   // CONFIGURATION SIZES
   logic       ports16;
   logic       rows2;
   logic [2:0] last_index;     // N - 1
-  logic [2:0] last_load;      // four beams, one or two words each
   logic [3:0] last_group;
-  logic       two_halves;
+  logic [7:0] grid_count;     // NB
   logic [2:0] last_beam;      // L - 1
 
   assign ports16 = ~cfg.layout[1];
   assign rows2 = ~cfg.layout[0];
   assign last_index = ports16 ? 3'd7 : 3'd3;
-  assign last_load = ports16 ? 3'd7 : 3'd3;
   assign last_group = rows2 ? 4'd15 : 4'd3;
-  assign two_halves = ports16;
+  assign grid_count = ({4'd0, last_group} + 8'd1) << (ports16 ? 3 : 2);
   assign last_beam = cfg.beams - 3'd1;
+
+  // flat index of a beam, group by group
+  function automatic logic [7:0] flat_index(input logic [PASS_W-1:0] pass, input int lane);
+    return 8'(int'(pass) * LANES + lane);
+  endfunction
+
+  function automatic logic [3:0] flat_group(input logic [7:0] index, input logic wide);
+    return wide ? index[6:3] : index[5:2];
+  endfunction
+
+  function automatic logic [2:0] flat_member(input logic [7:0] index, input logic wide);
+    return wide ? index[2:0] : {1'b0, index[1:0]};
+  endfunction
 
   // beam b of group q, index n within the group
   function automatic logic [6:0] beam_index(input logic [1:0] layout, input logic [3:0] group, input logic [2:0] n);
@@ -103,14 +121,17 @@ module ocsi_beam_sel (
     FINISH
   } phase_t;
 
-  phase_t     phase;
-  logic [2:0] step_i;
-  logic [2:0] step_j;
-  logic       polarization;
-  logic [3:0] group;
-  logic       half;
-  logic       recompute;
-  logic [3:0] wait_count;
+  phase_t            phase;
+  logic [2:0]        step_i;
+  logic [2:0]        step_j;
+  logic              polarization;
+  logic [PASS_W-1:0] pass;
+  logic [1:0]        load_lane;
+  logic              load_word;
+  logic              recompute;
+  logic [3:0]        wait_count;
+  logic              last_pass;
+  logic [7:0]        next_flat;
 
   logic [3:0] best_group;
   logic [7:0] chosen;
@@ -123,6 +144,8 @@ module ocsi_beam_sel (
 
   assign p_last = (phase == P_TERMS) & step_j[0] & (step_i == last_index);
   assign pass_end = p_last & polarization;
+  assign next_flat = flat_index(pass, LANES);
+  assign last_pass = recompute ? (next_flat > {5'd0, last_index}) : (next_flat >= grid_count);
   assign finish = (phase == FINISH) & (wait_count == 4'd4);
 
   always_ff @(posedge clk) begin
@@ -147,8 +170,9 @@ module ocsi_beam_sel (
       step_i <= '0;
       step_j <= '0;
       polarization <= 1'b0;
-      group <= '0;
-      half <= 1'b0;
+      pass <= '0;
+      load_lane <= '0;
+      load_word <= 1'b0;
       recompute <= 1'b0;
       wait_count <= '0;
       copy_step <= '0;
@@ -158,15 +182,18 @@ module ocsi_beam_sel (
         IDLE: begin
           if (beam_start) begin
             phase <= LOAD;
-            group <= '0;
-            half <= 1'b0;
+            pass <= '0;
             recompute <= 1'b0;
-            step_j <= '0;
+            load_lane <= '0;
+            load_word <= 1'b0;
           end
         end
         LOAD: begin
-          step_j <= step_j + 3'd1;
-          if (step_j == last_load) begin
+          load_lane <= (load_lane == 2'(LANES - 1)) ? 2'd0 : load_lane + 2'd1;
+          if (load_lane == 2'(LANES - 1)) begin
+            load_word <= load_word != ports16;
+          end
+          if ((load_lane == 2'(LANES - 1)) & (load_word == ports16)) begin
             phase <= Y_TERMS;
             polarization <= 1'b0;
             step_i <= '0;
@@ -196,17 +223,12 @@ module ocsi_beam_sel (
               polarization <= 1'b1;
               phase <= Y_TERMS;
             end
-            else if (two_halves & ~half) begin
-              half <= 1'b1;
-              phase <= LOAD;
-            end
-            else if (~recompute & (group != last_group)) begin
-              half <= 1'b0;
-              group <= group + 4'd1;
+            else if (~last_pass) begin
+              pass <= pass + 1'b1;
               phase <= LOAD;
             end
             else begin
-              half <= 1'b0;
+              pass <= '0;
               wait_count <= '0;
               phase <= DRAIN;
             end
@@ -220,7 +242,6 @@ module ocsi_beam_sel (
             step_j <= '0;
             if (~recompute) begin
               recompute <= 1'b1;
-              group <= best_group;
               phase <= LOAD;
             end
             else begin
@@ -337,27 +358,30 @@ module ocsi_beam_sel (
   logic [GRID_DELAY:1][1:0] read_tag_lane;
   logic [GRID_DELAY:1]      read_tag_half;
   logic            load_read;
-  logic [1:0]      load_lane;
-  logic            load_half;
-  logic [2:0]      load_beam;
+  logic [7:0]      load_flat;
+  logic [3:0]      load_group;
+  logic [2:0]      load_member;
+  logic            load_valid;
   logic [3:0]      copy_step;
   logic [2:0]      copy_beam;
   logic            copy_half;
   logic            copy_read;
   logic [1:0]      copy_slot;
 
+  // A lane past the end of the grid or of the chosen group reads nothing.
   assign load_read = phase == LOAD;
-  assign load_lane = step_j[1:0];
-  assign load_half = step_j[2];
-  assign load_beam = {half, load_lane};
+  assign load_flat = flat_index(pass, 0) + {6'd0, load_lane};
+  assign load_group = recompute ? best_group : flat_group(load_flat, ports16);
+  assign load_member = recompute ? load_flat[2:0] : flat_member(load_flat, ports16);
+  assign load_valid = recompute ? (load_flat <= {5'd0, last_index}) : (load_flat < grid_count);
   assign copy_beam = ports16 ? copy_step[3:1] : {1'b0, copy_step[1:0]};
   assign copy_half = ports16 & copy_step[0];
   assign copy_read = (phase == COPY) & chosen[copy_beam];
 
   always_comb begin
-    grid_rd_en = load_read | copy_read;
+    grid_rd_en = (load_read & load_valid) | copy_read;
     if (load_read) begin
-      grid_rd_addr = {beam_index(cfg.layout, group, load_beam), load_half};
+      grid_rd_addr = {beam_index(cfg.layout, load_group, load_member), load_word};
     end
     else begin
       grid_rd_addr = {beam_index(cfg.layout, best_group, copy_beam), copy_half};
@@ -375,7 +399,7 @@ module ocsi_beam_sel (
 
   always_ff @(posedge clk) begin
     read_tag_lane[1] <= load_read ? load_lane : copy_slot;
-    read_tag_half[1] <= load_read ? load_half : copy_half;
+    read_tag_half[1] <= load_read ? load_word : copy_half;
     read_tag_lane[GRID_DELAY:2] <= read_tag_lane[GRID_DELAY-1:1];
     read_tag_half[GRID_DELAY:2] <= read_tag_half[GRID_DELAY-1:1];
   end
@@ -400,7 +424,9 @@ module ocsi_beam_sel (
       assign sel_coef[lane][4 * word +: 4] = word_data;
     end
 
-    assign beam_coef[lane] = sel_coef[lane][tag_term[PRESENT_DELAY]];
+    if (lane < LANES) begin : g_term
+      assign beam_coef[lane] = sel_coef[lane][tag_term[PRESENT_DELAY]];
+    end
   end
 
   // Y STORE
@@ -424,13 +450,17 @@ module ocsi_beam_sel (
   assign y_write_index = tag_row[RESULT_DELAY];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_y_data
-    assign y_write_data[48 * lane +: 48] = {saturate24(lane_result[lane][55:28]), saturate24(lane_result[lane][27:0])};
+    if (lane < LANES) begin : g_lane
+      assign y_write_data[48 * lane +: 48] = {saturate24(lane_result[lane][55:28]), saturate24(lane_result[lane][27:0])};
+    end else begin : g_none
+      assign y_write_data[48 * lane +: 48] = '0;
+    end
   end
 
   // BEAM POWERS
   // p[b] = p[b,0] + p[b,1]
   logic               first_power_clk;
-  logic [3:0][27:0]   first_power;
+  logic [LANES-1:0][27:0] first_power;
   logic               result_first_polarization;
   logic               result_second_polarization;
 
@@ -445,23 +475,22 @@ module ocsi_beam_sel (
   );
 
   always_ff @(posedge first_power_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       first_power[lane] <= lane_result[lane][27:0];
     end
   end
 
-  logic [3:0][28:0] beam_power;
+  logic [LANES-1:0][28:0] beam_power;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       beam_power[lane] = 29'(signed'(first_power[lane])) + 29'(signed'(lane_result[lane][27:0]));
     end
   end
 
   // pass context, held from the last P term until its results are compared
-  logic       context_half;
-  logic       context_recompute;
-  logic [3:0] context_group;
+  logic [PASS_W-1:0] context_pass;
+  logic              context_recompute;
 
   logic context_clk;
 
@@ -473,21 +502,23 @@ module ocsi_beam_sel (
   );
 
   always_ff @(posedge context_clk) begin
-    context_half <= half;
+    context_pass <= pass;
     context_recompute <= recompute;
-    context_group <= group;
   end
 
   // STRONGEST GRID BEAM
-  // The four powers of a pass are compared one a cycle with the strongest
-  // beam so far, and on a tie the lower grid beam index wins. Lane results and
-  // first-polarization powers hold until the next pass has results, so the
-  // powers are read from them directly.
+  // The powers of a pass are compared one a cycle with the strongest beam so
+  // far, and on a tie the lower grid beam index wins. A lane past the end of
+  // the grid takes no part. Lane results and first-polarization powers hold
+  // until the next pass has results, so the powers are read from them
+  // directly.
   logic        pass_load;
   logic [2:0]  compare_count;
   logic [1:0]  compare_lane;
   logic        compare_active;
   logic [28:0] compare_power;
+  logic [7:0]  compare_flat;
+  logic        compare_valid;
   logic [6:0]  compare_beam;
   logic        best_valid;
   logic [28:0] best_power;
@@ -497,10 +528,13 @@ module ocsi_beam_sel (
 
   assign pass_load = result_second_polarization & ~context_recompute;
   assign compare_active = compare_count != 3'd0;
-  assign compare_lane = 2'(3'd4 - compare_count);
+  assign compare_lane = 2'(3'(LANES) - compare_count);
   assign compare_power = beam_power[compare_lane];
-  assign compare_beam = beam_index(cfg.layout, context_group, {context_half, compare_lane});
-  assign compare_wins = ~best_valid | (signed'(compare_power) > signed'(best_power)) | ((compare_power == best_power) & (compare_beam < best_beam));
+  assign compare_flat = flat_index(context_pass, 0) + {6'd0, compare_lane};
+  assign compare_valid = compare_flat < grid_count;
+  assign compare_beam = beam_index(cfg.layout, flat_group(compare_flat, ports16), flat_member(compare_flat, ports16));
+  assign compare_wins = compare_valid & (~best_valid | (signed'(compare_power) > signed'(best_power))
+                        | ((compare_power == best_power) & (compare_beam < best_beam)));
 
   ocsi_icg u_compare_gate (
     .clk         (clk),
@@ -516,7 +550,7 @@ module ocsi_beam_sel (
     end
     else begin
       if (pass_load) begin
-        compare_count <= 3'd4;
+        compare_count <= 3'(LANES);
       end
       else if (compare_active) begin
         compare_count <= compare_count - 3'd1;
@@ -524,7 +558,7 @@ module ocsi_beam_sel (
       if (beam_start) begin
         best_valid <= 1'b0;
       end
-      else if (compare_active) begin
+      else if (compare_active & compare_valid) begin
         best_valid <= 1'b1;
       end
     end
@@ -542,7 +576,7 @@ module ocsi_beam_sel (
   always_ff @(posedge best_clk) begin
     best_power <= compare_power;
     best_beam <= compare_beam;
-    best_group <= context_group;
+    best_group <= flat_group(compare_flat, ports16);
   end
 
   // powers of the chosen group, from the second run over it
@@ -557,8 +591,10 @@ module ocsi_beam_sel (
   );
 
   always_ff @(posedge store_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      group_beam_power[{context_half, 2'(lane)}] <= beam_power[lane];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (flat_index(context_pass, lane) <= {5'd0, last_index}) begin
+        group_beam_power[3'(flat_index(context_pass, lane))] <= beam_power[lane];
+      end
     end
   end
 

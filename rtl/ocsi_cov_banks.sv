@@ -1,5 +1,7 @@
 // Covariance banks with subband accumulation, wideband sum and normalized reads.
-module ocsi_cov_banks (
+module ocsi_cov_banks #(
+  parameter int LANES = 4
+) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
@@ -12,7 +14,8 @@ module ocsi_cov_banks (
   input  logic [7:0]            issue_entry,
   input  logic [4:0]            issue_subband,
   input  logic                  issue_first,
-  input  logic [3:0][55:0]      lane_result,
+  input  logic [1:0]            issue_held,
+  input  logic [LANES-1:0][55:0] lane_result,
 
   // sequencer
   input  logic                  wb_start,
@@ -36,7 +39,12 @@ module ocsi_cov_banks (
   localparam logic [1:0] OWNER_NORM = 2'd0;
   localparam logic [1:0] OWNER_BEAM = 2'd1;
   localparam logic [1:0] OWNER_EIGEN = 2'd2;
-  localparam int ACC_STAGES = 8;
+  // The pipeline runs from the odd entry of a pair. Its word is read at stage
+  // 4 and written at stage 7, or at stage 8 at three lanes, where the partial
+  // sums of an entry are combined in a stage of their own.
+  localparam int SPLIT_STAGES = (LANES == 4) ? 0 : 1;
+  localparam int READ_STAGE = 4;
+  localparam int ACC_STAGES = 7 + SPLIT_STAGES;
   localparam int BANKS = ocsi_pkg::NUM_BANKS;
   localparam logic [7:0] SUBBAND_SIZE = 8'(ocsi_pkg::SUBBAND_WORDS);
   localparam logic [7:0] WIDE_BASE = 8'(ocsi_pkg::WIDEBAND_BASE);
@@ -97,9 +105,10 @@ module ocsi_cov_banks (
   end
 
   // ACCUMULATION PIPELINE
-  // An even entry at cycle t reads its word at t+5. The lane results of the
-  // pair are summed at t+5 and t+6, added to the old word at t+7 and
-  // written at t+8.
+  // The odd entry of a pair at cycle t reads the pair's word at t+4. The sum
+  // of each entry is registered five cycles after its issue, or six at three
+  // lanes. Both sums are added to the old word at t+6 (t+7) and written one
+  // cycle later.
   logic [ACC_STAGES:1]      acc_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [ACC_STAGES:1]      acc_first;      // the write stage needs no flag
@@ -108,7 +117,7 @@ module ocsi_cov_banks (
   logic [ACC_STAGES:1][7:0] acc_addr;
   logic                     issue_pair;
 
-  assign issue_pair = issue_valid & ~issue_entry[0];
+  assign issue_pair = issue_valid & issue_entry[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,17 +169,109 @@ module ocsi_cov_banks (
     assign acc_addr[stage] = addr_value;
   end
 
-  // lane sums of the even and the odd entry
-  logic signed [29:0] lane_sum_real;
-  logic signed [29:0] lane_sum_imag;
+  // ENTRY SUMS
+  logic signed [29:0] entry_real;
+  logic signed [29:0] entry_imag;
+  logic               even_load;
+  logic               odd_load;
 
-  always_comb begin
-    lane_sum_real = '0;
-    lane_sum_imag = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_sum_real = lane_sum_real + 30'(signed'(lane_result[lane][27:0]));
-      lane_sum_imag = lane_sum_imag + 30'(signed'(lane_result[lane][55:28]));
+  if (LANES == 4) begin : g_whole_entries
+    // The four lane results of an entry arrive together, five cycles after
+    // its issue, and the pair's even entry is the one before the odd entry.
+    always_comb begin
+      entry_real = '0;
+      entry_imag = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        entry_real = entry_real + 30'(signed'(lane_result[lane][27:0]));
+        entry_imag = entry_imag + 30'(signed'(lane_result[lane][55:28]));
+      end
     end
+
+    assign even_load = acc_valid[READ_STAGE];
+    assign odd_load = acc_valid[READ_STAGE + 1];
+  end else begin : g_product_stream
+    // Five cycles after an entry issues, the lanes from issue_held up hold
+    // its first products. Their sum waits a cycle for the lanes below the
+    // next issue_held, which hold its last ones.
+    logic [5:1]      sum_valid;
+    logic [6:1]      sum_odd;
+    logic [5:1][1:0] sum_held;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sum_valid <= '0;
+      end
+      else begin
+        sum_valid <= {sum_valid[4:1], issue_valid};
+      end
+    end
+
+    logic stream_clk;
+
+    ocsi_icg u_stream_gate (
+      .clk         (clk),
+      .enable      (issue_valid | (|issue_held) | (|sum_valid) | (|sum_held)),
+      .test_enable (scan_en),
+      .gated_clk   (stream_clk)
+    );
+
+    always_ff @(posedge stream_clk) begin
+      sum_odd <= {sum_odd[5:1], issue_entry[0]};
+      sum_held <= {sum_held[4:1], issue_held};
+    end
+
+    logic signed [29:0] head_real_next;
+    logic signed [29:0] head_imag_next;
+    logic signed [29:0] tail_real;
+    logic signed [29:0] tail_imag;
+
+    always_comb begin
+      head_real_next = '0;
+      head_imag_next = '0;
+      tail_real = '0;
+      tail_imag = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (2'(lane) < sum_held[5]) begin
+          tail_real = tail_real + 30'(signed'(lane_result[lane][27:0]));
+          tail_imag = tail_imag + 30'(signed'(lane_result[lane][55:28]));
+        end
+        else begin
+          head_real_next = head_real_next + 30'(signed'(lane_result[lane][27:0]));
+          head_imag_next = head_imag_next + 30'(signed'(lane_result[lane][55:28]));
+        end
+      end
+    end
+
+    logic               head_clk;
+    logic               head_valid;
+    logic signed [29:0] head_real;
+    logic signed [29:0] head_imag;
+
+    ocsi_icg u_head_gate (
+      .clk         (clk),
+      .enable      (sum_valid[5]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_real <= head_real_next;
+      head_imag <= head_imag_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_valid <= 1'b0;
+      end
+      else begin
+        head_valid <= sum_valid[5];
+      end
+    end
+
+    assign entry_real = head_real + tail_real;
+    assign entry_imag = head_imag + tail_imag;
+    assign even_load = head_valid & ~sum_odd[6];
+    assign odd_load = head_valid & sum_odd[6];
   end
 
   logic               even_clk;
@@ -182,26 +283,26 @@ module ocsi_cov_banks (
 
   ocsi_icg u_even_gate (
     .clk         (clk),
-    .enable      (acc_valid[5]),
+    .enable      (even_load),
     .test_enable (scan_en),
     .gated_clk   (even_clk)
   );
 
   always_ff @(posedge even_clk) begin
-    even_real <= lane_sum_real;
-    even_imag <= lane_sum_imag;
+    even_real <= entry_real;
+    even_imag <= entry_imag;
   end
 
   ocsi_icg u_odd_gate (
     .clk         (clk),
-    .enable      (acc_valid[6]),
+    .enable      (odd_load),
     .test_enable (scan_en),
     .gated_clk   (odd_clk)
   );
 
   always_ff @(posedge odd_clk) begin
-    odd_real <= lane_sum_real;
-    odd_imag <= lane_sum_imag;
+    odd_real <= entry_real;
+    odd_imag <= entry_imag;
   end
 
   // WIDEBAND SUM
@@ -357,7 +458,7 @@ module ocsi_cov_banks (
         write_next[32 * part +: 32] = saturate32((38'(signed'(wb_sum[part])) + 38'sd4) >>> 3);
       end
     end
-    else if (acc_first[7]) begin
+    else if (acc_first[ACC_STAGES-1]) begin
       write_next[31:0] = saturate32(38'(even_real));
       write_next[63:32] = saturate32(38'(even_imag));
       write_next[95:64] = saturate32(38'(odd_real));
@@ -371,7 +472,7 @@ module ocsi_cov_banks (
     end
   end
 
-  assign write_load = wb_final | acc_valid[7];
+  assign write_load = wb_final | acc_valid[ACC_STAGES-1];
 
   ocsi_icg u_write_gate (
     .clk         (clk),
@@ -471,21 +572,21 @@ module ocsi_cov_banks (
   logic       access_half;
   logic       access_conj;
 
-  assign source_acc_read = acc_valid[5] & ~acc_first[5];
-  assign source_acc_write = acc_valid[8];
+  assign source_acc_read = acc_valid[READ_STAGE] & ~acc_first[READ_STAGE];
+  assign source_acc_write = acc_valid[ACC_STAGES];
   assign source_wb_read = wb_read;
   assign source_wb_write = wb_write;
   assign source_lookup = lookup_valid;
   assign wb_read_addr = wb_read_base + {1'b0, wb_word};
 
-  assign bank_addr = ({8{source_acc_read}} & acc_addr[5])
-                   | ({8{source_acc_write}} & acc_addr[8])
+  assign bank_addr = ({8{source_acc_read}} & acc_addr[READ_STAGE])
+                   | ({8{source_acc_write}} & acc_addr[ACC_STAGES])
                    | ({8{source_wb_read}} & wb_read_addr)
                    | ({8{source_wb_write}} & wb_write_addr)
                    | ({8{source_lookup}} & lookup_addr);
   assign bank_we = source_acc_write | source_wb_write;
   assign access_read = source_acc_read | source_wb_read | source_lookup;
-  assign access_bank = ({3{source_acc_read}} & acc_bank[5])
+  assign access_bank = ({3{source_acc_read}} & acc_bank[READ_STAGE])
                      | ({3{source_wb_read}} & wb_read_bank)
                      | ({3{source_lookup}} & lookup_bank);
   assign access_half = source_lookup & lookup_half;
@@ -493,8 +594,8 @@ module ocsi_cov_banks (
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_ce[bank] = (source_acc_read & (acc_bank[5] == 3'(bank)))
-                    | (source_acc_write & (acc_bank[8] == 3'(bank)))
+      bank_ce[bank] = (source_acc_read & (acc_bank[READ_STAGE] == 3'(bank)))
+                    | (source_acc_write & (acc_bank[ACC_STAGES] == 3'(bank)))
                     | (source_wb_read & (wb_read_bank == 3'(bank)))
                     | (source_wb_write & (wb_write_bank == 3'(bank)))
                     | (source_lookup & (lookup_bank == 3'(bank)));

@@ -1,5 +1,8 @@
 // Eigen engine: projection onto the chosen beams and three cyclic Jacobi sweeps through the lanes.
-module ocsi_eigen (
+module ocsi_eigen #(
+  parameter int LANES = 4,
+  localparam int GROUP_W = (LANES == 4) ? 1 : 2
+) (
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   scan_en,
@@ -21,14 +24,14 @@ module ocsi_eigen (
   input  logic [35:0]            cov_rd_data,
 
   // LANES
-  output logic [3:0]             eig_valid,
+  output logic [LANES-1:0]       eig_valid,
   output logic                   eig_first,
   output logic                   eig_last,
   output logic [4:0]             eig_shift,
-  output logic [3:0][47:0]       eig_a,
-  output logic [3:0][35:0]       eig_b,
-  input  logic [3:0]             lane_result_valid,
-  input  logic [3:0][55:0]       lane_result,
+  output logic [LANES-1:0][47:0] eig_a,
+  output logic [LANES-1:0][35:0] eig_b,
+  input  logic [LANES-1:0]       lane_result_valid,
+  input  logic [LANES-1:0][55:0] lane_result,
 
   // ANGLE UNIT
   output logic                   jac_start,
@@ -43,18 +46,18 @@ module ocsi_eigen (
 
   // REGISTER FILE
   output logic                   rf_active,
-  output logic [3:0]             rf_rd_en,
+  output logic [LANES-1:0]       rf_rd_en,
   output logic                   rf_rd_sel_v,
-  output logic                   rf_rd_half,
+  output logic [GROUP_W-1:0]     rf_rd_group,
   output logic [2:0]             rf_rd_col,
   output logic                   rf_rd_raw,
-  input  logic [3:0][47:0]       rf_rd_data,
-  output logic [3:0]             rf_wr_en,
+  input  logic [LANES-1:0][47:0] rf_rd_data,
+  output logic [LANES-1:0]       rf_wr_en,
   output logic                   rf_wr_sel_v,
-  output logic                   rf_wr_half,
+  output logic [GROUP_W-1:0]     rf_wr_group,
   output logic [2:0]             rf_wr_col,
   output logic                   rf_wr_track,
-  output logic [3:0][55:0]       rf_wr_data,
+  output logic [LANES-1:0][55:0] rf_wr_data,
   output logic                   rf_wr_v_clear,
   output logic                   rf_wr_v_diag
 );
@@ -74,10 +77,10 @@ module ocsi_eigen (
 
   // Destination of a sum, carried from the operand stage to the lane result
   typedef struct packed {
-    logic [3:0] lanes;
-    logic       sel_v;
-    logic       half;
-    logic [2:0] col;
+    logic [LANES-1:0]   lanes;
+    logic               sel_v;
+    logic [GROUP_W-1:0] group;
+    logic [2:0]         col;
     logic [1:0] mode;
     logic [2:0] p;
     logic [2:0] q;
@@ -85,14 +88,46 @@ module ocsi_eigen (
     logic       last_v;
   } wtag_t;
 
-  // Matrix index k is kept in row and column k for k < L and k - L + 4 above, so lane l owns
-  // beam slot l of both polarizations. The projection stores Y[i][k] transposed, in row k and
-  // column i mod N, of A for the first polarization and of V for the second.
+  // Beam l of polarization t is kept in row and column ocsi_pkg::beam_row(LANES, t, l). Its
+  // lane is the row mod LANES, so at four lanes lane l holds beam l of both polarizations. At
+  // three lanes and L = 4 the projection takes a second pass for beam 3, which lies on lane t.
+  // The projection stores Y[i][k] transposed, in row k and column i mod N, of A for the first
+  // polarization and of V for the second.
+  localparam int GROUPS = (LANES == 4) ? 2 : 3;
+  localparam bit TWO_PASSES = LANES < 4;
+  localparam bit KEEP_ROTATION = LANES < 4;
+
   function automatic logic [2:0] phys_index(input logic [3:0] k, input logic [2:0] l);
-    if (k < {1'b0, l}) begin
-      return k[2:0];
+    return ocsi_pkg::matrix_row(LANES, k, l);
+  endfunction
+
+  // beam of a lane in a projection pass, and whether the lane has one
+  function automatic logic [1:0] pass_beam(input int lane, input logic pass);
+    return pass ? 2'(LANES) : 2'(lane);
+  endfunction
+
+  function automatic logic pass_lane(input int lane, input logic pass, input logic pol, input logic [2:0] l);
+    logic [2:0] row;
+    row = ocsi_pkg::beam_row(LANES, pol, pass_beam(lane, pass));
+    return ({1'b0, pass_beam(lane, pass)} < l) & (ocsi_pkg::row_lane(LANES, row) == 2'(lane));
+  endfunction
+
+  function automatic logic [GROUP_W-1:0] pass_group(input logic pass, input logic pol);
+    return GROUP_W'(ocsi_pkg::row_group(LANES, ocsi_pkg::beam_row(LANES, pol, pass_beam(0, pass))));
+  endfunction
+
+  // whether a row holds a beam, for the rotation updates
+  function automatic logic row_used(input int row, input logic [2:0] l);
+    logic used;
+    used = 1'b0;
+    for (int pol = 0; pol < 2; pol++) begin
+      for (int beam = 0; beam < 4; beam++) begin
+        if ((int'(ocsi_pkg::beam_row(LANES, 1'(pol), 2'(beam))) == row) & (3'(beam) < l)) begin
+          used = 1'b1;
+        end
+      end
     end
-    return 3'(k - {1'b0, l} + 4'd4);
+    return used;
   endfunction
 
   function automatic logic [3:0] ring_mod(input logic [3:0] x, input logic [3:0] m);
@@ -111,17 +146,27 @@ module ocsi_eigen (
   // CONFIGURATION, TAKEN AT EIG_START
   logic wide;
   logic [2:0] beams;
-  logic [3:0] lane_on;
   logic [2:0] last_term;
   logic [3:0] last_row;
   logic [3:0] ring_len;
   logic [6:0] rotations;
-  logic [3:0] lane_on_d;
   logic [6:0] rotations_d;
+  logic [GROUPS-1:0][LANES-1:0] group_lanes;
+  logic [GROUP_W-1:0] last_group;
+  logic last_pass;
 
-  for (genvar l = 0; l < 4; l++) begin : g_lane_on
-    assign lane_on_d[l] = 3'(l) < cfg.beams;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      if (LANES * g + l < 8) begin : g_row
+        assign group_lanes[g][l] = row_used(LANES * g + l, beams);
+      end else begin : g_none
+        assign group_lanes[g][l] = 1'b0;
+      end
+    end
   end
+
+  assign last_group = (|group_lanes[GROUPS-1]) ? GROUP_W'(GROUPS - 1) : GROUP_W'(GROUPS - 2);
+  assign last_pass = TWO_PASSES & (beams > 3'(LANES));
 
   always_comb begin
     case (cfg.beams)
@@ -138,16 +183,19 @@ module ocsi_eigen (
   state_t state;
   logic [3:0] y_row;
   logic y_pol;
+  logic y_pass;
   logic [2:0] y_term;
   logic c_khalf;
   logic [1:0] c_klane;
   logic c_pol;
+  logic c_pass;
   logic [2:0] c_term;
   logic [4:1] ydl_v;
   logic [3:0] ydl_row [1:4];
   logic [4:1] ydl_pol;
+  logic [4:1] ydl_pass;
   logic [2:0] ydl_term [1:4];
-  logic [3:0] s0_lanes;
+  logic [LANES-1:0] s0_lanes;
   logic s0_first;
   logic s0_last;
   logic s0_bcast;
@@ -155,9 +203,10 @@ module ocsi_eigen (
   logic s0_jac;
   logic [1:0] s0_bsel;
   logic [2:0] s0_cidx;
+  logic s0_pass;
   logic [1:0] s0_cap;
   wtag_t s0_tag;
-  logic [3:0] s1_lanes;
+  logic [LANES-1:0] s1_lanes;
   logic s1_first;
   logic s1_last;
   logic s1_bcast;
@@ -185,7 +234,11 @@ module ocsi_eigen (
   logic [2:0] res_p;
   logic [2:0] res_q;
   logic upd_active;
-  logic [3:0] upd_slot;
+  logic upd_sel_v;
+  logic [GROUP_W-1:0] upd_group;
+  logic [1:0] upd_step;       // output column, then term
+  logic upd_a_end;
+  logic upd_end;
   logic [2:0] upd_p;
   logic [2:0] upd_q;
   logic a_busy;
@@ -232,14 +285,18 @@ module ocsi_eigen (
 
   // Pivot reads and updates share the lane read ports. Either one may be started in the last
   // read cycle of the other, because its own reads begin in the next cycle.
+  assign upd_a_end = ~upd_sel_v & (upd_group == last_group) & (upd_step == 2'd3);
+  assign upd_end = upd_sel_v & (upd_group == last_group) & (upd_step == 2'd3);
   assign piv_go = in_jac & (piv_left != 7'd0) & ~piv_busy & ~piv_full
-                  & (~upd_active | (upd_slot == 4'd15))
+                  & (~upd_active | upd_end)
                   & ~pend_a[pair_p] & ~pend_a[pair_q];
   assign upd_go = in_jac & res_pend & ~upd_active & ~piv_go & ~(piv_busy & (piv_k < 3'd2))
                   & ~a_busy & ~pend_v[res_p] & ~pend_v[res_q];
   // The angle unit holds c, sigma, d_p and d_q only until its next done pulse. A new angle
-  // starts once the previous result has been taken by its update, and that update ends
-  // before the angle latency has passed (checked below).
+  // starts once the previous result has been taken by its update. At four lanes that update
+  // ends before the angle latency has passed. At three lanes an update of three groups reads
+  // c and sigma for 24 cycles, so it keeps its own copy of them, and only its diagonal writes
+  // must end in time (checked below).
   assign ang_go = piv_full & ~ang_busy & (~res_pend | upd_go);
   assign jac_start = ang_go;
 
@@ -254,39 +311,39 @@ module ocsi_eigen (
   end
 
   // REGISTER FILE READS
-  logic [3:0] rd_en_d;
+  logic [LANES-1:0] rd_en_d;
   logic rd_sel_v_d;
-  logic rd_half_d;
+  logic [GROUP_W-1:0] rd_group_d;
   logic [2:0] rd_col_d;
   logic rd_raw_d;
+  logic [2:0] c_row;
+  logic [2:0] piv_row;
+
+  // row of C's column k, and the row whose pivot entry is read
+  assign c_row = ocsi_pkg::beam_row(LANES, c_khalf, c_klane);
+  assign piv_row = (piv_k == 3'd2) ? piv_q : piv_p;
 
   always_comb begin
-    rd_en_d = 4'd0;
+    rd_en_d = '0;
     rd_sel_v_d = 1'b0;
-    rd_half_d = 1'b0;
+    rd_group_d = '0;
     rd_col_d = 3'd0;
     rd_raw_d = 1'b0;
     if (state == ST_C) begin
-      rd_en_d[c_klane] = 1'b1;
+      rd_en_d[ocsi_pkg::row_lane(LANES, c_row)] = 1'b1;
       rd_sel_v_d = c_pol;
-      rd_half_d = c_khalf;
+      rd_group_d = GROUP_W'(ocsi_pkg::row_group(LANES, c_row));
       rd_col_d = c_term;
       rd_raw_d = 1'b1;
     end else if (upd_active) begin
-      rd_en_d = lane_on;
-      rd_sel_v_d = upd_slot[3];
-      rd_half_d = upd_slot[2];
-      rd_col_d = upd_slot[0] ? upd_q : upd_p;
+      rd_en_d = group_lanes[upd_group];
+      rd_sel_v_d = upd_sel_v;
+      rd_group_d = upd_group;
+      rd_col_d = upd_step[0] ? upd_q : upd_p;
     end else if (piv_read) begin
-      if (piv_k == 3'd2) begin
-        rd_en_d[piv_q[1:0]] = 1'b1;
-        rd_half_d = piv_q[2];
-        rd_col_d = piv_q;
-      end else begin
-        rd_en_d[piv_p[1:0]] = 1'b1;
-        rd_half_d = piv_p[2];
-        rd_col_d = (piv_k == 3'd0) ? piv_p : piv_q;
-      end
+      rd_en_d[ocsi_pkg::row_lane(LANES, piv_row)] = 1'b1;
+      rd_group_d = GROUP_W'(ocsi_pkg::row_group(LANES, piv_row));
+      rd_col_d = (piv_k == 3'd0) ? piv_p : piv_q;
     end
   end
 
@@ -298,7 +355,7 @@ module ocsi_eigen (
   assign eig_cov_j = wide ? {y_pol, y_term} : {1'b0, y_pol, y_term[1:0]};
 
   // ISSUE BUNDLE
-  logic [3:0] s0_lanes_d;
+  logic [LANES-1:0] s0_lanes_d;
   logic s0_first_d;
   logic s0_last_d;
   logic s0_bcast_d;
@@ -308,19 +365,22 @@ module ocsi_eigen (
   logic [2:0] s0_cidx_d;
   logic [1:0] s0_cap_d;
   wtag_t s0_tag_d;
-  logic [3:0] c_wmask;
+  logic [LANES-1:0] c_lanes;
+  logic [LANES-1:0] c_wmask;
+  logic [LANES-1:0] y_lanes;
 
-  // lanes whose row of C lies on or above the diagonal
-  always_comb begin
-    if (c_pol == c_khalf) begin
-      c_wmask = 4'b1111 >> (2'd3 - c_klane);
-    end else begin
-      c_wmask = {4{~c_pol}};
-    end
+  // lanes of a pass, and of those the lanes whose row of C lies on or above the diagonal
+  for (genvar l = 0; l < LANES; l++) begin : g_mask
+    logic [1:0] c_beam;
+
+    assign c_beam = pass_beam(l, c_pass);
+    assign c_lanes[l] = pass_lane(l, c_pass, c_pol, beams);
+    assign c_wmask[l] = (c_pol == c_khalf) ? (c_beam <= c_klane) : ~c_pol;
+    assign y_lanes[l] = pass_lane(l, ydl_pass[4], ydl_pol[4], beams);
   end
 
   always_comb begin
-    s0_lanes_d = 4'd0;
+    s0_lanes_d = '0;
     s0_first_d = 1'b0;
     s0_last_d = 1'b0;
     s0_bcast_d = 1'b0;
@@ -331,41 +391,42 @@ module ocsi_eigen (
     s0_cap_d = 2'd0;
     s0_tag_d = '0;
     if (state == ST_C) begin
-      s0_lanes_d = lane_on;
+      s0_lanes_d = c_lanes;
       s0_first_d = c_term == 3'd0;
       s0_last_d = c_term == last_term;
       s0_bcast_d = 1'b1;
-      s0_blane_d = c_klane;
+      s0_blane_d = ocsi_pkg::row_lane(LANES, c_row);
       s0_cidx_d = c_term;
-      s0_tag_d.lanes = (c_term == last_term) ? (lane_on & c_wmask) : 4'd0;
-      s0_tag_d.half = c_pol;
-      s0_tag_d.col = {c_khalf, c_klane};
+      s0_tag_d.lanes = (c_term == last_term) ? (c_lanes & c_wmask) : '0;
+      s0_tag_d.group = pass_group(c_pass, c_pol);
+      s0_tag_d.col = c_row;
       s0_tag_d.mode = MODE_C;
     end else if (upd_active) begin
-      s0_lanes_d = lane_on;
-      s0_first_d = ~upd_slot[0];
-      s0_last_d = upd_slot[0];
+      s0_lanes_d = group_lanes[upd_group];
+      s0_first_d = ~upd_step[0];
+      s0_last_d = upd_step[0];
       s0_jac_d = 1'b1;
-      s0_bsel_d = (upd_slot[1:0] == 2'b11) ? 2'd0 : upd_slot[1:0];
-      s0_tag_d.lanes = upd_slot[0] ? lane_on : 4'd0;
-      s0_tag_d.sel_v = upd_slot[3];
-      s0_tag_d.half = upd_slot[2];
-      s0_tag_d.col = upd_slot[1] ? upd_q : upd_p;
+      s0_bsel_d = (upd_step == 2'b11) ? 2'd0 : upd_step;
+      s0_tag_d.lanes = upd_step[0] ? group_lanes[upd_group] : '0;
+      s0_tag_d.sel_v = upd_sel_v;
+      s0_tag_d.group = upd_group;
+      s0_tag_d.col = upd_step[1] ? upd_q : upd_p;
       s0_tag_d.mode = MODE_J;
       s0_tag_d.p = upd_p;
       s0_tag_d.q = upd_q;
-      s0_tag_d.last_a = upd_slot == 4'd7;
-      s0_tag_d.last_v = upd_slot == 4'd15;
+      s0_tag_d.last_a = upd_a_end;
+      s0_tag_d.last_v = upd_end;
     end else if (piv_read) begin
       s0_cap_d = piv_k[1:0] + 2'd1;
-      s0_blane_d = (piv_k == 3'd2) ? piv_q[1:0] : piv_p[1:0];
+      s0_blane_d = ocsi_pkg::row_lane(LANES, piv_row);
     end
   end
 
   // OPERAND STAGE
   logic y_take;
-  logic [3:0] op_lanes;
+  logic [LANES-1:0] op_lanes;
   logic [2:0] pre_cidx;
+  logic pre_pass;
   wtag_t op_tag_d;
   logic op_first_d;
   logic op_last_d;
@@ -374,18 +435,39 @@ module ocsi_eigen (
   logic [17:0] sigma_im;
 
   assign y_take = ydl_v[4];
-  assign op_lanes = y_take ? lane_on : s1_lanes;
+  assign op_lanes = y_take ? y_lanes : s1_lanes;
   assign pre_cidx = ydl_v[3] ? ydl_term[3] : s0_cidx;
+  assign pre_pass = ydl_v[3] ? ydl_pass[3] : s0_pass;
   assign op_first_d = y_take ? (ydl_term[4] == 3'd0) : s1_first;
   assign op_last_d = y_take ? (ydl_term[4] == last_term) : s1_last;
-  assign sigma_re = jac_sigma[17:0];
-  assign sigma_im = jac_sigma[35:18];
+  logic [17:0] rot_cos;
+
+  if (KEEP_ROTATION) begin : g_rotation_copy
+    logic copy_clk;
+    logic [17:0] cos_copy;
+    logic [35:0] sigma_copy;
+
+    ocsi_icg u_icg_copy (.clk(clk), .enable(upd_go), .test_enable(scan_en), .gated_clk(copy_clk));
+
+    always_ff @(posedge copy_clk) begin
+      cos_copy <= jac_cos;
+      sigma_copy <= jac_sigma;
+    end
+
+    assign rot_cos = cos_copy;
+    assign sigma_re = sigma_copy[17:0];
+    assign sigma_im = sigma_copy[35:18];
+  end else begin : g_rotation_direct
+    assign rot_cos = jac_cos;
+    assign sigma_re = jac_sigma[17:0];
+    assign sigma_im = jac_sigma[35:18];
+  end
 
   always_comb begin
     case (s1_bsel)
       2'd1: jac_b = {neg18(sigma_im), sigma_re};
       2'd2: jac_b = {neg18(sigma_im), neg18(sigma_re)};
-      default: jac_b = {18'd0, jac_cos};
+      default: jac_b = {18'd0, rot_cos};
     endcase
   end
 
@@ -393,15 +475,15 @@ module ocsi_eigen (
     op_tag_d = s1_tag;
     if (y_take) begin
       op_tag_d = '0;
-      op_tag_d.lanes = (ydl_term[4] == last_term) ? lane_on : 4'd0;
+      op_tag_d.lanes = (ydl_term[4] == last_term) ? y_lanes : '0;
       op_tag_d.sel_v = wide ? ydl_row[4][3] : ydl_row[4][2];
-      op_tag_d.half = ydl_pol[4];
+      op_tag_d.group = pass_group(ydl_pass[4], ydl_pol[4]);
       op_tag_d.col = wide ? ydl_row[4][2:0] : {1'b0, ydl_row[4][1:0]};
       op_tag_d.mode = MODE_Y;
     end
   end
 
-  for (genvar l = 0; l < 4; l++) begin : g_op
+  for (genvar l = 0; l < LANES; l++) begin : g_op
     logic [31:0] coef;
     logic [17:0] coef_re;
     logic [17:0] coef_im;
@@ -416,7 +498,7 @@ module ocsi_eigen (
     ocsi_icg u_icg_coef (.clk(clk), .enable(ydl_v[3] | s0_lanes[l]), .test_enable(scan_en), .gated_clk(coef_clk));
 
     always_ff @(posedge coef_clk) begin
-      coef <= sel_coef[l][pre_cidx];
+      coef <= sel_coef[pass_beam(l, pre_pass)][pre_cidx];
     end
 
     assign coef_re = {{2{coef[15]}}, coef[15:0]};
@@ -477,25 +559,25 @@ module ocsi_eigen (
   localparam logic [2:0] WSEL_UNIT = 3'd5;
 
   wtag_t wb;
-  logic [3:0][2:0] wsel_d;
-  logic [3:0][2:0] wsel;
+  logic [LANES-1:0][2:0] wsel_d;
+  logic [LANES-1:0][2:0] wsel;
   logic v_clear;
   logic v_diag;
 
   assign wb = tg[5];
   assign rf_wr_en = wb.lanes;
   assign rf_wr_sel_v = wb.sel_v;
-  assign rf_wr_half = wb.half;
+  assign rf_wr_group = wb.group;
   assign rf_wr_col = wb.col;
   assign rf_wr_track = wb.mode != MODE_Y;
   assign rf_wr_v_clear = v_clear;
   assign rf_wr_v_diag = v_diag;
 
-  for (genvar l = 0; l < 4; l++) begin : g_wr
+  for (genvar l = 0; l < LANES; l++) begin : g_wr
     logic [2:0] row;
     logic pivot_row;
 
-    assign row = {tg[4].half, 2'(l)};
+    assign row = 3'(LANES * int'(tg[4].group) + l);
     assign pivot_row = (tg[4].mode == MODE_J) & ~tg[4].sel_v & ((row == tg[4].p) | (row == tg[4].q));
 
     always_comb begin
@@ -533,8 +615,13 @@ module ocsi_eigen (
   logic c_end;
 
   assign ctl_en = rst | eig_start | eig_done | (state != ST_IDLE);
-  assign y_end = (y_term == last_term) & y_pol & (y_row == last_row);
-  assign c_end = (c_term == last_term) & c_pol & (c_klane == 2'(beams - 3'd1)) & c_khalf;
+  logic y_pass_end;
+  logic c_pass_end;
+
+  assign y_pass_end = y_pass == last_pass;
+  assign c_pass_end = c_pass == last_pass;
+  assign y_end = (y_term == last_term) & y_pass_end & y_pol & (y_row == last_row);
+  assign c_end = (c_term == last_term) & c_pass_end & c_pol & (c_klane == 2'(beams - 3'd1)) & c_khalf;
 
   ocsi_icg u_icg_ctl (.clk(clk), .enable(ctl_en), .test_enable(scan_en), .gated_clk(ctl_clk));
 
@@ -544,7 +631,6 @@ module ocsi_eigen (
       eig_done <= 1'b0;
       wide <= 1'b1;
       beams <= 3'd4;
-      lane_on <= 4'hf;
       ring_len <= 4'd7;
       rotations <= 7'd84;
       y_row <= 4'd0;
@@ -555,11 +641,11 @@ module ocsi_eigen (
       c_pol <= 1'b0;
       c_term <= 3'd0;
       ydl_v <= '0;
-      rf_rd_en <= 4'd0;
-      s0_lanes <= 4'd0;
+      rf_rd_en <= '0;
+      s0_lanes <= '0;
       s0_cap <= 2'd0;
       s0_tag <= '0;
-      s1_lanes <= 4'd0;
+      s1_lanes <= '0;
       s1_cap <= 2'd0;
       s1_tag <= '0;
       wsel <= '0;
@@ -569,7 +655,7 @@ module ocsi_eigen (
       for (int k = 1; k <= 5; k++) begin
         tg[k] <= '0;
       end
-      eig_valid <= 4'd0;
+      eig_valid <= '0;
       eig_first <= 1'b0;
       eig_last <= 1'b0;
       eig_shift <= 5'd14;
@@ -582,7 +668,9 @@ module ocsi_eigen (
       ang_busy <= 1'b0;
       res_pend <= 1'b0;
       upd_active <= 1'b0;
-      upd_slot <= 4'd0;
+      upd_sel_v <= 1'b0;
+      upd_group <= '0;
+      upd_step <= 2'd0;
       a_busy <= 1'b0;
       pend_a <= 8'd0;
       pend_v <= 8'd0;
@@ -597,7 +685,6 @@ module ocsi_eigen (
             state <= ST_Y;
             wide <= ~cfg.layout[1];
             beams <= cfg.beams;
-            lane_on <= lane_on_d;
             ring_len <= {cfg.beams, 1'b0} - 4'd1;
             rotations <= rotations_d;
             y_row <= 4'd0;
@@ -615,7 +702,7 @@ module ocsi_eigen (
         end
         ST_Y: begin
           y_term <= (y_term == last_term) ? 3'd0 : y_term + 3'd1;
-          if (y_term == last_term) begin
+          if ((y_term == last_term) & y_pass_end) begin
             y_pol <= ~y_pol;
             if (y_pol) begin
               y_row <= y_row + 4'd1;
@@ -632,7 +719,7 @@ module ocsi_eigen (
         end
         ST_C: begin
           c_term <= (c_term == last_term) ? 3'd0 : c_term + 3'd1;
-          if (c_term == last_term) begin
+          if ((c_term == last_term) & c_pass_end) begin
             c_pol <= ~c_pol;
             if (c_pol) begin
               if (c_klane == 2'(beams - 3'd1)) begin
@@ -678,7 +765,7 @@ module ocsi_eigen (
       // register file pipeline
       rf_rd_en <= rd_en_d;
       rf_rd_sel_v <= rd_sel_v_d;
-      rf_rd_half <= rd_half_d;
+      rf_rd_group <= rd_group_d;
       rf_rd_col <= rd_col_d;
       rf_rd_raw <= rd_raw_d;
       s0_lanes <= s0_lanes_d;
@@ -765,14 +852,23 @@ module ocsi_eigen (
       end
 
       // rotation updates
+      // two terms for each of the two output columns, group by group, A and then V
       if (upd_go) begin
         upd_active <= 1'b1;
-        upd_slot <= 4'd0;
+        upd_sel_v <= 1'b0;
+        upd_group <= '0;
+        upd_step <= 2'd0;
         upd_p <= res_p;
         upd_q <= res_q;
       end else if (upd_active) begin
-        upd_slot <= upd_slot + 4'd1;
-        if (upd_slot == 4'd15) begin
+        upd_step <= upd_step + 2'd1;
+        if (upd_step == 2'd3) begin
+          upd_group <= (upd_group == last_group) ? '0 : upd_group + 1'b1;
+          if (upd_group == last_group) begin
+            upd_sel_v <= ~upd_sel_v;
+          end
+        end
+        if (upd_end) begin
           upd_active <= 1'b0;
         end
       end
@@ -799,6 +895,40 @@ module ocsi_eigen (
         rot_cnt <= rot_cnt + 7'd1;
       end
     end
+  end
+
+  // PROJECTION PASSES
+  if (TWO_PASSES) begin : g_passes
+    logic pass_clk;
+
+    ocsi_icg u_icg_pass (.clk(clk), .enable(ctl_en), .test_enable(scan_en), .gated_clk(pass_clk));
+
+    always_ff @(posedge pass_clk) begin
+      if (rst) begin
+        y_pass <= 1'b0;
+        c_pass <= 1'b0;
+        ydl_pass <= '0;
+        s0_pass <= 1'b0;
+      end else begin
+        if (state == ST_IDLE) begin
+          y_pass <= 1'b0;
+          c_pass <= 1'b0;
+        end
+        if ((state == ST_Y) & (y_term == last_term)) begin
+          y_pass <= ~y_pass_end;
+        end
+        if ((state == ST_C) & (c_term == last_term)) begin
+          c_pass <= ~c_pass_end;
+        end
+        ydl_pass <= {ydl_pass[3:1], y_pass};
+        s0_pass <= c_pass;
+      end
+    end
+  end else begin : g_one_pass
+    assign y_pass = 1'b0;
+    assign c_pass = 1'b0;
+    assign ydl_pass = '0;
+    assign s0_pass = 1'b0;
   end
 
   // CHECKS
@@ -832,13 +962,17 @@ module ocsi_eigen (
     end
   end
 
+  // An update that reads c and sigma from the angle unit must have formed its last operands.
+  logic angle_in_use;
+
+  assign angle_in_use = !KEEP_ROTATION & (upd_active | ((|s0_lanes) & s0_jac) | ((|s1_lanes) & s1_jac));
+
   always @(posedge clk) begin
     if (!rst) begin
       a_pivot_hazard: assert (!(piv_read & piv_hazard));
       a_start_idle: assert (!(eig_start & (state != ST_IDLE)));
-      a_angle_result: assert (!(jac_done & (!ang_busy | res_pend | upd_active | a_busy
-                                            | ((|s0_lanes) & s0_jac) | ((|s1_lanes) & s1_jac))));
-      a_lane_result: assert ((wb.lanes & ~lane_result_valid) == 4'd0);
+      a_angle_result: assert (!(jac_done & (!ang_busy | res_pend | a_busy | angle_in_use)));
+      a_lane_result: assert ((wb.lanes & ~lane_result_valid) == '0);
       a_sigma_range: assert (!((|s1_lanes) & s1_jac & (s1_bsel != 2'd0)
                                & ((sigma_re == 18'h20000) | (sigma_im == 18'h20000))));
     end

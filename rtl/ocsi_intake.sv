@@ -1,5 +1,7 @@
 // Estimate stream intake, sample buffer and covariance entry issue.
-module ocsi_intake (
+module ocsi_intake #(
+  parameter int LANES = 4
+) (
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
@@ -27,6 +29,7 @@ module ocsi_intake (
   output logic [7:0]        issue_entry,
   output logic [4:0]        issue_subband,
   output logic              issue_first,        // first PRB of its subband
+  output logic [1:0]        issue_held,         // lanes that take the previous entry's last antennas
   output logic [95:0]       sample_row,
   output logic [95:0]       sample_column,
 
@@ -58,6 +61,20 @@ module ocsi_intake (
     endcase
   end
   assign entry_count = ports16 ? 8'd136 : 8'd36;
+
+  // An entry is four products, one per antenna. At four lanes it takes all
+  // lanes for one cycle. At three lanes the products form one stream, three a
+  // cycle: an entry starts on the lanes that the last antennas of the entry
+  // before leave free, and its own last antennas take the lowest lanes in the
+  // next cycle, so 4E products take ceil(4E / 3) cycles. A bank word is read
+  // in the fourth cycle after the odd entry of its pair issues and written
+  // three cycles (four at three lanes) after that.
+  localparam int RMW_DISTANCE = (LANES == 4) ? 3 : 4;
+  localparam int SPLIT_STAGES = (LANES == 4) ? 0 : 1;
+
+  logic [7:0] entry_cycles;
+
+  assign entry_cycles = (LANES == 4) ? entry_count : (ports16 ? 8'd182 : 8'd48);
 
   // BEAT COUNT
   logic       load_active;
@@ -177,11 +194,14 @@ module ocsi_intake (
   logic [3:0] column;
   logic [7:0] entry;
   logic       odd_pending;
-  logic [2:0] pair_history;
+  logic [RMW_DISTANCE-2:0] odd_history;   // odd entries issued one cycle ago and earlier
   logic [4:0] prb_in_subband;
   logic [4:0] subband;
   logic       pair_ready;
+  logic       lanes_free;
+  logic       pair_clash;
   logic       even_issue;
+  logic       odd_issue;
   logic       issue_now;
   logic       row_end;
   logic       prb_issued;
@@ -189,23 +209,52 @@ module ocsi_intake (
   logic [3:0] next_row;
 
   assign pair_ready = (row != 4'd0) | ({1'b0, column} + 5'd2 <= fill_count);
-  // A pair that starts three cycles after another would read its bank word
-  // in the cycle in which the other writes, so it waits one cycle.
-  assign even_issue = issue_active & ~odd_pending & pair_ready & ~pair_history[2];
-  assign issue_now = even_issue | odd_pending;
+  // A pair whose odd entry would issue RMW_DISTANCE cycles after another's
+  // would read its bank word in the cycle in which the other writes, so its
+  // even entry waits one cycle. The odd entry follows at the next free lanes.
+  assign even_issue = issue_active & ~odd_pending & pair_ready & lanes_free & ~pair_clash;
+  assign odd_issue = odd_pending & lanes_free;
+  assign issue_now = even_issue | odd_issue;
   assign row_end = column == last_port;
-  assign prb_issued = odd_pending & row_end & (row == last_port);
+  assign prb_issued = odd_issue & row_end & (row == last_port);
   assign last_prb = (subband == cfg.num_subbands - 5'd1) & (prb_in_subband == last_prb_in_subband);
   assign next_row = row + 4'd1;
 
+  // LANE SHARE
+  if (LANES == 4) begin : g_whole_entries
+    assign lanes_free = 1'b1;
+    assign pair_clash = odd_history[RMW_DISTANCE-2];
+    assign issue_held = 2'd0;
+  end else begin : g_product_stream
+    logic [1:0] held_lanes;     // lanes that the last antennas of the entry before take
+    logic       odd_late;
+
+    // After an even entry the odd one starts in the next cycle, or a cycle
+    // later when the even entry's last antennas take every lane.
+    assign lanes_free = held_lanes < 2'(LANES);
+    assign odd_late = held_lanes + 2'(4 - LANES) >= 2'(LANES);
+    assign pair_clash = odd_late ? odd_history[RMW_DISTANCE-3] : odd_history[RMW_DISTANCE-2];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        held_lanes <= 2'd0;
+        issue_held <= 2'd0;
+      end
+      else begin
+        held_lanes <= issue_now ? held_lanes + 2'(4 - LANES) : 2'd0;
+        issue_held <= held_lanes;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      pair_history <= '0;
+      odd_history <= '0;
       fill_count <= '0;
       next_count <= '0;
     end
     else begin
-      pair_history <= {pair_history[1:0], even_issue};
+      odd_history <= {odd_history[RMW_DISTANCE-3:0], odd_issue};
       fill_count <= beat_taken ? fill_taken : fill_held;
       next_count <= beat_taken ? next_taken : next_held;
     end
@@ -337,8 +386,8 @@ module ocsi_intake (
   end
 
   // ACCUMULATION TAIL
-  // The last entry issues at most entry_count + 2 cycles after the last
-  // beat, and its bank write follows nine cycles later.
+  // The last entry issues at most entry_cycles + 2 cycles after the last
+  // beat, and its bank write follows nine cycles later, ten at three lanes.
   logic       tail_start;
   logic [7:0] tail_count;
   logic       tail_active;
@@ -355,7 +404,7 @@ module ocsi_intake (
       acc_done <= tail_active & (tail_count == 8'd0);
       if (tail_start) begin
         tail_active <= 1'b1;
-        tail_count <= entry_count + 8'd11;
+        tail_count <= entry_cycles + 8'(11 + SPLIT_STAGES);
       end
       else if (tail_active) begin
         tail_count <= tail_count - 8'd1;
@@ -437,7 +486,7 @@ module ocsi_intake (
 
   always @(posedge clk) begin
     if (!rst) begin
-      a_tail_covers: assert (!(acc_done && (issue_active || issue_now || issue_age < 5'd9)))
+      a_tail_covers: assert (!(acc_done && (issue_active || issue_now || issue_age < 5'(9 + SPLIT_STAGES))))
         else $error("acc_done before the last entry is written");
     end
   end

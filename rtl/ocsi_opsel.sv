@@ -1,5 +1,7 @@
-// Operand select and operand registers of the four lanes.
-module ocsi_opsel (
+// Operand select and operand registers of the lanes.
+module ocsi_opsel #(
+  parameter int LANES = 4
+) (
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
@@ -7,6 +9,7 @@ module ocsi_opsel (
 
   // covariance terms from the intake
   input  logic             issue_valid,
+  input  logic [1:0]       issue_held,     // lanes that take the previous entry's last antennas
   input  logic [95:0]      sample_row,     // slot i, four antennas
   input  logic [95:0]      sample_column,  // slot j, four antennas
 
@@ -15,24 +18,24 @@ module ocsi_opsel (
   input  logic             beam_first,
   input  logic             beam_last,
   input  logic             beam_power_term, // 0 y term, 1 p term
-  input  logic [3:0][31:0] beam_coef,      // per lane w[j] or w[i], {im, re} 16-bit
+  input  logic [LANES-1:0][31:0] beam_coef, // per lane w[j] or w[i], {im, re} 16-bit
   input  logic [35:0]      cov_rd_data,    // normalized covariance, broadcast
 
   // eigen port
-  input  logic [3:0]       eig_valid,
-  input  logic             eig_first,
-  input  logic             eig_last,
-  input  logic [4:0]       eig_shift,
-  input  logic [3:0][47:0] eig_a,
-  input  logic [3:0][35:0] eig_b,
+  input  logic [LANES-1:0]       eig_valid,
+  input  logic                   eig_first,
+  input  logic                   eig_last,
+  input  logic [4:0]             eig_shift,
+  input  logic [LANES-1:0][47:0] eig_a,
+  input  logic [LANES-1:0][35:0] eig_b,
 
   // lane operands
-  output logic [3:0]       op_valid,
-  output logic [3:0]       op_first,
-  output logic [3:0]       op_last,
-  output logic [3:0][4:0]  op_shift,
-  output logic [3:0][47:0] op_a,
-  output logic [3:0][35:0] op_b
+  output logic [LANES-1:0]       op_valid,
+  output logic [LANES-1:0]       op_first,
+  output logic [LANES-1:0]       op_last,
+  output logic [LANES-1:0][4:0]  op_shift,
+  output logic [LANES-1:0][47:0] op_a,
+  output logic [LANES-1:0][35:0] op_b
 );
 
   localparam logic [1:0] OWNER_INTAKE = 2'd0;
@@ -41,7 +44,60 @@ module ocsi_opsel (
 
   localparam logic [4:0] BEAM_SHIFT = 5'd14;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+  // INTAKE PRODUCTS
+  // At three lanes the lowest issue_held lanes take the last antennas of the
+  // entry issued in the cycle before, from a copy of its samples, and the
+  // other lanes take the first antennas of the entry issued now.
+  logic [LANES-1:0][23:0] product_row;
+  logic [LANES-1:0][23:0] product_column;
+  logic [LANES-1:0]       product_valid;
+
+  if (LANES == 4) begin : g_whole_entries
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign product_row[lane] = sample_row[24 * lane +: 24];
+      assign product_column[lane] = sample_column[24 * lane +: 24];
+      assign product_valid[lane] = issue_valid;
+    end
+  end else begin : g_product_stream
+    logic        held_clk;
+    logic [95:24] held_row;     // antennas 1 to 3
+    logic [95:24] held_column;
+
+    ocsi_icg u_held_gate (
+      .clk         (clk),
+      .enable      (issue_valid),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_row <= sample_row[95:24];
+      held_column <= sample_column[95:24];
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      always_comb begin
+        product_row[lane] = sample_row[24 * lane +: 24];
+        product_column[lane] = sample_column[24 * lane +: 24];
+        for (int held = 1; held < 4; held++) begin
+          if (issue_held == 2'(held)) begin
+            if (lane < held) begin
+              product_row[lane] = held_row[24 * (4 - held + lane) +: 24];
+              product_column[lane] = held_column[24 * (4 - held + lane) +: 24];
+            end
+            else begin
+              product_row[lane] = sample_row[24 * (lane - held) +: 24];
+              product_column[lane] = sample_column[24 * (lane - held) +: 24];
+            end
+          end
+        end
+      end
+
+      assign product_valid[lane] = (2'(lane) < issue_held) | issue_valid;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
     // SOURCES
     logic signed [ocsi_pkg::EST_W-1:0]  row_real;
@@ -54,10 +110,10 @@ module ocsi_opsel (
     logic signed [ocsi_pkg::COEF_W-1:0] coef_imag;
     logic [47:0]        stored_y;
 
-    assign row_real = sample_row[24 * lane +: 12];
-    assign row_imag = sample_row[24 * lane + 12 +: 12];
-    assign column_real = sample_column[24 * lane +: 12];
-    assign column_imag = sample_column[24 * lane + 12 +: 12];
+    assign row_real = product_row[lane][11:0];
+    assign row_imag = product_row[lane][23:12];
+    assign column_real = product_column[lane][11:0];
+    assign column_imag = product_column[lane][23:12];
     assign gram_real = cov_rd_data[17:0];
     assign gram_imag = cov_rd_data[35:18];
     assign coef_real = beam_coef[lane][15:0];
@@ -93,7 +149,7 @@ module ocsi_opsel (
       b_conjugate = 1'b1;
       case (lane_owner)
         OWNER_INTAKE: begin
-          next_valid = issue_valid;
+          next_valid = product_valid[lane];
         end
         OWNER_BEAM: begin
           next_valid = beam_valid;

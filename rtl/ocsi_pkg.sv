@@ -39,4 +39,33 @@ package ocsi_pkg;
   localparam int COV_RD_LATENCY = 4;   // normalized covariance request to data
   localparam int GRID_RD_LATENCY = 3;  // grid read request to data
 
+  // REGISTER FILE ROWS
+  // Beam l of polarization t sits in row lanes * t + l. Where L exceeds the
+  // lane count, the remaining beams follow from row 2 * lanes on, one row per
+  // polarization, so that the rows of one pass and polarization share a group.
+  function automatic logic [2:0] beam_row(input int lanes, input logic pol, input logic [1:0] beam);
+    if (int'(beam) < lanes) begin
+      return 3'(lanes * int'(pol) + int'(beam));
+    end
+    return 3'(2 * lanes + 2 * (int'(beam) - lanes) + int'(pol));
+  endfunction
+
+  // row of matrix index k, whose polarization is k div L
+  function automatic logic [2:0] matrix_row(input int lanes, input logic [3:0] k, input logic [2:0] beams);
+    logic pol;
+    logic [3:0] beam;
+    pol = k >= {1'b0, beams};
+    beam = pol ? k - {1'b0, beams} : k;
+    return beam_row(lanes, pol, beam[1:0]);
+  endfunction
+
+  // lane l owns the rows r with r mod lanes = l, in group r div lanes
+  function automatic logic [1:0] row_lane(input int lanes, input logic [2:0] row);
+    return 2'(int'(row) % lanes);
+  endfunction
+
+  function automatic logic [1:0] row_group(input int lanes, input logic [2:0] row);
+    return 2'(int'(row) / lanes);
+  endfunction
+
 endpackage

@@ -1,5 +1,8 @@
 // Register file of the eigen engine, holding A and V with ports aligned to the lanes.
-module ocsi_regfile (
+module ocsi_regfile #(
+  parameter int LANES = 4,
+  localparam int GROUP_W = (LANES == 4) ? 1 : 2
+) (
   input  logic                clk,
   input  logic                rst,
   input  logic                scan_en,
@@ -7,20 +10,20 @@ module ocsi_regfile (
   input  logic                eig_active,     // lane read ports belong to the eigen engine
 
   // LANE READ PORTS, ADDRESS SHARED BY THE LANES
-  input  logic [3:0]          rd_en,
-  input  logic                rd_sel_v,
-  input  logic                rd_half,        // row 4 * half + lane
-  input  logic [2:0]          rd_col,
-  input  logic                rd_raw,         // stored copy, no Hermitian lookup
-  output logic [3:0][47:0]    rd_data,        // the cycle after rd_en
+  input  logic [LANES-1:0]       rd_en,
+  input  logic                   rd_sel_v,
+  input  logic [GROUP_W-1:0]     rd_group,       // row LANES * group + lane
+  input  logic [2:0]             rd_col,
+  input  logic                   rd_raw,         // stored copy, no Hermitian lookup
+  output logic [LANES-1:0][47:0] rd_data,        // the cycle after rd_en
 
   // LANE WRITE PORTS
-  input  logic [3:0]          wr_en,
-  input  logic                wr_sel_v,
-  input  logic                wr_half,
-  input  logic [2:0]          wr_col,
-  input  logic                wr_track,       // A write of a Hermitian entry
-  input  logic [3:0][55:0]    wr_data,        // 28-bit parts
+  input  logic [LANES-1:0]       wr_en,
+  input  logic                   wr_sel_v,
+  input  logic [GROUP_W-1:0]     wr_group,
+  input  logic [2:0]             wr_col,
+  input  logic                   wr_track,       // A write of a Hermitian entry
+  input  logic [LANES-1:0][55:0] wr_data,        // 28-bit parts
   input  logic                wr_v_clear,
   input  logic                wr_v_diag,
 
@@ -34,7 +37,7 @@ module ocsi_regfile (
   logic [47:0] a_view [8][8];
   logic [47:0] v_view [8][8];
   logic [7:0][7:0] fresh;                     // upper copy (r, c), r < c, is the current one
-  logic [3:0][47:0] wr_word;
+  logic [LANES-1:0][47:0] wr_word;
 
   function automatic logic [23:0] sat24(input logic [27:0] x);
     if (x[27:23] == 5'b00000 || x[27:23] == 5'b11111) begin
@@ -51,20 +54,14 @@ module ocsi_regfile (
     return {-x[47:24], x[23:0]};
   endfunction
 
-  function automatic logic [2:0] phys_index(input logic [2:0] k, input logic [2:0] l);
-    if (k < l) begin
-      return k;
-    end
-    return k - l + 3'd4;
-  endfunction
-
   // WRITE DATA, ONE BUS PER LANE
-  for (genvar l = 0; l < 4; l++) begin : g_wr
+  for (genvar l = 0; l < LANES; l++) begin : g_wr
     assign wr_word[l] = {sat24(wr_data[l][55:28]), sat24(wr_data[l][27:0])};
   end
 
   // STORAGE
-  // Lane l writes rows l and l + 4 only, so each entry takes its data from one lane bus.
+  // Lane l writes the rows r with r mod LANES = l only, so each entry takes its data from one
+  // lane bus.
   for (genvar r = 0; r < 8; r++) begin : g_row
     for (genvar c = 0; c < 8; c++) begin : g_col
       logic a_we;
@@ -74,8 +71,8 @@ module ocsi_regfile (
       logic [47:0] a_q;
       logic [47:0] v_q;
 
-      assign a_we = wr_en[r % 4] & ~wr_sel_v & (wr_half == 1'(r / 4)) & (wr_col == 3'(c));
-      assign v_we = (wr_en[r % 4] & wr_sel_v & (wr_half == 1'(r / 4)) & (wr_col == 3'(c)))
+      assign a_we = wr_en[r % LANES] & ~wr_sel_v & (wr_group == GROUP_W'(r / LANES)) & (wr_col == 3'(c));
+      assign v_we = (wr_en[r % LANES] & wr_sel_v & (wr_group == GROUP_W'(r / LANES)) & (wr_col == 3'(c)))
                     | wr_v_clear
                     | (wr_v_diag & (r == c));
 
@@ -85,11 +82,11 @@ module ocsi_regfile (
       // Entries hold the complement because the library flip-flop has only an inverted output,
       // which then feeds the read multiplexers without an inverter.
       always_ff @(posedge a_clk) begin
-        a_q <= ~wr_word[r % 4];
+        a_q <= ~wr_word[r % LANES];
       end
 
       always_ff @(posedge v_clk) begin
-        v_q <= ~wr_word[r % 4];
+        v_q <= ~wr_word[r % LANES];
       end
 
       assign a_view[r][c] = ~a_q;
@@ -114,8 +111,8 @@ module ocsi_regfile (
         logic set_lower;
         logic fresh_q;
 
-        assign set_upper = wr_en[r % 4] & (wr_half == 1'(r / 4)) & (wr_col == 3'(c));
-        assign set_lower = wr_en[c % 4] & (wr_half == 1'(c / 4)) & (wr_col == 3'(r));
+        assign set_upper = wr_en[r % LANES] & (wr_group == GROUP_W'(r / LANES)) & (wr_col == 3'(c));
+        assign set_lower = wr_en[c % LANES] & (wr_group == GROUP_W'(c / LANES)) & (wr_col == 3'(r));
 
         always_ff @(posedge fresh_clk) begin
           fresh_q <= set_upper | (fresh_q & ~set_lower);
@@ -134,6 +131,7 @@ module ocsi_regfile (
   // copy are both captured, and the fresh-copy flag picks one after the registers.
   logic [2:0] qnt_prow;
   logic [2:0] qnt_pcol;
+  logic [1:0] qnt_lane;
   logic [1:0] qnt_lane_q;
   logic [7:0][2:0] index_map;
   logic map_clk;
@@ -143,50 +141,52 @@ module ocsi_regfile (
 
   always_ff @(posedge map_clk) begin
     for (int k = 0; k < 8; k++) begin
-      index_map[k] <= phys_index(3'(k), rst ? 3'd4 : beams);
+      index_map[k] <= ocsi_pkg::matrix_row(LANES, 4'(k), rst ? 3'd4 : beams);
     end
   end
 
   assign qnt_prow = index_map[qnt_row];
   assign qnt_pcol = index_map[qnt_col];
+  assign qnt_lane = ocsi_pkg::row_lane(LANES, qnt_prow);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       qnt_lane_q <= 2'd0;
     end else if (!eig_active) begin
-      qnt_lane_q <= qnt_prow[1:0];
+      qnt_lane_q <= qnt_lane;
     end
   end
 
   // LANE READ MULTIPLEXERS
-  // Lane l reaches rows l and l + 4 of A and V, and columns l and l + 4 of A. The column
-  // reach returns the conjugate of the mirrored copy when the row copy is stale.
+  // Lane l reaches its own rows of A and V, and the same columns of A. The column reach
+  // returns the conjugate of the mirrored copy when the row copy is stale.
   logic sel_v;
-  logic half;
+  logic [GROUP_W-1:0] group;
   logic raw;
   logic [2:0] col;
-  logic [3:0] lane_en;
+  logic [LANES-1:0] lane_en;
 
   always_comb begin
     if (eig_active) begin
       sel_v = rd_sel_v;
-      half = rd_half;
+      group = rd_group;
       col = rd_col;
       raw = rd_raw;
       lane_en = rd_en;
     end else begin
       sel_v = qnt_sel_v;
-      half = qnt_prow[2];
+      group = GROUP_W'(ocsi_pkg::row_group(LANES, qnt_prow));
       col = qnt_pcol;
       raw = 1'b1;
-      lane_en = 4'b0001 << qnt_prow[1:0];
+      lane_en = LANES'(1) << qnt_lane;
     end
   end
 
-  logic [3:0][47:0] mirror_word;
-  logic [3:0][47:0] row_data;
+  logic [LANES-1:0][47:0] mirror_word;
+  logic [LANES-1:0][47:0] row_data;
 
-  for (genvar l = 0; l < 4; l++) begin : g_rd
+  for (genvar l = 0; l < LANES; l++) begin : g_rd
+    logic [3:0] row_wide;
     logic [2:0] row;
     logic upper_fresh;
     logic own_row;
@@ -196,7 +196,9 @@ module ocsi_regfile (
     logic [47:0] rd_q;
     logic conj_q;
 
-    assign row = {half, 2'(l)};
+    // Group 2 has no row for lane 2 at three lanes, and that lane is never enabled there.
+    assign row_wide = 4'(LANES) * 4'(group) + 4'(l);
+    assign row = (row_wide > 4'd7) ? 3'(l) : row_wide[2:0];
     assign upper_fresh = (row < col) ? fresh[row][col] : fresh[col][row];
     assign own_row = sel_v | raw | (row == col) | ((row < col) == upper_fresh);
     assign row_word = sel_v ? v_view[row][col] : a_view[row][col];
@@ -230,7 +232,7 @@ module ocsi_regfile (
 
   always_ff @(posedge qnt_clk) begin
     qnt_own_q <= qnt_own_d;
-    qnt_mirror_q <= mirror_word[qnt_prow[1:0]];
+    qnt_mirror_q <= mirror_word[qnt_lane];
   end
 
   assign qnt_data = qnt_own_q ? row_data[qnt_lane_q] : conj24(qnt_mirror_q);

@@ -1,5 +1,7 @@
 // Type II CSI codebook searcher, top level.
-module ouidah_csi (
+module ouidah_csi #(
+  parameter int LANES = 4                // complex multiply-accumulate lanes, 3 or 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         hclk,
@@ -43,6 +45,15 @@ module ouidah_csi (
 );
 
   assign scan_out = '0;
+
+  // The single-port bank of a subband takes a read and a write for every two
+  // entries, 136 cycles a PRB at 16 ports, so more lanes than four could not
+  // shorten the PRB time.
+  if ((LANES != 3) && (LANES != 4)) begin : g_lanes_check
+    $fatal(1, "LANES is %0d; the design supports 3 or 4 lanes", LANES);
+  end
+
+  localparam int GROUP_W = (LANES == 4) ? 1 : 2;
 
   // RESETS
   logic rst;
@@ -110,6 +121,7 @@ module ouidah_csi (
   logic [7:0]     issue_entry;
   logic [4:0]     issue_subband;
   logic           issue_first;
+  logic [1:0]     issue_held;
   logic [95:0]    sample_row;
   logic [95:0]    sample_column;
 
@@ -127,7 +139,7 @@ module ouidah_csi (
   logic             beam_first;
   logic             beam_last;
   logic             beam_power_term;
-  logic [3:0][31:0] beam_coef;
+  logic [LANES-1:0][31:0] beam_coef;
   logic             y_write;
   logic [2:0]       y_write_index;
   logic [191:0]     y_write_data;
@@ -139,20 +151,20 @@ module ouidah_csi (
   logic [6:0]       sel_i12;
 
   // LANES
-  logic [3:0]       eig_valid;
-  logic             eig_first;
-  logic             eig_last;
-  logic [4:0]       eig_shift;
-  logic [3:0][47:0] eig_a;
-  logic [3:0][35:0] eig_b;
-  logic [3:0]       op_valid;
-  logic [3:0]       op_first;
-  logic [3:0]       op_last;
-  logic [3:0][4:0]  op_shift;
-  logic [3:0][47:0] op_a;
-  logic [3:0][35:0] op_b;
-  logic [3:0]       lane_result_valid;
-  logic [3:0][55:0] lane_result;
+  logic [LANES-1:0]       eig_valid;
+  logic                   eig_first;
+  logic                   eig_last;
+  logic [4:0]             eig_shift;
+  logic [LANES-1:0][47:0] eig_a;
+  logic [LANES-1:0][35:0] eig_b;
+  logic [LANES-1:0]       op_valid;
+  logic [LANES-1:0]       op_first;
+  logic [LANES-1:0]       op_last;
+  logic [LANES-1:0][4:0]  op_shift;
+  logic [LANES-1:0][47:0] op_a;
+  logic [LANES-1:0][35:0] op_b;
+  logic [LANES-1:0]       lane_result_valid;
+  logic [LANES-1:0][55:0] lane_result;
 
   // EIGEN ENGINE AND ANGLE UNIT
   logic               jac_start;
@@ -164,19 +176,19 @@ module ouidah_csi (
   logic [35:0]        jac_sigma;
   logic signed [23:0] jac_diag_p_out;
   logic signed [23:0] jac_diag_q_out;
-  logic               rf_active;
-  logic [3:0]         rf_rd_en;
-  logic               rf_rd_sel_v;
-  logic               rf_rd_half;
-  logic [2:0]         rf_rd_col;
-  logic               rf_rd_raw;
-  logic [3:0][47:0]   rf_rd_data;
-  logic [3:0]         rf_wr_en;
-  logic               rf_wr_sel_v;
-  logic               rf_wr_half;
-  logic [2:0]         rf_wr_col;
-  logic               rf_wr_track;
-  logic [3:0][55:0]   rf_wr_data;
+  logic                   rf_active;
+  logic [LANES-1:0]       rf_rd_en;
+  logic                   rf_rd_sel_v;
+  logic [GROUP_W-1:0]     rf_rd_group;
+  logic [2:0]             rf_rd_col;
+  logic                   rf_rd_raw;
+  logic [LANES-1:0][47:0] rf_rd_data;
+  logic [LANES-1:0]       rf_wr_en;
+  logic                   rf_wr_sel_v;
+  logic [GROUP_W-1:0]     rf_wr_group;
+  logic [2:0]             rf_wr_col;
+  logic                   rf_wr_track;
+  logic [LANES-1:0][55:0] rf_wr_data;
   logic               rf_wr_v_clear;
   logic               rf_wr_v_diag;
 
@@ -279,7 +291,9 @@ module ouidah_csi (
   );
 
   // INTAKE
-  ocsi_intake u_intake (
+  ocsi_intake #(
+    .LANES (LANES)
+  ) u_intake (
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
@@ -299,6 +313,7 @@ module ouidah_csi (
     .issue_entry       (issue_entry),
     .issue_subband     (issue_subband),
     .issue_first       (issue_first),
+    .issue_held        (issue_held),
     .sample_row        (sample_row),
     .sample_column     (sample_column),
     .y_mode            (y_mode),
@@ -310,7 +325,9 @@ module ouidah_csi (
   );
 
   // COVARIANCE BANKS
-  ocsi_cov_banks u_cov_banks (
+  ocsi_cov_banks #(
+    .LANES (LANES)
+  ) u_cov_banks (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
@@ -319,6 +336,7 @@ module ouidah_csi (
     .issue_entry   (issue_entry),
     .issue_subband (issue_subband),
     .issue_first   (issue_first),
+    .issue_held    (issue_held),
     .lane_result   (lane_result),
     .wb_start      (wb_start),
     .wb_done       (wb_done),
@@ -337,12 +355,15 @@ module ouidah_csi (
   );
 
   // LANES
-  ocsi_opsel u_opsel (
+  ocsi_opsel #(
+    .LANES (LANES)
+  ) u_opsel (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
     .lane_owner      (lane_owner),
     .issue_valid     (issue_valid),
+    .issue_held      (issue_held),
     .sample_row      (sample_row),
     .sample_column   (sample_column),
     .beam_valid      (beam_valid),
@@ -365,7 +386,7 @@ module ouidah_csi (
     .op_b            (op_b)
   );
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     ocsi_lane u_lane (
       .clk          (clk),
       .rst          (rst),
@@ -382,7 +403,9 @@ module ouidah_csi (
   end
 
   // BEAM POWER AND SELECTION
-  ocsi_beam_sel u_beam_sel (
+  ocsi_beam_sel #(
+    .LANES (LANES)
+  ) u_beam_sel (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
@@ -413,7 +436,9 @@ module ouidah_csi (
   );
 
   // EIGEN ENGINE
-  ocsi_regfile u_regfile (
+  ocsi_regfile #(
+    .LANES (LANES)
+  ) u_regfile (
     .clk        (clk),
     .rst        (rst),
     .scan_en    (scan_en),
@@ -421,13 +446,13 @@ module ouidah_csi (
     .eig_active (rf_active),
     .rd_en      (rf_rd_en),
     .rd_sel_v   (rf_rd_sel_v),
-    .rd_half    (rf_rd_half),
+    .rd_group   (rf_rd_group),
     .rd_col     (rf_rd_col),
     .rd_raw     (rf_rd_raw),
     .rd_data    (rf_rd_data),
     .wr_en      (rf_wr_en),
     .wr_sel_v   (rf_wr_sel_v),
-    .wr_half    (rf_wr_half),
+    .wr_group   (rf_wr_group),
     .wr_col     (rf_wr_col),
     .wr_track   (rf_wr_track),
     .wr_data    (rf_wr_data),
@@ -439,7 +464,9 @@ module ouidah_csi (
     .qnt_data   (qnt_data)
   );
 
-  ocsi_eigen u_eigen (
+  ocsi_eigen #(
+    .LANES (LANES)
+  ) u_eigen (
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
@@ -471,13 +498,13 @@ module ouidah_csi (
     .rf_active         (rf_active),
     .rf_rd_en          (rf_rd_en),
     .rf_rd_sel_v       (rf_rd_sel_v),
-    .rf_rd_half        (rf_rd_half),
+    .rf_rd_group       (rf_rd_group),
     .rf_rd_col         (rf_rd_col),
     .rf_rd_raw         (rf_rd_raw),
     .rf_rd_data        (rf_rd_data),
     .rf_wr_en          (rf_wr_en),
     .rf_wr_sel_v       (rf_wr_sel_v),
-    .rf_wr_half        (rf_wr_half),
+    .rf_wr_group       (rf_wr_group),
     .rf_wr_col         (rf_wr_col),
     .rf_wr_track       (rf_wr_track),
     .rf_wr_data        (rf_wr_data),
