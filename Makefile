@@ -2,6 +2,10 @@ DESIGN := ouidah_csi
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build/f1
 PYTHON ?= python3
+
+# Lane count of the design; empty keeps the RTL's default.
+LANES ?=
+LANES_SUFFIX := $(if $(LANES),_lanes$(LANES))
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 
 # SOURCES
@@ -10,7 +14,7 @@ MACRO_MODELS := tb/models/fakeram_256x128.v
 CELL_MODELS := $(BUILD)/models/cells.v
 
 # SYNTHESIS OUTPUT
-SYNTH_DIR := build/synth
+SYNTH_DIR := build/synth$(LANES_SUFFIX)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 
@@ -23,7 +27,8 @@ model-test:
 	$(PYTHON) -m pytest -q tests model/tests
 
 bench: $(CELL_MODELS)
-	$(PYTHON) scripts/run_bench.py --build $(BUILD)/bench $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS))
+	$(PYTHON) scripts/run_bench.py --build $(BUILD)/bench$(LANES_SUFFIX) $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS)) \
+	  $(if $(LANES),--lanes $(LANES))
 
 signoff-quick:
 	signoff run $(CONFIG) --only lock,design,bench
@@ -32,7 +37,7 @@ coverage-mutants:
 	signoff run $(CONFIG) --only coverage,mutants -j 4 --out build/signoff/$(DESIGN).mutants
 
 lint: $(CELL_MODELS)
-	verilator --lint-only --top-module $(DESIGN) $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
+	verilator --lint-only --top-module $(DESIGN) $(if $(LANES),-GLANES=$(LANES)) $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
 
 # The clock gate that the RTL instantiates needs a model for Verilator.
 $(CELL_MODELS): scripts/cell_models.py

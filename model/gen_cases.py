@@ -215,8 +215,11 @@ def case_words(cfg, occasions):
                 last = int(k == len(result.reports) - 1)
                 reports.append(data | first << 64 | last << 65)
 
-        latency = om.latency_cycles(cfg)
-        words.append(occasion.flags << 96 | latency << 64 | len(reports) << 32 | len(beats))
+        # Occasion word: beats, report beats, the latency at four lanes, the
+        # flags in 103:96 and the latency at three lanes in 127:104.
+        latency4 = om.latency_cycles(cfg, 4)
+        latency3 = om.latency_cycles(cfg, 3)
+        words.append(latency3 << 104 | occasion.flags << 96 | latency4 << 64 | len(reports) << 32 | len(beats))
         words += beats
         words += reports
     return words

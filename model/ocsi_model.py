@@ -856,19 +856,54 @@ def report_beats(occasion, framing_error=0):
 # LATENCY
 
 ANGLE_CYCLES = 23      # angle unit, start to rotation factors
+LANE_COUNTS = (3, 4)   # lane counts that the RTL supports
 
 
-def eigen_cycles(cfg):
+def check_lanes(lanes):
+    if lanes not in LANE_COUNTS:
+        raise ValueError(f"{lanes} lanes: the design supports {LANE_COUNTS}")
+
+
+def ceil_div(a, b):
+    return -(-a // b)
+
+
+def entry_cycles(cfg, lanes):
+    """Cycles of one PRB's 4E products on the lanes, and the stage that adds split entries."""
+    return ceil_div(4 * cfg.entries, lanes) + (0 if lanes == 4 else 1)
+
+
+def beam_row(lanes, pol, beam):
+    if beam < lanes:
+        return lanes * pol + beam
+    return 2 * lanes + 2 * (beam - lanes) + pol
+
+
+def update_cycles(cfg, lanes):
+    """A rotation update takes 8 cycles for each group of LANES register-file rows in use."""
+    rows = [beam_row(lanes, pol, beam) for pol in range(2) for beam in range(cfg.beams)]
+    groups = max(rows) // lanes + 1
+    return 8 * groups
+
+
+def rotation_cycles(cfg, lanes):
+    """Rotation loop period: the angle unit, or the update and the next pivot read."""
+    return max(ANGLE_CYCLES + 1, update_cycles(cfg, lanes) + 3)
+
+
+def eigen_cycles(cfg, lanes=4):
     m, n = cfg.m, cfg.n
     rotations = 3 * (m - 1) * m // 2
     boundary_waits = 184 if m == 4 else 0
-    return 4 * n * n + 2 * m * n + 52 + rotations * (ANGLE_CYCLES + 1) + boundary_waits
+    projection = ceil_div(cfg.beams, lanes) * (4 * n * n + 2 * m * n)
+    return (projection + 60 + (rotations - 1) * rotation_cycles(cfg, lanes)
+            + update_cycles(cfg, lanes) + boundary_waits)
 
 
-def beam_power_cycles(cfg):
+def beam_power_cycles(cfg, lanes=4):
     n = cfg.n
-    passes = cfg.grid_beams // 4 + n // 4
-    return passes * (n + 2 * n * n + 4 * n) + cfg.beams * n + n * n // 4 + 38
+    passes = ceil_div(cfg.grid_beams, lanes) + ceil_div(n, lanes)
+    return passes * (lanes * n // 4 + 2 * n * n + 4 * n) + cfg.beams * n + n * n // 4 + 38
 
 
 def quant_cycles(cfg, wideband):
@@ -879,12 +914,19 @@ def quant_cycles(cfg, wideband):
     return m + 3 + rank * (8 * m + 15) + assignment
 
 
-def latency_cycles(cfg):
+def latency_cycles(cfg, lanes=4):
     """Cycles from the last estimate beat to the rise of rpt_valid."""
+    check_lanes(lanes)
     ports = cfg.ports
     words = cfg.entries // 2
     sum_pass = max(cfg.num_subbands + 1, 3)
-    wideband = (cfg.entries + (words + 1) * sum_pass + ports + beam_power_cycles(cfg)
-                + eigen_cycles(cfg) + quant_cycles(cfg, True))
-    subband = ports + 8 + eigen_cycles(cfg) + quant_cycles(cfg, False)
+    wideband = (entry_cycles(cfg, lanes) + (words + 1) * sum_pass + ports + beam_power_cycles(cfg, lanes)
+                + eigen_cycles(cfg, lanes) + quant_cycles(cfg, True))
+    subband = ports + 8 + eigen_cycles(cfg, lanes) + quant_cycles(cfg, False)
     return wideband + cfg.num_subbands * subband + 27
+
+
+def prb_cycles(cfg, lanes=4):
+    """Cycles per PRB with est_valid held high."""
+    check_lanes(lanes)
+    return ceil_div(4 * cfg.entries, lanes)

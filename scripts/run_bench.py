@@ -15,6 +15,7 @@ def run():
     parser.add_argument("--build", required=True, help="folder for the Verilator build")
     parser.add_argument("--model", action="append", default=[], help="model of a macro or kit cell")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--lanes", type=int, help="lane count passed to the design, else its default")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -25,6 +26,8 @@ def run():
     # BUILD
     include = [f"-I{folder}" for folder in (design.get("inc") or []) + (bench.get("inc") or [])]
     defines = [f"-D{name}" for name in (design.get("defines") or []) + (bench.get("defines") or [])]
+    if args.lanes is not None:
+        defines.append(f"-DBENCH_LANES={args.lanes}")
     command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", bench["top"], "--Mdir", str(build / "obj"), "-o", "bench",
                "--timescale", bench.get("timescale") or "1ns/1ps",

@@ -19,7 +19,13 @@ module ouidah_csi_tb;
   localparam int FRAME_ERR = 3;
   localparam int OCCASION_PERIOD = 85000;  // clk cycles between occasions of a power workload
   localparam int WINDOW_OCCASIONS = 2;
+  // A build for another lane count than the design's default defines
+  // BENCH_LANES, which the bench passes to the design.
+`ifdef BENCH_LANES
+  localparam int LANES = `BENCH_LANES;
+`else
   localparam int LANES = 4;
+`endif
   localparam int PRB_LANE_LIMIT = 546;
   localparam real HCLK_PERIOD = 2.5;
   localparam real HCLK_OFFSET = 0.731;
@@ -74,7 +80,11 @@ module ouidah_csi_tb;
   // One slave on the bus, so the bus ready is its own.
   assign ahb_hready = ahb_hreadyout;
 
+`ifdef BENCH_LANES
+  ouidah_csi #(.LANES(LANES)) dut (
+`else
   ouidah_csi dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .hclk         (hclk),
@@ -196,8 +206,8 @@ module ouidah_csi_tb;
       occ_header[k] = index;
       occ_beats[k] = int'(case_mem[index][31:0]);
       occ_reports[k] = int'(case_mem[index][63:32]);
-      occ_latency[k] = int'(case_mem[index][95:64]);
-      occ_flags[k] = int'(case_mem[index][127:96]);
+      occ_latency[k] = int'((LANES == 3) ? case_mem[index][127:104] : case_mem[index][95:64]);
+      occ_flags[k] = int'(case_mem[index][103:96]);
       if (occ_reports[k] != 0 && occ_reports[k] != 2 + case_subbands)
         fail($sformatf("occasion %0d lists %0d report beats, the configuration gives %0d", k, occ_reports[k], 2 + case_subbands));
       if (occ_reports[k] != 0 && (case_mem[index + 1 + occ_beats[k]][64] !== 1'b1

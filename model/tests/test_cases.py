@@ -52,7 +52,7 @@ def parse(words):
     for _ in range(occasions):
         header = words[position]
         beats_count, reports_count = header & 0xFFFFFFFF, (header >> 32) & 0xFFFFFFFF
-        flags = header >> 96
+        flags = (header >> 96) & 0xFF
         beats = words[position + 1:position + 1 + beats_count]
         reports = words[position + 1 + beats_count:position + 1 + beats_count + reports_count]
         position += 1 + beats_count + reports_count
@@ -95,6 +95,37 @@ def check_case(words):
             assert (word >> 64) & 1 == int(k == 0)
             assert (word >> 65) & 1 == int(k == len(reports) - 1)
             assert word >> 66 == 0
+
+
+def case_latencies(words):
+    cfg, grid, occasions = parse(words)
+    position = 1 + len(grid)
+    found = []
+    for _, beats, reports in occasions:
+        header = words[position]
+        found.append(((header >> 64) & 0xFFFFFFFF, header >> 104))
+        position += 1 + len(beats) + len(reports)
+    return cfg, found
+
+
+def check_latencies(words):
+    cfg, found = case_latencies(words)
+    for four, three in found:
+        assert four == om.latency_cycles(cfg, 4)
+        assert three == om.latency_cycles(cfg, 3)
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_case_latency_at_each_lane_count(name):
+    check_latencies(read_words(REPOSITORY / "tests" / "cases" / f"{name}.hex"))
+
+
+def test_latency_check_fails_on_wrong_three_lane_latency():
+    words = read_words(REPOSITORY / "tests" / "cases" / "full.hex")
+    _, grid, _ = parse(words)
+    words[1 + len(grid)] ^= 1 << 104
+    with pytest.raises(AssertionError):
+        check_latencies(words)
 
 
 @pytest.mark.parametrize("name", NAMES)
