@@ -38,7 +38,12 @@ set_dont_use {
 set_thread_count 4
 
 # DESIGN
-read_rtl -top ouidah_csi {*}$sources
+# LANES in the environment, when set, overrides the top's lane count.
+set parameters {}
+if {[info exists env(LANES)] && $env(LANES) ne ""} {
+    lappend parameters -parameter LANES=$env(LANES)
+}
+read_rtl -top ouidah_csi {*}$parameters {*}$sources
 set_reset_inputs {rst_n hresetn}
 
 # Registers keep their names, polarity and count, so that the netlist pairs

@@ -1,10 +1,11 @@
 GATESYN := gatesyn
 
 # SYNTHESIS
-# The script takes its output folder, the functional constraints and the RTL in order.
+# The script takes its output folder, the functional constraints and the RTL in order,
+# and the lane count from LANES in the environment.
 $(SYNTH_NETLIST): tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 	mkdir -p $(SYNTH_DIR)
-	TMPDIR=/tmp $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	LANES=$(LANES) TMPDIR=/tmp $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(ERROR|Warning)|FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true
 
