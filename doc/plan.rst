@@ -131,12 +131,15 @@ another subband's eigenvectors, only on the kept wideband results.
 Datapath
 --------
 
-Four complex multiply-accumulate lanes (``LANES`` = 4) serve every step that
-multiplies. Each lane takes a 24-bit complex operand A and an 18-bit complex
-operand B, forms the exact product, accumulates in 48 bits and returns
-``sat28(rnd(sum, shift))`` five cycles after the last term. The operand
-select in front of the lanes chooses the source for each step and holds the
-operands of an idle lane, whose pipeline is clock-gated.
+``LANES`` complex multiply-accumulate lanes serve every step that multiplies.
+The count is a parameter of ``ouidah_csi`` and may be 3 or 4 (default 4); an
+elaboration check refuses any other value. Each lane takes a 24-bit complex
+operand A and an 18-bit complex operand B, forms the exact product,
+accumulates in 48 bits and returns ``sat28(rnd(sum, shift))`` five cycles
+after the last term. The operand select in front of the lanes chooses the
+source for each step and holds the operands of an idle lane, whose pipeline
+is clock-gated. Every sum is exact before its stated rounding, so the report
+does not depend on the lane count, only the cycle counts do.
 
 .. list-table::
    :header-rows: 1
@@ -145,32 +148,49 @@ operands of an idle lane, whose pipeline is clock-gated.
      - Lane use
      - Rate
    * - intake
-     - lane a forms ``h[i][a] conj(h[j][a])``; the four products are added
-       into the entry
-     - one entry a cycle, 136 cycles a PRB at 16 ports
+     - the 4E products ``h[i][a] conj(h[j][a])`` of a PRB form one stream in
+       entry and antenna order, ``LANES`` a cycle; at four lanes lane a takes
+       antenna a of one entry, at three lanes an entry can span two cycles
+       and its two partial sums are added in a stage of their own
+     - one PRB every ceil(4E / ``LANES``) cycles: 136 and 36 at four lanes,
+       182 and 48 at three (16 and 8 ports)
    * - beam power
      - lane l holds one grid beam; the normalized wideband covariance is
-       streamed to all four
-     - four beams a pass
+       streamed to all lanes
+     - ``LANES`` beams a pass: ceil(NB / ``LANES``) passes over the grid
+       and ceil(N / ``LANES``) over the chosen group, the last of each
+       partly idle
    * - projection
-     - lane l holds chosen beam l; Y rows and then C columns
-     - 4N^2 cycles for Y, 2MN for C
+     - each lane holds one chosen beam; Y rows and then C columns
+     - ceil(L / ``LANES``) passes of 4N^2 cycles for Y and 2MN for C
    * - rotation update
      - two-term products ``c x + conj(sigma) y`` for the rows of A and V
        that each lane owns
-     - 24 cycles a rotation with the next angle overlapped
+     - 8 cycles for each group of ``LANES`` rows in use; one rotation every
+       24 cycles, 27 at three lanes with L = 4
 
 - The sample buffer holds one PRB (P slots of 96 bits). Entries issue in
   row-major order of the upper triangle, and slot i is free again after entry
   (i, P-1), so the next PRB's beats load while the last entries of this one
-  issue and no PRB waits for its beats when ``est_valid`` is held high.
-- A subband's read-modify-write keeps its bank busy in every cycle (one read
-  and one write every two cycles, two entries a word), which is why the
+  issue and no PRB waits for its beats when ``est_valid`` is held high. At
+  three lanes the operand select keeps a copy of the last antennas of the
+  entry that spans into the next cycle.
+- A subband's read-modify-write takes one read and one write of its bank for
+  every two entries (two entries a word), 136 bank cycles a PRB at 16 ports.
+  At four lanes this keeps the bank busy in every cycle, which is why the
   wideband covariance is formed after the last beat and not during intake.
-- Lane l owns rows l and l+4 of A and V in the register file and writes only
-  those rows, so each entry takes its data from one lane. Only one copy of
-  each Hermitian pair is rewritten by a rotation; a flag per pair marks which
-  copy is current, and the other is read through the conjugate.
+- More than four lanes are not offered. Five lanes would need one PRB every
+  ceil(544 / 5) = 109 cycles and six every 91, but a PRB's read-modify-writes
+  hold its bank for 136 cycles, so they would miss the intake goal without
+  another memory map.
+- Lane l owns the rows r of A and V with r mod ``LANES`` = l and writes only
+  those rows, so each entry takes its data from one lane. Beam l of
+  polarization t lies in row ``LANES`` t + l, and at three lanes beam 3 lies
+  in row 6 + t, so the rows of one projection pass and polarization form one
+  group of ``LANES`` rows. At four lanes lane l holds beam l of both
+  polarizations. Only one copy of each Hermitian pair is rewritten by a
+  rotation; a flag per pair marks which copy is current, and the other is
+  read through the conjugate.
 - During the projection the register file also holds Y (P x 2L entries):
   the rows of the first polarization in the A area and those of the second in
   the V area.
@@ -420,40 +440,64 @@ Latency
 
 The latency runs from the cycle in which the occasion's last beat transfers
 to the cycle in which ``rpt_valid`` rises. Every step's cycle count depends on
-the configuration only. With P ports, N = P/2, E = P(P+1)/2 entries,
-W = E/2 words, NB grid beams, M = 2L, rank R and S subbands::
+the configuration and the lane count only. With P ports, N = P/2,
+E = P(P+1)/2 entries, W = E/2 words, NB grid beams, M = 2L, rank R and
+S subbands::
 
-    latency  = E + (W + 1) T_sum + P + T_beam + T_eig + T_quant_wb
-               + S (P + 8 + T_eig + T_quant_sb) + 27
+    latency   = T_entries + (W + 1) T_sum + P + T_beam + T_eig + T_quant_wb
+                + S (P + 8 + T_eig + T_quant_sb) + 27
 
-    T_sum    = max(S + 1, 3)
-    T_beam   = (NB/4 + N/4) (N + 2 N^2 + 4 N) + L N + N^2/4 + 38
-    T_eig    = 4 N^2 + 2 M N + 52 + 3 M (M - 1)/2 (T_angle + 1) + T_wait
-    T_angle  = 23
-    T_wait   = 184 at M = 4, else 0
+    T_entries = ceil(4E / LANES), plus 1 at three lanes
+    T_sum     = max(S + 1, 3)
+    T_beam    = (ceil(NB / LANES) + ceil(N / LANES)) (LANES N/4 + 2 N^2 + 4 N)
+                + L N + N^2/4 + 38
+    T_eig     = ceil(L / LANES) (4 N^2 + 2 M N) + 60
+                + (3 M (M - 1)/2 - 1) T_rot + T_upd + T_wait
+    T_upd     = 24 at three lanes with L = 4, else 16
+    T_rot     = max(T_angle + 1, T_upd + 3)
+    T_angle   = 23
+    T_wait    = 184 at M = 4, else 0
     T_quant_wb = M + 4 + R (11 M + 6)
     T_quant_sb = M + 3 + R (8 M + 15) + (16 M + 27 at R = 2)
 
-The terms are, in order: the last PRB's entries, the wideband sum, the
-normalization of the wideband covariance, beam power and selection, the
-wideband eigenvectors and their quantization, then per subband its
-normalization, eigenvectors and quantization. The rotation loop takes
-T_angle + 1 = 24 cycles per rotation: the pivot read and the 23 cycles of the
-angle unit, with the previous update running alongside. At M = 4 each round
-boundary adds a wait of 23 cycles, because the next pivots share an index
-with the last update.
+The terms are, in order: the last PRB's products (and at three lanes the
+stage that adds an entry's partial sums), the wideband sum, the normalization
+of the wideband covariance, beam power and selection, the wideband
+eigenvectors and their quantization, then per subband its normalization,
+eigenvectors and quantization. Beam power takes LANES N/4 cycles to load each
+pass's coefficients and 2N^2 + 4N for its terms.
+
+The rotation loop takes T_rot cycles per rotation and the last rotation ends
+with its update of T_upd cycles. An update takes 8 cycles for each group of
+``LANES`` register-file rows in use: two groups at four lanes, and three at
+three lanes with L = 4, where rows 6 and 7 form the third. Normally the loop
+is set by the pivot read and the 23 cycles of the angle unit, 24 cycles, with
+the previous update running alongside. An update of 24 cycles and the next
+pivot read share the register file's read ports, so at three lanes with
+L = 4 the loop takes 27 cycles. That update keeps its own copy of c and
+sigma, so the next angle starts while it runs. At M = 4 each round boundary
+adds a wait of 23 cycles, because the next pivots share an index with the
+last update.
+
+The bench checks every run against this formula at the design's lane count.
+The figures below are those of its runs ``test=full`` and ``test=partial`` at
+commit c500094, built by ``make bench`` and ``make bench LANES=3``.
 
 .. list-table::
    :header-rows: 1
 
    * - Configuration
-     - Latency (cycles)
+     - Latency at four lanes (cycles)
+     - Latency at three lanes (cycles)
    * - 4x2, L = 4, rank 2, 18 subbands (full load)
      - 60,340
+     - 74,490
    * - 2x2, L = 4, rank 1, 9 subbands (partial load)
      - 24,223
+     - 28,426
 
-The full-load figure is 71% of the 85,000-cycle limit.
+The full-load figure is 71% of the 85,000-cycle limit at four lanes and 88%
+at three.
 
 Configuration copy
 ------------------
