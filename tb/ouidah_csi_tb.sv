@@ -779,12 +779,18 @@ module ouidah_csi_tb;
 
   task automatic check_prb_cycles(occasion_run run);
     int prbs;
+    int expected;
     longint per_prb;
     prbs = run.beats / case_ports;
     if (prbs < 2 || run.prb0_end_cycle < 0 || run.last_beat_cycle < 0) return;
     per_prb = (run.last_beat_cycle - run.prb0_end_cycle + longint'(prbs) - 2) / (longint'(prbs) - 1);
     $display("occasion %0d: %0d PRBs, %0d cycles per PRB after the first", run.index, prbs, per_prb);
     if (per_prb > prb_cycles_max) prb_cycles_max = per_prb;
+    // the lanes take the 4E products of a PRB, LANES a cycle
+    expected = (2 * case_ports * (case_ports + 1) + LANES - 1) / LANES;
+    if (per_prb != longint'(expected))
+      fail($sformatf("occasion %0d takes %0d cycles per PRB, expected %0d at %0d lanes", run.index, per_prb, expected,
+                     LANES));
   endtask
 
   task automatic busy_probe(occasion_run run);
