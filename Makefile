@@ -3,6 +3,10 @@ CONFIG := signoff/$(DESIGN).toml
 BUILD := build/f1
 PYTHON ?= python3
 MUTANT_JOBS ?= 4
+
+# Lane count of the design; empty keeps the RTL's default.
+LANES ?=
+LANES_SUFFIX := $(if $(LANES),_lanes$(LANES))
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 
 # SOURCES
@@ -11,7 +15,7 @@ MACRO_MODELS := tb/models/fakeram_256x128.v
 CELL_MODELS := $(BUILD)/models/cells.v
 
 # SYNTHESIS OUTPUT
-SYNTH_DIR := build/synth
+SYNTH_DIR := build/synth$(LANES_SUFFIX)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 
@@ -24,7 +28,8 @@ model-test:
 	$(PYTHON) -m pytest -q tests model/tests
 
 bench: $(CELL_MODELS)
-	$(PYTHON) scripts/run_bench.py --build $(BUILD)/bench $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS))
+	$(PYTHON) scripts/run_bench.py --build $(BUILD)/bench$(LANES_SUFFIX) $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS)) \
+	  $(if $(LANES),--lanes $(LANES))
 
 signoff-quick:
 	signoff run $(CONFIG) --only lock,design,bench
@@ -33,7 +38,7 @@ coverage-mutants:
 	signoff run $(CONFIG) --only coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/$(DESIGN).mutants
 
 lint: $(CELL_MODELS)
-	verilator --lint-only --top-module $(DESIGN) $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
+	verilator --lint-only --top-module $(DESIGN) $(if $(LANES),-GLANES=$(LANES)) $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
 
 # The clock gate that the RTL instantiates needs a model for Verilator.
 $(CELL_MODELS): scripts/cell_models.py

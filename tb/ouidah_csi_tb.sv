@@ -19,7 +19,13 @@ module ouidah_csi_tb;
   localparam int FRAME_ERR = 3;
   localparam int OCCASION_PERIOD = 85000;  // clk cycles between occasions of a power workload
   localparam int WINDOW_OCCASIONS = 2;
+  // A build for another lane count than the design's default defines
+  // BENCH_LANES, which the bench passes to the design.
+`ifdef BENCH_LANES
+  localparam int LANES = `BENCH_LANES;
+`else
   localparam int LANES = 4;
+`endif
   localparam int PRB_LANE_LIMIT = 546;
   localparam real HCLK_PERIOD = 2.5;
   localparam real HCLK_OFFSET = 0.731;
@@ -74,7 +80,11 @@ module ouidah_csi_tb;
   // One slave on the bus, so the bus ready is its own.
   assign ahb_hready = ahb_hreadyout;
 
+`ifdef BENCH_LANES
+  ouidah_csi #(.LANES(LANES)) dut (
+`else
   ouidah_csi dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .hclk         (hclk),
@@ -196,8 +206,8 @@ module ouidah_csi_tb;
       occ_header[k] = index;
       occ_beats[k] = int'(case_mem[index][31:0]);
       occ_reports[k] = int'(case_mem[index][63:32]);
-      occ_latency[k] = int'(case_mem[index][95:64]);
-      occ_flags[k] = int'(case_mem[index][127:96]);
+      occ_latency[k] = int'((LANES == 3) ? case_mem[index][127:104] : case_mem[index][95:64]);
+      occ_flags[k] = int'(case_mem[index][103:96]);
       if (occ_reports[k] != 0 && occ_reports[k] != 2 + case_subbands)
         fail($sformatf("occasion %0d lists %0d report beats, the configuration gives %0d", k, occ_reports[k], 2 + case_subbands));
       if (occ_reports[k] != 0 && (case_mem[index + 1 + occ_beats[k]][64] !== 1'b1
@@ -769,12 +779,18 @@ module ouidah_csi_tb;
 
   task automatic check_prb_cycles(occasion_run run);
     int prbs;
+    int expected;
     longint per_prb;
     prbs = run.beats / case_ports;
     if (prbs < 2 || run.prb0_end_cycle < 0 || run.last_beat_cycle < 0) return;
     per_prb = (run.last_beat_cycle - run.prb0_end_cycle + longint'(prbs) - 2) / (longint'(prbs) - 1);
     $display("occasion %0d: %0d PRBs, %0d cycles per PRB after the first", run.index, prbs, per_prb);
     if (per_prb > prb_cycles_max) prb_cycles_max = per_prb;
+    // the lanes take the 4E products of a PRB, LANES a cycle
+    expected = (2 * case_ports * (case_ports + 1) + LANES - 1) / LANES;
+    if (per_prb != longint'(expected))
+      fail($sformatf("occasion %0d takes %0d cycles per PRB, expected %0d at %0d lanes", run.index, per_prb, expected,
+                     LANES));
   endtask
 
   task automatic busy_probe(occasion_run run);
