@@ -88,7 +88,7 @@ WORKLOADS := full partial idle
 
 signoff: final views scan-flush xcheck final-checks
 	signoff run $(CONFIG) --out build/signoff/$(DESIGN)
-	$(MAKE) power-ratio
+	$(MAKE) -j 3 power-ratio
 
 signoff-record: final views
 	signoff run $(CONFIG) --record --out build/signoff/$(DESIGN)
@@ -97,10 +97,14 @@ final-checks: final
 	$(PYTHON) scripts/vt_share.py $(FINAL_NETLIST)
 	$(PYTHON) scripts/clock_gating.py $(FINAL_NETLIST)
 
-power-reports: final
-	for workload in $(WORKLOADS); do \
-	  signoff run $(CONFIG) --only power -D workload=test=$$workload --out $(POWER_DIR)/$$workload || exit 1; \
-	done
+# One rule a workload, so that make -j runs them side by side
+.DELETE_ON_ERROR:
+POWER_REPORTS := $(foreach workload,$(WORKLOADS),$(POWER_DIR)/$(workload)/report.json)
+
+power-reports: $(POWER_REPORTS)
+
+$(POWER_DIR)/%/report.json: $(FLOW_RESULTS)/6_final.gds
+	signoff run $(CONFIG) --only power -D workload=test=$* --out $(POWER_DIR)/$*
 
 power-ratio: power-reports
 	$(PYTHON) scripts/power_ratio.py $(foreach workload,$(WORKLOADS),--$(workload) $(POWER_DIR)/$(workload)/report.json)

@@ -86,6 +86,7 @@ export PRE_GLOBAL_ROUTE_TCL   = flow/shift_mode.tcl
 
 # FROZEN OUTLINE
 # Computed by flow/floorplan.tcl at 54% starting utilization from the
-# synthesized netlist of run place-01, and fixed from the first full pass on.
-export DIE_AREA               = 0 0 250.830 158.490
-export CORE_AREA              = 2.160 2.160 248.670 156.330
+# three-lane synthesized netlist of run lanes-01 (10,022.1 um2 of cells and
+# 9,831.4 um2 of macros), with the die at 1.6:1, and fixed from then on.
+export DIE_AREA               = 0 0 247.968 154.980
+export CORE_AREA              = 2.160 2.160 245.808 152.820

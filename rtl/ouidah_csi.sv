@@ -1,6 +1,6 @@
 // Type II CSI codebook searcher, top level.
 module ouidah_csi #(
-  parameter int LANES = 4                // complex multiply-accumulate lanes, 3 or 4
+  parameter int LANES = 3                // complex multiply-accumulate lanes, 3 or 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

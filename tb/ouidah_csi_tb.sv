@@ -17,14 +17,14 @@ module ouidah_csi_tb;
   localparam int BUSY = 1;
   localparam int GRID_ERR = 2;
   localparam int FRAME_ERR = 3;
-  localparam int OCCASION_PERIOD = 85000;  // clk cycles between occasions of a power workload
+  localparam int OCCASION_PERIOD = 102000;  // clk cycles between occasions of a power workload, 120 us
   localparam int WINDOW_OCCASIONS = 2;
   // A build for another lane count than the design's default defines
   // BENCH_LANES, which the bench passes to the design.
 `ifdef BENCH_LANES
   localparam int LANES = `BENCH_LANES;
 `else
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 `endif
   localparam int PRB_LANE_LIMIT = 546;
   localparam real HCLK_PERIOD = 2.5;
@@ -1621,7 +1621,7 @@ module ouidah_csi_tb;
     longint replays;
     occasion_cycles = 0;
     for (int k = 0; k < occasions; k++)
-      occasion_cycles += longint'(occ_beats[k] / case_ports) * 150
+      occasion_cycles += longint'(occ_beats[k] / case_ports) * 200
                          + (occ_latency[k] > 0 ? longint'(occ_latency[k]) + 5000 : 90000);
     if (occasions > 0) occasion_cycles /= longint'(occasions);
     replays = longint'(occasions);
