@@ -61,7 +61,15 @@ module ocsi_regfile #(
 
   // STORAGE
   // Lane l writes the rows r with r mod LANES = l only, so each entry takes its data from one
-  // lane bus.
+  // lane bus. The entry gates hang below one gate that opens only in a cycle with a write, so
+  // that between occasions the clock stops above the 128 entry gates as well.
+  logic store_en;
+  logic store_clk;
+
+  assign store_en = (|wr_en) | wr_v_clear | wr_v_diag;
+
+  ocsi_icg u_icg_store (.clk(clk), .enable(store_en), .test_enable(scan_en), .gated_clk(store_clk));
+
   for (genvar r = 0; r < 8; r++) begin : g_row
     for (genvar c = 0; c < 8; c++) begin : g_col
       logic a_we;
@@ -76,8 +84,8 @@ module ocsi_regfile #(
                     | wr_v_clear
                     | (wr_v_diag & (r == c));
 
-      ocsi_icg u_icg_a (.clk(clk), .enable(a_we), .test_enable(scan_en), .gated_clk(a_clk));
-      ocsi_icg u_icg_v (.clk(clk), .enable(v_we), .test_enable(scan_en), .gated_clk(v_clk));
+      ocsi_icg u_icg_a (.clk(store_clk), .enable(a_we), .test_enable(scan_en), .gated_clk(a_clk));
+      ocsi_icg u_icg_v (.clk(store_clk), .enable(v_we), .test_enable(scan_en), .gated_clk(v_clk));
 
       // Entries hold the complement because the library flip-flop has only an inverted output,
       // which then feeds the read multiplexers without an inverter.
