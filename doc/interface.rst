@@ -344,11 +344,26 @@ word or with ERROR when it refused.
   copied the chosen beams' coefficients out of the table. A write that is
   pending in the cycle in which a first beat is accepted is refused, because
   the beat was offered before the write arrived.
-- With ``clk`` at 850 MHz and ``hclk`` at 400 MHz, a slice-3 write that the
-  core writes ends with OKAY 6 ``hclk`` cycles after its data phase starts,
-  or 7 when a synchronizer resolves late: the request takes three to four
-  ``clk`` cycles through the core's synchronizer and decision, which always
-  falls within two ``hclk`` periods.
+- The length of a slice-3 write that reaches the core follows from the phase
+  of the two clocks. Let t0 be the rising edge of ``hclk`` that samples its
+  address phase. The request is launched at t0 + Thclk, the core samples it
+  at the first rising edge of ``clk`` after the launch (c), and the core's
+  answer leaves at c + 3 Tclk. With h the first rising edge of ``hclk`` after
+  c + 3 Tclk, the write ends with OKAY at h + 3 Thclk when the core wrote the
+  word, and with ERROR at h + 4 Thclk when it refused it. Counted from t0,
+  that is (h - t0) / Thclk + 3 ``hclk`` cycles for OKAY and one more for
+  ERROR.
+- With ``clk`` at 850 MHz and ``hclk`` at 400 MHz, c + 3 Tclk falls 3.53 to
+  4.70 ns after the launch, so h is always the third ``hclk`` edge after t0.
+  Every slice-3 write that the core writes therefore takes exactly 6 ``hclk``
+  cycles, and every one that it refuses takes 7, for any phase of the clocks.
+  The answer leaves at least 0.29 ns, less the flop delays, before the next
+  ``hclk`` edge, so a late synchronizer adds no cycle. The request
+  synchronizer can only resolve late when c falls just after the launch, and
+  the answer then leaves as in the latest case above.
+- The crossing is idle again at most two ``hclk`` cycles after a slice-3
+  write ends. A slice-3 write whose address phase is sampled earlier is
+  launched one cycle after the crossing is idle instead of at t0 + Thclk.
 - A refused write changes nothing in the table and sets STATUS.GRID_ERR.
 - A slice-3 write while the core is in reset, as the fabric side sees it,
   gets ERROR at once.

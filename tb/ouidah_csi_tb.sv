@@ -27,8 +27,10 @@ module ouidah_csi_tb;
   localparam int RESET_SETTLE = 5;         // edges after a reset falls before outputs are judged
   localparam int COPY_WAIT = 64;           // hclk cycles allowed for a configuration copy
   localparam int AHB_WAIT_LIMIT = 2000;
-  localparam int COMMIT_WAITS_MIN = 6;     // hclk cycles to the end of a slice-3 write answered by the core
-  localparam int COMMIT_WAITS_MAX = 7;
+  localparam real HCLK_FIRST_EDGE = HCLK_OFFSET + HCLK_PERIOD / 2.0;
+  localparam int COMMIT_ANSWER_EDGES = 3;  // clk edges from the core's first sample of a commit to its answer
+  localparam real EDGE_MARGIN = 0.001;     // ns within which a clk and an hclk edge count as coincident
+  localparam real RESET_QUIET_NS = 25.0;   // commits this soon after a reset change are not timed
   localparam int BEAT_WAIT_LIMIT = 20000;
   localparam int FIRST_BEAT_WAIT_LIMIT = 200000;
   localparam int MAX_ERRORS = 10;
@@ -277,6 +279,7 @@ module ouidah_csi_tb;
   bit ahb_check_on = 0;
   longint ahb_address_count = 0;
   longint ahb_address_hcycle = 0;
+  real ahb_address_ns = 0.0;
   longint ahb_done_hcycle = 0;
   int latency_max = -1;
   int latency_reference = -1;
@@ -476,6 +479,7 @@ module ouidah_csi_tb;
     end while (ahb_hready !== 1'b1);
     ahb_address_count++;
     ahb_address_hcycle = hcycle;
+    ahb_address_ns = $realtime;
     #(hclk_skew);
 
     // Data phase
@@ -509,12 +513,65 @@ module ouidah_csi_tb;
     rdata = ahb_hrdata;
     ahb_done_hcycle = hcycle;
     ahb_busy = 0;
-    if (write && addr >= ADDR_GRID && addr[3:2] == 2'd3 && status == AHB_OKAY) begin
-      commit_waits_min = (commit_waits_min < 0 || waits < commit_waits_min) ? waits : commit_waits_min;
-      commit_waits_max = waits > commit_waits_max ? waits : commit_waits_max;
-      if (waits < COMMIT_WAITS_MIN || waits > COMMIT_WAITS_MAX)
-        fail($sformatf("grid commit took %0d hclk cycles, not %0d to %0d", waits, COMMIT_WAITS_MIN, COMMIT_WAITS_MAX));
+    if (write && addr >= ADDR_GRID && addr[3:2] == 2'd3 && size == 3'd2)
+      check_commit_time(ahb_address_ns, waits, status);
+  endtask
+
+  // GRID COMMIT TIMING
+  // The count follows from the phase of the two clocks, as the interface gives it. Commits
+  // near a reset change are left out and counted, and so are commits whose edges coincide.
+  int commits_timed = 0;
+  int commits_untimed = 0;
+  real reset_change_ns = 0.0;
+  real commit_idle_ns = 0.0;
+
+  function automatic real next_edge(input real t, input real first, input real period);
+    return first + ($floor((t - first) / period) + 1.0) * period;
+  endfunction
+
+  function automatic bit near_edge(input real t, input real first, input real period);
+    real offset;
+    offset = (t - first) - $floor((t - first) / period) * period;
+    return offset < EDGE_MARGIN || offset > period - EDGE_MARGIN;
+  endfunction
+
+  task automatic check_commit_time(input real address_ns, input int waits, input int status);
+    real launch_ns;
+    real sample_ns;
+    real answer_ns;
+    real seen_ns;
+    real release_ns;
+    int expected;
+    if (status == AHB_ABORTED || rst_n !== 1'b1 || hresetn !== 1'b1
+        || address_ns - reset_change_ns < RESET_QUIET_NS) begin
+      commits_untimed++;
+      commit_idle_ns = 0.0;
+      return;
     end
+
+    // Launch, once the previous commit's crossing is idle
+    launch_ns = (address_ns > commit_idle_ns ? address_ns : commit_idle_ns) + HCLK_PERIOD;
+    sample_ns = next_edge(launch_ns, clk_period / 2.0, clk_period);
+    answer_ns = sample_ns + COMMIT_ANSWER_EDGES * clk_period;
+    seen_ns = next_edge(answer_ns, HCLK_FIRST_EDGE, HCLK_PERIOD);
+    expected = int'((seen_ns - address_ns) / HCLK_PERIOD) + 3 + (status == AHB_ERROR ? 1 : 0);
+
+    // The request falls two hclk edges after the answer is seen, and the answer follows it down.
+    release_ns = next_edge(seen_ns + 2.0 * HCLK_PERIOD, clk_period / 2.0, clk_period) + 2.0 * clk_period;
+    commit_idle_ns = next_edge(release_ns, HCLK_FIRST_EDGE, HCLK_PERIOD) + HCLK_PERIOD;
+    if (near_edge(launch_ns, clk_period / 2.0, clk_period) || near_edge(answer_ns, HCLK_FIRST_EDGE, HCLK_PERIOD)
+        || near_edge(seen_ns + 2.0 * HCLK_PERIOD, clk_period / 2.0, clk_period)
+        || near_edge(release_ns, HCLK_FIRST_EDGE, HCLK_PERIOD)) begin
+      commits_untimed++;
+      return;
+    end
+
+    commits_timed++;
+    commit_waits_min = (commit_waits_min < 0 || waits < commit_waits_min) ? waits : commit_waits_min;
+    commit_waits_max = waits > commit_waits_max ? waits : commit_waits_max;
+    if (waits != expected)
+      fail($sformatf("grid commit with %s took %0d hclk cycles, expected %0d for its clock phase (core sample %0.3f ns after launch)",
+                     status_name(status), waits, expected, sample_ns - launch_ns));
   endtask
 
   function automatic string status_name(int status);
@@ -629,6 +686,7 @@ module ouidah_csi_tb;
 
   task automatic core_reset_start();
     rst_n = 1'b0;
+    reset_change_ns = $realtime;
     monitor_on = 0;
     pending.delete();
     hold_off = 1'b0;
@@ -636,11 +694,13 @@ module ouidah_csi_tb;
 
   task automatic core_reset_end();
     rst_n = 1'b1;
+    reset_change_ns = $realtime;
     monitor_on = 1;
   endtask
 
   task automatic fabric_reset_start();
     hresetn = 1'b0;
+    reset_change_ns = $realtime;
     fabric_reset_active = 1;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -648,6 +708,7 @@ module ouidah_csi_tb;
 
   task automatic fabric_reset_end();
     hresetn = 1'b1;
+    reset_change_ns = $realtime;
     fabric_reset_active = 0;
   endtask
 
@@ -1591,7 +1652,12 @@ module ouidah_csi_tb;
       $display("FIGURE window_end_ns %0d", longint'(window_end_ns));
     end
     $display("FIGURE lanes %0d", LANES);
-    if (commit_waits_min >= 0) $display("NOTE grid commits took %0d to %0d hclk cycles", commit_waits_min, commit_waits_max);
+    if (commits_timed > 0)
+      $display("NOTE %0d grid commits timed exactly, taking %0d to %0d hclk cycles", commits_timed, commit_waits_min,
+               commit_waits_max);
+    if (commits_untimed > 0)
+      $display("NOTE %0d grid commits not timed: a reset changed within %0.0f ns, or clk and hclk edges coincided",
+               commits_untimed, RESET_QUIET_NS);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
