@@ -50,6 +50,10 @@ def complex_normal(rng, size):
 
 def multipath(cfg, rng, paths=3, noise=0.05, rms=450.0):
     """A few planar-array paths with random angles, gains and delays, both polarizations."""
+    return to_estimates(multipath_samples(cfg, rng, paths, noise, rms))
+
+
+def multipath_samples(cfg, rng, paths=3, noise=0.05, rms=450.0):
     prbs = cfg.num_prbs
     samples = np.zeros((prbs, cfg.ports, 4), dtype=complex)
     strength = np.sort(rng.uniform(0.2, 1.0, size=paths))[::-1]
@@ -64,7 +68,7 @@ def multipath(cfg, rng, paths=3, noise=0.05, rms=450.0):
             samples[prb] += strength[path] * rotation * np.outer(ports, antennas)
     samples += noise * complex_normal(rng, samples.shape)
     samples *= rms / np.sqrt(np.mean(np.abs(samples) ** 2) / 2)
-    return to_estimates(samples)
+    return samples
 
 
 def full_scale(cfg):
@@ -139,6 +143,17 @@ def check_layer_swap(occasion, wanted):
     o11, o22, o12, o21 = occasion.subbands[SWAP_SUBBAND].overlaps
     if not (o21 > o11 and o12 > o22):
         raise RuntimeError(f"layer swap case: overlaps {o11, o22, o12, o21}")
+
+
+# DECISION BOUNDARIES
+# Occasions whose subbands sit on quantizer decisions follow the extremes run's own.
+
+def appended_occasions(name, cfg):
+    if name != "extremes":
+        return []
+    # imported here, since the boundary search builds on this module's channels
+    import boundary_cases
+    return [Occasion(h) for h in boundary_cases.occasions(cfg, om.grid_table(cfg.layout))]
 
 
 # RUNS
@@ -237,7 +252,7 @@ def main():
     for name, (cfg, make) in runs().items():
         if args.names and name not in args.names:
             continue
-        words = case_words(cfg, make())
+        words = case_words(cfg, make() + appended_occasions(name, cfg))
         write_case(args.out / f"{name}.hex", words)
         print(f"{name}: {len(words)} words")
 
