@@ -1,14 +1,19 @@
 # SCAN STITCH
 # The scan flops are cut into as many chains as there are scan_in ports,
-# with lengths that differ by one at most. Flops are ordered by clock
-# domain and then from west to east, so each chain covers one strip of the
-# core and takes the scan pins at the strip's foot. Within a strip the chain
-# runs north on the west half and back south on the east half. Where a chain
+# with lengths that differ by one at most. A shift hop between flops on
+# different branches of the clock tree carries that skew into its hold
+# check, so the order follows the clock gates. The flops of one gate stay
+# together on a short path through them, so that flops that the tree
+# builder will put under one leaf buffer are mostly neighbours. The groups
+# follow their gates along a serpentine of twice as many columns as there
+# are chains, north in even columns and south in odd ones, so that every
+# chain starts and ends near its pins on the south edge. Where a chain
 # passes from one clock to another, a lockup latch on the launching clock
 # holds the data for half a cycle. Within a chain the smaller domains come
 # first, so that every chain ends in the largest domain, the core clock
-# against which the scan outputs are timed. No chain ends on the first stage
-# of a synchronizer, which would carry a metastable value to scan_out.
+# against which the scan outputs are timed. No chain ends on the first
+# stage of a synchronizer, which would carry a metastable value to
+# scan_out.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -46,6 +51,89 @@ proc clock_port { iterm } {
     }
   }
   return ""
+}
+
+# Clock gate in front of a clock pin, through buffers and inverters; empty
+# for a flop that the clock port drives without a gate
+proc clock_gate { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 100 && $net != "NULL" } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match "ICG*" $master] } {
+      return $inst
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set net [[input_of $inst] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Short open path through the flops of one group, starting next to a
+# point: nearest neighbour first, then reversals of stretches that shorten
+# it (2-opt), a few passes at most
+proc short_path { members from_x from_y } {
+  set count [llength $members]
+  set remaining {}
+  for { set index 0 } { $index < $count } { incr index } {
+    lassign [[lindex $members $index] getLocation] x($index) y($index)
+    lappend remaining $index
+  }
+  set path {}
+  set at_x $from_x
+  set at_y $from_y
+  while { [llength $remaining] > 0 } {
+    set best 0
+    set best_distance inf
+    set position 0
+    foreach candidate $remaining {
+      set distance [expr { abs($x($candidate) - $at_x) + abs($y($candidate) - $at_y) }]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best $position
+      }
+      incr position
+    }
+    set next [lindex $remaining $best]
+    set remaining [lreplace $remaining $best $best]
+    lappend path $next
+    set at_x $x($next)
+    set at_y $y($next)
+  }
+
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set improved 0
+    for { set i 0 } { $i < $count - 2 } { incr i } {
+      set a [lindex $path $i]
+      set b [lindex $path $i+1]
+      set ab [expr { abs($x($a) - $x($b)) + abs($y($a) - $y($b)) }]
+      for { set j [expr { $i + 2 }] } { $j < $count } { incr j } {
+        set c [lindex $path $j]
+        set change [expr { abs($x($a) - $x($c)) + abs($y($a) - $y($c)) - $ab }]
+        if { $j < $count - 1 } {
+          set d [lindex $path $j+1]
+          set change [expr { $change + abs($x($b) - $x($d)) + abs($y($b) - $y($d))
+                             - abs($x($c) - $x($d)) - abs($y($c) - $y($d)) }]
+        }
+        if { $change < 0 } {
+          set path [concat [lrange $path 0 $i] [lreverse [lrange $path $i+1 $j]] [lrange $path $j+1 end]]
+          set b [lindex $path $i+1]
+          set ab [expr { abs($x($a) - $x($b)) + abs($y($a) - $y($b)) }]
+          set improved 1
+        }
+      }
+    }
+    if { !$improved } {
+      break
+    }
+  }
+  return [lmap index $path { lindex $members $index }]
 }
 
 # Registers and ports in the fan-in of a data pin, through up to four levels
@@ -133,48 +221,89 @@ foreach inst $flops {
 }
 utl::report "Scan stitch: $first_stages flops take data from another clock or an asynchronous input."
 
-# CHAINS
+# CLOCK GROUPS
+# A group is the flops behind one clock gate. Flops without a gate form a
+# group of one each, placed where the flop is, since the tree reaches them
+# directly.
+set groups [dict create]
+set gated 0
+foreach inst $flops {
+  lassign [$inst getLocation] x y
+  set gate [clock_gate [$inst findITerm CLK]]
+  if { $gate == "" } {
+    set key "$domain($inst)/[$inst getName]"
+    set anchor($key) [list $x $y]
+  } else {
+    set key "$domain($inst)/[$gate getName]"
+    if { ![dict exists $groups $key] } {
+      incr gated
+    }
+    set anchor($key) [$gate getLocation]
+  }
+  dict lappend groups $key $inst
+  set group($inst) $key
+}
+utl::report "Scan stitch: [dict size $groups] clock groups, $gated of them behind clock gates."
+
+# Columns of about equal flop counts, by the east-west place of the gates
+set by_x {}
+dict for { key members } $groups {
+  lappend by_x [list [lindex $anchor($key) 0] [lindex $anchor($key) 1] [llength $members] $key]
+}
+set by_x [lsort -integer -index 0 $by_x]
 set chain_count 0
 foreach bterm [$block getBTerms] {
   if { [string match {scan_in\[*} [$bterm getName]] } {
     incr chain_count
   }
 }
+set column_count [expr { 2 * $chain_count }]
+set column_size [expr { double($flop_count) / $column_count }]
+set columns {}
+set counted 0
+foreach entry $by_x {
+  set column [expr { min($column_count - 1, int(($counted + [lindex $entry 2] / 2.0) / $column_size)) }]
+  lappend columns [list $column {*}$entry]
+  incr counted [lindex $entry 2]
+}
+
+# Serpentine over the columns, then a short path through each group from
+# where the previous group ended
 set keyed {}
-foreach inst $flops {
-  lassign [$inst getLocation] x y
-  lappend keyed [list $domain_rank($domain($inst)) $x $y $inst]
+foreach column_entry [lsort -integer -index 0 $columns] {
+  lassign $column_entry column x y size key
+  lappend keyed [list $column [expr { $column % 2 == 0 ? $y : -$y }] $key]
 }
 set keyed [lsort -integer -index 1 $keyed]
 set keyed [lsort -integer -index 0 $keyed]
+set sequence {}
+set core [$block getCoreArea]
+set end_x [$core xMin]
+set end_y [$core yMin]
+foreach entry $keyed {
+  set path [short_path [dict get $groups [lindex $entry 2]] $end_x $end_y]
+  lassign [[lindex $path end] getLocation] end_x end_y
+  lappend sequence {*}$path
+}
 
+# CHAINS
 set base [expr { $flop_count / $chain_count }]
 set extra [expr { $flop_count % $chain_count }]
 set start 0
 set chains {}
+set group_hops 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set length [expr { $base + ($chain < $extra ? 1 : 0) }]
-  set members [lrange $keyed $start [expr { $start + $length - 1 }]]
+  set members [lrange $sequence $start [expr { $start + $length - 1 }]]
   incr start $length
 
-  # Per domain, north on the west half and south on the east half
+  # Smaller domains first, each in the order of the sequence
   set order {}
   foreach { name size } [lsort -stride 2 -index 1 -integer -increasing $domain_sizes] {
-    set group {}
-    foreach member $members {
-      if { $domain([lindex $member 3]) == $name } {
-        lappend group $member
+    foreach inst $members {
+      if { $domain($inst) == $name } {
+        lappend order $inst
       }
-    }
-    if { [llength $group] == 0 } {
-      continue
-    }
-    set group [lsort -integer -index 1 $group]
-    set half [expr { ([llength $group] + 1) / 2 }]
-    set west [lsort -integer -index 2 [lrange $group 0 [expr { $half - 1 }]]]
-    set east [lsort -integer -index 2 -decreasing [lrange $group $half end]]
-    foreach member [concat $west $east] {
-      lappend order [lindex $member 3]
     }
   }
 
@@ -199,8 +328,14 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   if { $domain_rank($domain($tail)) != 0 } {
     utl::error FLW 922 "Chain $chain ends on [$tail getName] in $domain($tail), not in [lindex $domains 0]."
   }
+  for { set index 1 } { $index < [llength $order] } { incr index } {
+    if { $group([lindex $order $index]) != $group([lindex $order $index-1]) } {
+      incr group_hops
+    }
+  }
   lappend chains $order
 }
+utl::report "Scan stitch: $group_hops of [expr { $flop_count - $chain_count }] shift hops pass from one clock group to another."
 
 # Order of the chains from west to east, to meet the pins at the strips' feet
 set by_position {}
