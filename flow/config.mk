@@ -79,6 +79,7 @@ export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_R
 export SRAM_CLOCK_SCENE       = fast
 export SRAM_CLOCK_ADVANCE     = 45
 export HOLD_SLACK_MARGIN      = 10
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # GLOBAL ROUTE
 # The repair after global routing covers hold in scan shift too.

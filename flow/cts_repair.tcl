@@ -156,8 +156,15 @@ foreach hookup $hookups {
 }
 
 # TIMING REPAIR
-# Setup and hold at both corners, with the hold margin of the flow.
-repair_timing_helper
+# Setup and hold at both corners, with the hold margin of the flow. The
+# platform bars every fractional-drive cell, the delay cells among them.
+# Hold repair may use the delay cells, which give about twice the delay of
+# a buffer of the same area at FF, so that a path that needs delay takes
+# half as many cells.
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 optimize_mirroring
 utl::info FLW 942 "Placement violations after the clock tree repair: [check_placement -verbose]."
