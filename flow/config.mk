@@ -61,6 +61,8 @@ export POST_DETAIL_PLACE_TCL  = flow/place_repair.tcl
 export SCAN_CHAINS            = 16
 export SCAN_ASYNC_INPUTS      = rst_n hresetn
 export SCAN_OUT_BUFFER        = BUFx4f_ASAP7_75t_R
+export SCAN_HOP_SLACK         = 100
+export SCAN_HOP_LIMIT         = 5
 export TNS_END_PERCENT        = 100
 
 # CLOCK TREE

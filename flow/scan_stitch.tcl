@@ -75,56 +75,67 @@ proc clock_gate { iterm } {
   return ""
 }
 
-# Short open path through the flops of one group, starting next to a
-# point: nearest neighbour first, then reversals of stretches that shorten
-# it (2-opt), a few passes at most
-proc short_path { members from_x from_y } {
+# Short path through the flops of one group, from a point where the
+# previous group ended toward the flops of the next group: nearest
+# neighbour first, then reversals of stretches that shorten it (2-opt), a
+# few passes at most. A hop's wire loads the output of the flop that it
+# leaves, so a flop flagged as late then takes a near member as its
+# successor where that shortens the path with its own hop counted ten
+# times. In the path, -1 stands for the previous group and -2 for the
+# next one.
+proc short_path { members late from_x from_y following } {
   set count [llength $members]
   set remaining {}
   for { set index 0 } { $index < $count } { incr index } {
     lassign [[lindex $members $index] getLocation] x($index) y($index)
+    set weight($index) [expr { [lindex $late $index] ? 10 : 1 }]
+    set exit($index) 0
+    if { [llength $following] > 0 } {
+      set exit($index) inf
+      foreach inst $following {
+        lassign [$inst getLocation] next_x next_y
+        set exit($index) [expr { min($exit($index), abs($next_x - $x($index)) + abs($next_y - $y($index))) }]
+      }
+    }
     lappend remaining $index
   }
-  set path {}
-  set at_x $from_x
-  set at_y $from_y
+  set x(-1) $from_x
+  set y(-1) $from_y
+  set weight(-1) 1
+  set weight(-2) 0
+
+  set path {-1}
+  set at -1
   while { [llength $remaining] > 0 } {
     set best 0
     set best_distance inf
     set position 0
     foreach candidate $remaining {
-      set distance [expr { abs($x($candidate) - $at_x) + abs($y($candidate) - $at_y) }]
+      set distance [span $at $candidate]
       if { $distance < $best_distance } {
         set best_distance $distance
         set best $position
       }
       incr position
     }
-    set next [lindex $remaining $best]
+    set at [lindex $remaining $best]
     set remaining [lreplace $remaining $best $best]
-    lappend path $next
-    set at_x $x($next)
-    set at_y $y($next)
+    lappend path $at
   }
+  lappend path -2
 
+  set last [expr { [llength $path] - 2 }]
   for { set pass 0 } { $pass < 4 } { incr pass } {
     set improved 0
-    for { set i 0 } { $i < $count - 2 } { incr i } {
+    for { set i 0 } { $i < $last - 1 } { incr i } {
       set a [lindex $path $i]
       set b [lindex $path $i+1]
-      set ab [expr { abs($x($a) - $x($b)) + abs($y($a) - $y($b)) }]
-      for { set j [expr { $i + 2 }] } { $j < $count } { incr j } {
+      for { set j [expr { $i + 2 }] } { $j <= $last } { incr j } {
         set c [lindex $path $j]
-        set change [expr { abs($x($a) - $x($c)) + abs($y($a) - $y($c)) - $ab }]
-        if { $j < $count - 1 } {
-          set d [lindex $path $j+1]
-          set change [expr { $change + abs($x($b) - $x($d)) + abs($y($b) - $y($d))
-                             - abs($x($c) - $x($d)) - abs($y($c) - $y($d)) }]
-        }
-        if { $change < 0 } {
+        set d [lindex $path $j+1]
+        if { [span $a $c] + [span $b $d] < [span $a $b] + [span $c $d] } {
           set path [concat [lrange $path 0 $i] [lreverse [lrange $path $i+1 $j]] [lrange $path $j+1 end]]
           set b [lindex $path $i+1]
-          set ab [expr { abs($x($a) - $x($b)) + abs($y($a) - $y($b)) }]
           set improved 1
         }
       }
@@ -133,7 +144,49 @@ proc short_path { members from_x from_y } {
       break
     }
   }
-  return [lmap index $path { lindex $members $index }]
+
+  # Late flops next to a near member
+  for { set late_flop 0 } { $late_flop < $count } { incr late_flop } {
+    if { $weight($late_flop) == 1 } {
+      continue
+    }
+    set near {}
+    for { set other 0 } { $other < $count } { incr other } {
+      if { $other != $late_flop } {
+        lappend near [list [span $late_flop $other] $other]
+      }
+    }
+    foreach candidate [lrange [lsort -real -index 0 $near] 0 3] {
+      set next [lindex $candidate 1]
+      set position [lsearch -exact $path $late_flop]
+      set before [lindex $path $position-1]
+      set after [lindex $path $position+1]
+      if { $after == $next } {
+        break
+      }
+      set change [expr { $weight($before) * ([span $before $after] - [span $before $late_flop])
+                         - $weight($late_flop) * [span $late_flop $after] }]
+      set rest [lreplace $path $position $position]
+      set at [lsearch -exact $rest $next]
+      set previous [lindex $rest $at-1]
+      set change [expr { $change + $weight($previous) * ([span $previous $late_flop] - [span $previous $next])
+                         + $weight($late_flop) * [span $late_flop $next] }]
+      if { $change < 0 } {
+        set path [linsert $rest $at $late_flop]
+        break
+      }
+    }
+  }
+  return [lmap index [lrange $path 1 end-1] { lindex $members $index }]
+}
+
+# Length of a hop inside short_path
+proc span { a b } {
+  upvar 1 x x y y exit exit
+  if { $b == -2 } {
+    return $exit($a)
+  }
+  return [expr { abs($x($a) - $x($b)) + abs($y($a) - $y($b)) }]
 }
 
 # Registers and ports in the fan-in of a data pin, through up to four levels
@@ -221,6 +274,19 @@ foreach inst $flops {
 }
 utl::report "Scan stitch: $first_stages flops take data from another clock or an asynchronous input."
 
+# LATE OUTPUTS
+# A hop's wire loads the output of the flop that it leaves. Flops whose
+# output starts a path with less setup slack than SCAN_HOP_SLACK, by the
+# placement's estimate before the stitch, get the shortest hops.
+estimate_parasitics -placement
+set late_count 0
+foreach inst $flops {
+  set slack [get_property [get_pins "[$inst getName]/QN"] slack_max]
+  set late($inst) [expr { [string is double -strict $slack] && $slack < $::env(SCAN_HOP_SLACK) }]
+  incr late_count $late($inst)
+}
+utl::report "Scan stitch: $late_count flops lead paths with less than $::env(SCAN_HOP_SLACK) ps of setup slack."
+
 # CLOCK GROUPS
 # A group is the flops behind one clock gate. Flops without a gate form a
 # group of one each, placed where the flop is, since the tree reaches them
@@ -280,11 +346,54 @@ set sequence {}
 set core [$block getCoreArea]
 set end_x [$core xMin]
 set end_y [$core yMin]
-foreach entry $keyed {
-  set path [short_path [dict get $groups [lindex $entry 2]] $end_x $end_y]
+for { set index 0 } { $index < [llength $keyed] } { incr index } {
+  set members [dict get $groups [lindex $keyed $index 2]]
+  set following {}
+  if { $index + 1 < [llength $keyed] } {
+    set following [dict get $groups [lindex $keyed $index+1 2]]
+  }
+  set path [short_path $members [lmap inst $members { set late($inst) }] $end_x $end_y $following]
   lassign [[lindex $path end] getLocation] end_x end_y
   lappend sequence {*}$path
 }
+
+# A late flop whose hop is still longer than SCAN_HOP_LIMIT goes in front
+# of the nearest flop of its domain. Its output load costs more than the
+# hold delay that a hop between two gates may need.
+foreach inst $flops {
+  lassign [$inst getLocation] flop_x($inst) flop_y($inst)
+}
+set hop_limit [ord::microns_to_dbu $::env(SCAN_HOP_LIMIT)]
+set moved 0
+foreach inst $flops {
+  if { !$late($inst) } {
+    continue
+  }
+  set position [lsearch -exact $sequence $inst]
+  set hop inf
+  if { $position < [llength $sequence] - 1 } {
+    set next [lindex $sequence $position+1]
+    set hop [expr { abs($flop_x($next) - $flop_x($inst)) + abs($flop_y($next) - $flop_y($inst)) }]
+  }
+  if { $hop <= $hop_limit } {
+    continue
+  }
+  set nearest ""
+  set nearest_distance $hop
+  foreach other $flops {
+    set distance [expr { abs($flop_x($other) - $flop_x($inst)) + abs($flop_y($other) - $flop_y($inst)) }]
+    if { $distance < $nearest_distance && $other != $inst && $domain($other) == $domain($inst) } {
+      set nearest $other
+      set nearest_distance $distance
+    }
+  }
+  if { $nearest != "" } {
+    set sequence [lreplace $sequence $position $position]
+    set sequence [linsert $sequence [lsearch -exact $sequence $nearest] $inst]
+    incr moved
+  }
+}
+utl::report "Scan stitch: $moved late flops moved next to their nearest flop."
 
 # CHAINS
 set base [expr { $flop_count / $chain_count }]
