@@ -182,10 +182,10 @@ foreach clock [lmap clock [all_clocks] { get_property $clock name }] {
   set inputs {}
   set outputs {}
   foreach name [dict keys $gate_registers] {
-    set pin [get_pins "[string map {\\ {}} $name]/CLK"]
+    set pin [get_pins "$name/CLK"]
     if { $clock in [lmap gate_clock [get_property $pin clocks] { get_property $gate_clock name }] } {
       lappend inputs $pin
-      lappend outputs [get_pins "[string map {\\ {}} $name]/GCLK"]
+      lappend outputs [get_pins "$name/GCLK"]
     }
   }
   foreach scene [sta::scenes] {
