@@ -399,13 +399,29 @@ foreach bterm [$block getBTerms] {
 }
 result [expr { $chain_count == $::env(SCAN_CHAINS) }] chain_count "$chain_count scan_in ports ($::env(SCAN_CHAINS) expected)"
 
+# A first stage takes data from another clock or an asynchronous input
+proc first_stage { inst } {
+  set own [clock_port [$inst findITerm CLK]]
+  foreach source [data_sources [$inst findITerm D]] {
+    if { [string match "*dbBTerm*" $source] } {
+      if { [$source getName] in $::env(SCAN_ASYNC_INPUTS) } {
+        return 1
+      }
+    } elseif { [string match "SDF*" [[$source getMaster] getName]] \
+               && [clock_port [$source findITerm CLK]] != $own } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set lengths {}
 set chained 0
 set broken 0
 set unlocked 0
 set lockups 0
 set synchronizer_ends 0
-set asynchronous_inputs $::env(SCAN_ASYNC_INPUTS)
+set synchronizer_lockups 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -427,6 +443,12 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     if { $kind == "latch" } {
       incr lockups
       set lockup_open 1
+
+      # A lockup latch is a load outside the synchronizer too
+      if { $last != "NULL" && [first_stage $last] } {
+        incr synchronizer_lockups
+        puts "  chain $chain feeds [$object getName] from [$last getName], a synchronizer's first stage"
+      }
       set net [[$object findITerm Q] getNet]
       continue
     }
@@ -448,22 +470,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   lappend lengths $length
   incr chained $length
 
-  # A first stage takes data from another clock or an asynchronous input
-  if { $last != "NULL" } {
-    set own [clock_port [$last findITerm CLK]]
-    foreach source [data_sources [$last findITerm D]] {
-      if { [string match "*dbBTerm*" $source] } {
-        set crossing [expr { [$source getName] in $asynchronous_inputs }]
-      } else {
-        set crossing [expr { [string match "SDF*" [[$source getMaster] getName]] \
-          && [clock_port [$source findITerm CLK]] != $own }]
-      }
-      if { $crossing } {
-        incr synchronizer_ends
-        puts "  chain $chain ends on [$last getName], which takes data from another clock or an asynchronous input"
-        break
-      }
-    }
+  if { $last != "NULL" && [first_stage $last] } {
+    incr synchronizer_ends
+    puts "  chain $chain ends on [$last getName], which takes data from another clock or an asynchronous input"
   }
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
@@ -473,6 +482,8 @@ result [expr { $chained == $scan_flops }] chain_cover "$chained of $scan_flops s
 result [expr { $longest - $shortest <= 1 }] chain_balance "lengths $shortest to $longest"
 result [expr { $unlocked == 0 }] chain_lockups "$lockups lockup latches, $unlocked clock changes without one"
 result [expr { $synchronizer_ends == 0 }] chain_tails "$synchronizer_ends chains end on a synchronizer's first stage"
+result [expr { $synchronizer_lockups == 0 }] chain_lockup_sources \
+  "$synchronizer_lockups lockup latches fed by a synchronizer's first stage"
 
 if { $failures > 0 } {
   puts "check_floorplan: $failures checks failed"
