@@ -12,8 +12,8 @@
 # holds the data for half a cycle. Within a chain the smaller domains come
 # first, so that every chain ends in the largest domain, the core clock
 # against which the scan outputs are timed. No chain ends on the first
-# stage of a synchronizer, which would carry a metastable value to
-# scan_out.
+# stage of a synchronizer, and none feeds a lockup latch, since that stage
+# must drive its second stage alone.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -406,33 +406,37 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set members [lrange $sequence $start [expr { $start + $length - 1 }]]
   incr start $length
 
-  # Smaller domains first, each in the order of the sequence
+  # Smaller domains first, each in the order of the sequence. Each domain's
+  # last flop feeds a lockup latch or scan_out, so it must be no first
+  # stage: the last flop of the domain that is none moves to its end.
   set order {}
   foreach { name size } [lsort -stride 2 -index 1 -integer -increasing $domain_sizes] {
+    set segment {}
     foreach inst $members {
       if { $domain($inst) == $name } {
-        lappend order $inst
+        lappend segment $inst
       }
     }
+    if { [llength $segment] == 0 } {
+      continue
+    }
+    if { $first_stage([lindex $segment end]) } {
+      set found 0
+      for { set index [expr { [llength $segment] - 1 }] } { $index >= 0 } { incr index -1 } {
+        set inst [lindex $segment $index]
+        if { !$first_stage($inst) } {
+          set segment [concat [lreplace $segment $index $index] [list $inst]]
+          set found 1
+          break
+        }
+      }
+      if { !$found } {
+        utl::error FLW 921 "Chain $chain holds only first stages of synchronizers in $name."
+      }
+    }
+    lappend order {*}$segment
   }
 
-  # Move the last flop that is no first stage to the end of the chain
-  set last [expr { [llength $order] - 1 }]
-  if { $first_stage([lindex $order $last]) } {
-    set tail_domain $domain([lindex $order $last])
-    set found 0
-    for { set index $last } { $index >= 0 } { incr index -1 } {
-      set inst [lindex $order $index]
-      if { !$first_stage($inst) && $domain($inst) == $tail_domain } {
-        set order [concat [lreplace $order $index $index] [list $inst]]
-        set found 1
-        break
-      }
-    }
-    if { !$found } {
-      utl::error FLW 921 "Chain $chain can only end on a synchronizer's first stage."
-    }
-  }
   set tail [lindex $order end]
   if { $domain_rank($domain($tail)) != 0 } {
     utl::error FLW 922 "Chain $chain ends on [$tail getName] in $domain($tail), not in [lindex $domains 0]."
