@@ -61,6 +61,8 @@ export POST_DETAIL_PLACE_TCL  = flow/place_repair.tcl
 export SCAN_CHAINS            = 16
 export SCAN_ASYNC_INPUTS      = rst_n hresetn
 export SCAN_OUT_BUFFER        = BUFx4f_ASAP7_75t_R
+# Flops that lead paths with less setup slack than SCAN_HOP_SLACK (ps)
+# keep their scan hops under SCAN_HOP_LIMIT (um) where they can.
 export SCAN_HOP_SLACK         = 100
 export SCAN_HOP_LIMIT         = 5
 export TNS_END_PERCENT        = 100
@@ -81,6 +83,7 @@ export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_R
 export SRAM_CLOCK_SCENE       = fast
 export SRAM_CLOCK_ADVANCE     = 45
 export HOLD_SLACK_MARGIN      = 10
+# Delay cells that the platform bars and the hold repair after the tree may use
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # GLOBAL ROUTE
