@@ -123,7 +123,7 @@ proc delayed_pins { inst } {
   while { [llength $pending] > 0 } {
     set pending [lassign $pending net]
     foreach bterm [$net getBTerms] {
-      lappend found [list port [$bterm getName] [$bterm getName]]
+      lappend found [list other [$bterm getName] "port [$bterm getName]"]
     }
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
