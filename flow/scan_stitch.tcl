@@ -399,12 +399,74 @@ utl::report "Scan stitch: $moved late flops moved next to their nearest flop."
 set base [expr { $flop_count / $chain_count }]
 set extra [expr { $flop_count % $chain_count }]
 set start 0
+set cuts {}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set length [expr { $base + ($chain < $extra ? 1 : 0) }]
+  lappend cuts [lrange $sequence $start [expr { $start + $length - 1 }]]
+  incr start $length
+}
+
+# A chain whose part of a domain holds first stages only swaps one of
+# them for the nearest flop of that domain that is none, from a chain that
+# keeps another
+proc plain_count { members name } {
+  upvar 1 domain domain first_stage first_stage
+  set count 0
+  foreach inst $members {
+    if { $domain($inst) == $name && !$first_stage($inst) } {
+      incr count
+    }
+  }
+  return $count
+}
+set swaps 0
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  foreach name [dict keys $domain_sizes] {
+    set members [lindex $cuts $chain]
+    set part {}
+    foreach inst $members {
+      if { $domain($inst) == $name } {
+        lappend part $inst
+      }
+    }
+    if { [llength $part] == 0 || [plain_count $part $name] > 0 } {
+      continue
+    }
+    set from [lindex $part 0]
+    set best ""
+    set best_distance inf
+    for { set other 0 } { $other < $chain_count } { incr other } {
+      if { $other == $chain || [plain_count [lindex $cuts $other] $name] < 2 } {
+        continue
+      }
+      foreach inst [lindex $cuts $other] {
+        if { $domain($inst) != $name || $first_stage($inst) } {
+          continue
+        }
+        set distance [expr { abs($flop_x($inst) - $flop_x($from)) + abs($flop_y($inst) - $flop_y($from)) }]
+        if { $distance < $best_distance } {
+          set best [list $other $inst]
+          set best_distance $distance
+        }
+      }
+    }
+    if { $best == "" } {
+      utl::error FLW 921 "Chain $chain holds only first stages of synchronizers in $name, and no chain can give it another flop."
+    }
+    lassign $best other inst
+    set donor [lindex $cuts $other]
+    set donor [lreplace $donor [lsearch -exact $donor $inst] [lsearch -exact $donor $inst] $from]
+    set members [lreplace $members [lsearch -exact $members $from] [lsearch -exact $members $from] $inst]
+    lset cuts $other $donor
+    lset cuts $chain $members
+    incr swaps
+  }
+}
+
 set chains {}
 set group_hops 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set length [expr { $base + ($chain < $extra ? 1 : 0) }]
-  set members [lrange $sequence $start [expr { $start + $length - 1 }]]
-  incr start $length
+  set members [lindex $cuts $chain]
 
   # Smaller domains first, each in the order of the sequence. Each domain's
   # last flop feeds a lockup latch or scan_out, so it must be no first
@@ -431,7 +493,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
         }
       }
       if { !$found } {
-        utl::error FLW 921 "Chain $chain holds only first stages of synchronizers in $name."
+        utl::error FLW 923 "Chain $chain holds only first stages of synchronizers in $name."
       }
     }
     lappend order {*}$segment
@@ -448,7 +510,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   lappend chains $order
 }
-utl::report "Scan stitch: $group_hops of [expr { $flop_count - $chain_count }] shift hops pass from one clock group to another."
+utl::report "Scan stitch: $group_hops of [expr { $flop_count - $chain_count }] shift hops pass from one clock group to another, $swaps flops swapped between chains."
 
 # Order of the chains from west to east, to meet the pins at the strips' feet
 set by_position {}
