@@ -1,14 +1,19 @@
 # SCAN STITCH
 # The scan flops are cut into as many chains as there are scan_in ports,
-# with lengths that differ by one at most. Flops are ordered by clock
-# domain and then from west to east, so each chain covers one strip of the
-# core and takes the scan pins at the strip's foot. Within a strip the chain
-# runs north on the west half and back south on the east half. Where a chain
+# with lengths that differ by one at most. A shift hop between flops on
+# different branches of the clock tree carries that skew into its hold
+# check, so the order follows the clock gates. The flops of one gate stay
+# together on a short path through them, so that flops that the tree
+# builder will put under one leaf buffer are mostly neighbours. The groups
+# follow their gates along a serpentine of twice as many columns as there
+# are chains, north in even columns and south in odd ones, so that every
+# chain starts and ends near its pins on the south edge. Where a chain
 # passes from one clock to another, a lockup latch on the launching clock
 # holds the data for half a cycle. Within a chain the smaller domains come
 # first, so that every chain ends in the largest domain, the core clock
-# against which the scan outputs are timed. No chain ends on the first stage
-# of a synchronizer, which would carry a metastable value to scan_out.
+# against which the scan outputs are timed. No chain ends on the first
+# stage of a synchronizer, and none feeds a lockup latch, since that stage
+# must drive its second stage alone.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -46,6 +51,142 @@ proc clock_port { iterm } {
     }
   }
   return ""
+}
+
+# Clock gate in front of a clock pin, through buffers and inverters; empty
+# for a flop that the clock port drives without a gate
+proc clock_gate { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 100 && $net != "NULL" } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match "ICG*" $master] } {
+      return $inst
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set net [[input_of $inst] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Short path through the flops of one group, from a point where the
+# previous group ended toward the flops of the next group: nearest
+# neighbour first, then reversals of stretches that shorten it (2-opt), a
+# few passes at most. A hop's wire loads the output of the flop that it
+# leaves, so a flop flagged as late then takes a near member as its
+# successor where that shortens the path with its own hop counted ten
+# times. In the path, -1 stands for the previous group and -2 for the
+# next one.
+proc short_path { members late from_x from_y following } {
+  set count [llength $members]
+  set remaining {}
+  for { set index 0 } { $index < $count } { incr index } {
+    lassign [[lindex $members $index] getLocation] x($index) y($index)
+    set weight($index) [expr { [lindex $late $index] ? 10 : 1 }]
+    set exit($index) 0
+    if { [llength $following] > 0 } {
+      set exit($index) inf
+      foreach inst $following {
+        lassign [$inst getLocation] next_x next_y
+        set exit($index) [expr { min($exit($index), abs($next_x - $x($index)) + abs($next_y - $y($index))) }]
+      }
+    }
+    lappend remaining $index
+  }
+  set x(-1) $from_x
+  set y(-1) $from_y
+  set weight(-1) 1
+  set weight(-2) 0
+
+  set path {-1}
+  set at -1
+  while { [llength $remaining] > 0 } {
+    set best 0
+    set best_distance inf
+    set position 0
+    foreach candidate $remaining {
+      set distance [span $at $candidate]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best $position
+      }
+      incr position
+    }
+    set at [lindex $remaining $best]
+    set remaining [lreplace $remaining $best $best]
+    lappend path $at
+  }
+  lappend path -2
+
+  set last [expr { [llength $path] - 2 }]
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set improved 0
+    for { set i 0 } { $i < $last - 1 } { incr i } {
+      set a [lindex $path $i]
+      set b [lindex $path $i+1]
+      for { set j [expr { $i + 2 }] } { $j <= $last } { incr j } {
+        set c [lindex $path $j]
+        set d [lindex $path $j+1]
+        if { [span $a $c] + [span $b $d] < [span $a $b] + [span $c $d] } {
+          set path [concat [lrange $path 0 $i] [lreverse [lrange $path $i+1 $j]] [lrange $path $j+1 end]]
+          set b [lindex $path $i+1]
+          set improved 1
+        }
+      }
+    }
+    if { !$improved } {
+      break
+    }
+  }
+
+  # Late flops next to a near member
+  for { set late_flop 0 } { $late_flop < $count } { incr late_flop } {
+    if { $weight($late_flop) == 1 } {
+      continue
+    }
+    set near {}
+    for { set other 0 } { $other < $count } { incr other } {
+      if { $other != $late_flop } {
+        lappend near [list [span $late_flop $other] $other]
+      }
+    }
+    foreach candidate [lrange [lsort -real -index 0 $near] 0 3] {
+      set next [lindex $candidate 1]
+      set position [lsearch -exact $path $late_flop]
+      set before [lindex $path $position-1]
+      set after [lindex $path $position+1]
+      if { $after == $next } {
+        break
+      }
+      set change [expr { $weight($before) * ([span $before $after] - [span $before $late_flop])
+                         - $weight($late_flop) * [span $late_flop $after] }]
+      set rest [lreplace $path $position $position]
+      set at [lsearch -exact $rest $next]
+      set previous [lindex $rest $at-1]
+      set change [expr { $change + $weight($previous) * ([span $previous $late_flop] - [span $previous $next])
+                         + $weight($late_flop) * [span $late_flop $next] }]
+      if { $change < 0 } {
+        set path [linsert $rest $at $late_flop]
+        break
+      }
+    }
+  }
+  return [lmap index [lrange $path 1 end-1] { lindex $members $index }]
+}
+
+# Length of a hop inside short_path
+proc span { a b } {
+  upvar 1 x x y y exit exit
+  if { $b == -2 } {
+    return $exit($a)
+  }
+  return [expr { abs($x($a) - $x($b)) + abs($y($a) - $y($b)) }]
 }
 
 # Registers and ports in the fan-in of a data pin, through up to four levels
@@ -133,74 +274,243 @@ foreach inst $flops {
 }
 utl::report "Scan stitch: $first_stages flops take data from another clock or an asynchronous input."
 
-# CHAINS
+# LATE OUTPUTS
+# A hop's wire loads the output of the flop that it leaves. Flops whose
+# output starts a path with less setup slack than SCAN_HOP_SLACK, by the
+# placement's estimate before the stitch, get the shortest hops.
+estimate_parasitics -placement
+set late_count 0
+foreach inst $flops {
+  set slack [get_property [get_pins "[$inst getName]/QN"] slack_max]
+  set late($inst) [expr { [string is double -strict $slack] && $slack < $::env(SCAN_HOP_SLACK) }]
+  incr late_count $late($inst)
+}
+utl::report "Scan stitch: $late_count flops lead paths with less than $::env(SCAN_HOP_SLACK) ps of setup slack."
+
+# CLOCK GROUPS
+# A group is the flops behind one clock gate. Flops without a gate form a
+# group of one each, placed where the flop is, since the tree reaches them
+# directly.
+set groups [dict create]
+set gated 0
+foreach inst $flops {
+  lassign [$inst getLocation] x y
+  set gate [clock_gate [$inst findITerm CLK]]
+  if { $gate == "" } {
+    set key "$domain($inst)/[$inst getName]"
+    set anchor($key) [list $x $y]
+  } else {
+    set key "$domain($inst)/[$gate getName]"
+    if { ![dict exists $groups $key] } {
+      incr gated
+    }
+    set anchor($key) [$gate getLocation]
+  }
+  dict lappend groups $key $inst
+  set group($inst) $key
+}
+utl::report "Scan stitch: [dict size $groups] clock groups, $gated of them behind clock gates."
+
+# Columns of about equal flop counts, by the east-west place of the gates
+set by_x {}
+dict for { key members } $groups {
+  lappend by_x [list [lindex $anchor($key) 0] [lindex $anchor($key) 1] [llength $members] $key]
+}
+set by_x [lsort -integer -index 0 $by_x]
 set chain_count 0
 foreach bterm [$block getBTerms] {
   if { [string match {scan_in\[*} [$bterm getName]] } {
     incr chain_count
   }
 }
+set column_count [expr { 2 * $chain_count }]
+set column_size [expr { double($flop_count) / $column_count }]
+set columns {}
+set counted 0
+foreach entry $by_x {
+  set column [expr { min($column_count - 1, int(($counted + [lindex $entry 2] / 2.0) / $column_size)) }]
+  lappend columns [list $column {*}$entry]
+  incr counted [lindex $entry 2]
+}
+
+# Serpentine over the columns, then a short path through each group from
+# where the previous group ended
 set keyed {}
-foreach inst $flops {
-  lassign [$inst getLocation] x y
-  lappend keyed [list $domain_rank($domain($inst)) $x $y $inst]
+foreach column_entry [lsort -integer -index 0 $columns] {
+  lassign $column_entry column x y size key
+  lappend keyed [list $column [expr { $column % 2 == 0 ? $y : -$y }] $key]
 }
 set keyed [lsort -integer -index 1 $keyed]
 set keyed [lsort -integer -index 0 $keyed]
+set sequence {}
+set core [$block getCoreArea]
+set end_x [$core xMin]
+set end_y [$core yMin]
+for { set index 0 } { $index < [llength $keyed] } { incr index } {
+  set members [dict get $groups [lindex $keyed $index 2]]
+  set following {}
+  if { $index + 1 < [llength $keyed] } {
+    set following [dict get $groups [lindex $keyed $index+1 2]]
+  }
+  set path [short_path $members [lmap inst $members { set late($inst) }] $end_x $end_y $following]
+  lassign [[lindex $path end] getLocation] end_x end_y
+  lappend sequence {*}$path
+}
 
+# A late flop whose hop is still longer than SCAN_HOP_LIMIT goes in front
+# of the nearest flop of its domain. Its output load costs more than the
+# hold delay that a hop between two gates may need.
+foreach inst $flops {
+  lassign [$inst getLocation] flop_x($inst) flop_y($inst)
+}
+set hop_limit [ord::microns_to_dbu $::env(SCAN_HOP_LIMIT)]
+set moved 0
+foreach inst $flops {
+  if { !$late($inst) } {
+    continue
+  }
+  set position [lsearch -exact $sequence $inst]
+  set hop inf
+  if { $position < [llength $sequence] - 1 } {
+    set next [lindex $sequence $position+1]
+    set hop [expr { abs($flop_x($next) - $flop_x($inst)) + abs($flop_y($next) - $flop_y($inst)) }]
+  }
+  if { $hop <= $hop_limit } {
+    continue
+  }
+  set nearest ""
+  set nearest_distance $hop
+  foreach other $flops {
+    set distance [expr { abs($flop_x($other) - $flop_x($inst)) + abs($flop_y($other) - $flop_y($inst)) }]
+    if { $distance < $nearest_distance && $other != $inst && $domain($other) == $domain($inst) } {
+      set nearest $other
+      set nearest_distance $distance
+    }
+  }
+  if { $nearest != "" } {
+    set sequence [lreplace $sequence $position $position]
+    set sequence [linsert $sequence [lsearch -exact $sequence $nearest] $inst]
+    incr moved
+  }
+}
+utl::report "Scan stitch: $moved late flops moved next to their nearest flop."
+
+# CHAINS
 set base [expr { $flop_count / $chain_count }]
 set extra [expr { $flop_count % $chain_count }]
 set start 0
-set chains {}
+set cuts {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set length [expr { $base + ($chain < $extra ? 1 : 0) }]
-  set members [lrange $keyed $start [expr { $start + $length - 1 }]]
+  lappend cuts [lrange $sequence $start [expr { $start + $length - 1 }]]
   incr start $length
+}
 
-  # Per domain, north on the west half and south on the east half
-  set order {}
-  foreach { name size } [lsort -stride 2 -index 1 -integer -increasing $domain_sizes] {
-    set group {}
-    foreach member $members {
-      if { $domain([lindex $member 3]) == $name } {
-        lappend group $member
+# A chain whose part of a domain holds first stages only swaps one of
+# them for the nearest flop of that domain that is none, from a chain that
+# keeps another
+proc plain_count { members name } {
+  upvar 1 domain domain first_stage first_stage
+  set count 0
+  foreach inst $members {
+    if { $domain($inst) == $name && !$first_stage($inst) } {
+      incr count
+    }
+  }
+  return $count
+}
+set swaps 0
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  foreach name [dict keys $domain_sizes] {
+    set members [lindex $cuts $chain]
+    set part {}
+    foreach inst $members {
+      if { $domain($inst) == $name } {
+        lappend part $inst
       }
     }
-    if { [llength $group] == 0 } {
+    if { [llength $part] == 0 || [plain_count $part $name] > 0 } {
       continue
     }
-    set group [lsort -integer -index 1 $group]
-    set half [expr { ([llength $group] + 1) / 2 }]
-    set west [lsort -integer -index 2 [lrange $group 0 [expr { $half - 1 }]]]
-    set east [lsort -integer -index 2 -decreasing [lrange $group $half end]]
-    foreach member [concat $west $east] {
-      lappend order [lindex $member 3]
-    }
-  }
-
-  # Move the last flop that is no first stage to the end of the chain
-  set last [expr { [llength $order] - 1 }]
-  if { $first_stage([lindex $order $last]) } {
-    set tail_domain $domain([lindex $order $last])
-    set found 0
-    for { set index $last } { $index >= 0 } { incr index -1 } {
-      set inst [lindex $order $index]
-      if { !$first_stage($inst) && $domain($inst) == $tail_domain } {
-        set order [concat [lreplace $order $index $index] [list $inst]]
-        set found 1
-        break
+    set from [lindex $part 0]
+    set best ""
+    set best_distance inf
+    for { set other 0 } { $other < $chain_count } { incr other } {
+      if { $other == $chain || [plain_count [lindex $cuts $other] $name] < 2 } {
+        continue
+      }
+      foreach inst [lindex $cuts $other] {
+        if { $domain($inst) != $name || $first_stage($inst) } {
+          continue
+        }
+        set distance [expr { abs($flop_x($inst) - $flop_x($from)) + abs($flop_y($inst) - $flop_y($from)) }]
+        if { $distance < $best_distance } {
+          set best [list $other $inst]
+          set best_distance $distance
+        }
       }
     }
-    if { !$found } {
-      utl::error FLW 921 "Chain $chain can only end on a synchronizer's first stage."
+    if { $best == "" } {
+      utl::error FLW 921 "Chain $chain holds only first stages of synchronizers in $name, and no chain can give it another flop."
     }
+    lassign $best other inst
+    set donor [lindex $cuts $other]
+    set donor [lreplace $donor [lsearch -exact $donor $inst] [lsearch -exact $donor $inst] $from]
+    set members [lreplace $members [lsearch -exact $members $from] [lsearch -exact $members $from] $inst]
+    lset cuts $other $donor
+    lset cuts $chain $members
+    incr swaps
   }
+}
+
+set chains {}
+set group_hops 0
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set members [lindex $cuts $chain]
+
+  # Smaller domains first, each in the order of the sequence. Each domain's
+  # last flop feeds a lockup latch or scan_out, so it must be no first
+  # stage: the last flop of the domain that is none moves to its end.
+  set order {}
+  foreach { name size } [lsort -stride 2 -index 1 -integer -increasing $domain_sizes] {
+    set segment {}
+    foreach inst $members {
+      if { $domain($inst) == $name } {
+        lappend segment $inst
+      }
+    }
+    if { [llength $segment] == 0 } {
+      continue
+    }
+    if { $first_stage([lindex $segment end]) } {
+      set found 0
+      for { set index [expr { [llength $segment] - 1 }] } { $index >= 0 } { incr index -1 } {
+        set inst [lindex $segment $index]
+        if { !$first_stage($inst) } {
+          set segment [concat [lreplace $segment $index $index] [list $inst]]
+          set found 1
+          break
+        }
+      }
+      if { !$found } {
+        utl::error FLW 923 "Chain $chain holds only first stages of synchronizers in $name."
+      }
+    }
+    lappend order {*}$segment
+  }
+
   set tail [lindex $order end]
   if { $domain_rank($domain($tail)) != 0 } {
     utl::error FLW 922 "Chain $chain ends on [$tail getName] in $domain($tail), not in [lindex $domains 0]."
   }
+  for { set index 1 } { $index < [llength $order] } { incr index } {
+    if { $group([lindex $order $index]) != $group([lindex $order $index-1]) } {
+      incr group_hops
+    }
+  }
   lappend chains $order
 }
+utl::report "Scan stitch: $group_hops of [expr { $flop_count - $chain_count }] shift hops pass from one clock group to another, $swaps flops swapped between chains."
 
 # Order of the chains from west to east, to meet the pins at the strips' feet
 set by_position {}
