@@ -3,7 +3,10 @@
 # delay and by the mode whose hold check is the tighter one there, with the
 # cell count and the worst slacks of every scene. Run through the flow's
 # make with HOLD_REPORT_STAGE and HOLD_REPORT_PARASITICS set; any line of a
-# timing report that does not parse ends the run with an error.
+# timing report that does not parse ends the run with an error. Only the
+# routed stage with extraction gives the slacks of the flow's final
+# report. Before routing the estimates of a reloaded database missed the
+# flow's own by up to 64 ps of setup, so there only the counts hold.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HOLD_REPORT_STAGE).odb $::env(HOLD_REPORT_STAGE).sdc
 source [file dirname [info script]]/shift_mode.tcl
