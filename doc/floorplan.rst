@@ -138,11 +138,11 @@ Clock tree
        and are clocked early by a planned amount
    * - ``hclk``
      - 2.5 ns
-     - a small tree in the north-east corner, delayed to the insertion of
-       ``clk``
+     - a small tree in the north-east corner, delayed toward the insertion
+       of ``clk``
 
 The figures below are from the clock report of the final database with
-extracted parasitics (``make final``, run scan-01). Times are means over the
+extracted parasitics (``make final``, run scan-02). Times are means over the
 rising-edge registers unless a range is given.
 
 .. list-table::
@@ -156,41 +156,41 @@ rising-edge registers unless a range is given.
      - At the gate outputs (ps)
    * - ``clk``
      - SS
-     - 317.5 to 380.0, mean 347.7
-     - 62.5
-     - 225.5
-     - 252.9
+     - 376.9 to 435.4, mean 399.2
+     - 58.5
+     - 280.5
+     - 308.3
    * - ``clk``
      - FF
-     - 168.1 to 201.1, mean 183.4
-     - 33.0
-     - 121.9
-     - 135.0
+     - 199.6 to 243.4, mean 219.0
+     - 43.7
+     - 159.4
+     - 172.9
    * - ``hclk``
      - SS
-     - 281.3 to 299.9, mean 285.9
-     - 18.6
-     - 195.5
-     - 234.5
+     - 355.2 to 367.4, mean 361.1
+     - 12.2
+     - 231.1
+     - 269.6
    * - ``hclk``
      - FF
-     - 156.5 to 164.8, mean 159.5
-     - 8.3
-     - 114.6
-     - 132.4
+     - 181.2 to 190.6, mean 187.4
+     - 9.5
+     - 121.8
+     - 139.3
 
 Levels
 ~~~~~~
 
-Every clock gate sits in its registers, 3.3 um from their centre on average
-and 26.7 um at most. The registers of one gate are not together, though.
+Every clock gate sits in its registers, 3.4 um from their centre on average
+and 30 um at most. The registers of one gate are not together, though.
 Placement puts each register where its data paths want it, so the 55.7
-registers of an average gate spread over 104 um of half perimeter (180 um
+registers of an average gate spread over 104 um of half perimeter (187 um
 at most). That spread, not the count, sets the levels below a gate: the tree
-builder gives most gates two levels of buffers, and a third where the
-registers stand far apart. The levels above the gates carry the clock from the south pin to 292
-gates and the ungated registers across the core. Below the gates lies about
-a quarter of the insertion (95 ps at SS).
+builder gives most gates two levels of buffers, and more where the
+registers stand far apart. Below the gates lies about a quarter of the
+insertion (91 ps at SS). The levels above the gates carry the clock from
+the south pin to 292 gates and the ungated registers across the core.
 
 .. list-table::
    :header-rows: 1
@@ -198,32 +198,39 @@ a quarter of the insertion (95 ps at SS).
    * - Buffer levels, ``clk`` and ``hclk``
      - Registers
    * - 4 above the gate, 2 below
-     - 11,975
-   * - 3 above the gate, 2 below
-     - 2,299
-   * - 5 above the gate, 1 below
-     - 1,720
-   * - 3 above the gate, 3 below
-     - 634
-   * - ungated, 7 or 8 levels
+     - 9,533
+   * - 5 above the gate, 2 below
+     - 4,846
+   * - 6 above the gate, 1 below
+     - 1,473
+   * - 4 above the gate, 3 below
+     - 378
+   * - ungated, 7 to 9 levels
      - 295
    * - others
-     - 82
+     - 480
 
-We found no level that nothing needs. Other settings of the tree builder
-(smaller and larger sink clusters, a tighter skew limit, wide wires on every
-level, larger root and tree buffers, a looser slew target, a shorter buffer
-distance, copies of the clock gates) came within 3 ps of the same insertion
-or added up to 52 ps, at placement estimates on a placement of the same
-netlist that was not kept as a run. The flow keeps its settings. Less
-insertion would need gate copies placed with their register clusters, which
-the tree builder did not make.
+The levels above the gates are not stable from run to run. Run scan-01,
+whose chains differed from scan-02 in one flop's place, reached the gates
+of 88% of the registers in 3 or 4 levels, with 225 ps at SS at the gate
+inputs, and had a mean insertion of 348 ps. In scan-02, 6,383 registers sit
+behind a fifth or sixth level above their gate, and the insertion is
+399 ps. The extra level above the gates is one that nothing
+needs, since the gates and registers stand in the same places, but we did
+not find a setting that removes it. Other settings of the tree builder
+(smaller and larger sink clusters, tighter and looser skew limits, wide
+wires on every level, larger root and tree buffers, a looser slew target, a
+shorter buffer distance, copies of the clock gates) came within 3 ps of the
+same insertion or added up to 52 ps, at placement estimates on placements
+of the same netlist that were not kept as runs. The flow keeps its
+settings. Fixing the number of levels above the gates would need the flow
+to build that part of the tree itself.
 
 ``hclk`` alone would need two levels for its 311 registers. In scan shift
 both clocks come from one tester clock and the paths between them have hold
 checks, so the tree builder delays ``hclk`` toward the insertion of
-``clk``. It ends 24 ps early at FF, and the repair after global routing pays
-for that with delay on the crossings from ``hclk`` to ``clk``.
+``clk``. It ends 32 ps early at FF in scan-02, and the repair after global
+routing pays for that with delay on the crossings from ``hclk`` to ``clk``.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -234,10 +241,10 @@ chain of hold buffers on each input; the read path (240 ps, then a capture
 register) and the input setup paths pay for it. The flow holds the SRAM clock
 pins off the tree builder and then hangs each on the register tree through
 its own buffer, at the tap that arrives 45 ps before the registers' mean at
-FF. The seven SRAM clock pins arrive 41.6 to 49.9 ps before the mean at FF
-and 89.2 to 96.6 ps before it at SS, and no hold buffer sits on an SRAM
-input. The largest clock-pin slew is 46.4 ps at SS, at a register
-(scan-01).
+FF. The seven SRAM clock pins arrive 46.0 to 51.7 ps before the mean at FF
+and 74.2 to 96.4 ps before it at SS, and no hold buffer sits on an SRAM
+input. The largest clock-pin slew is 47.9 ps at SS, at a register
+(scan-02).
 
 Scan
 ----
@@ -270,50 +277,104 @@ margin leaves. The chains are therefore ordered by clock gate:
   stitch is given a near successor, and if its hop is still over 5 um it
   goes in front of its nearest flop of the same clock.
 
-After the tree 85% of the 16,989 hops share a leaf buffer and 97% share a
-gate (scan-01). The hold repair after the tree may use the kit's delay cells
-``HB1xp67`` to ``HB4xp67``, which give about twice the delay of a buffer of
-the same area at FF. The platform bars them with the other fractional-drive
-cells to ease congestion, and detailed routing of scan-01 ended with no
-violations with 480 of them placed. The repair after global routing takes
-the platform's list again and uses buffers.
+After the tree 86% of the 16,989 hops share a leaf buffer and 97% share a
+gate (scan-02). Where a chain's part of a domain would hold only first
+stages of synchronizers, one of them swaps places with the nearest flop of
+that domain in another chain, so that a lockup latch never takes its data
+from a first stage. The hold repair after the tree may use the kit's delay
+cells ``HB1xp67`` to ``HB4xp67``, which give about twice the delay of a
+buffer of the same area at FF. The platform bars them with the other
+fractional-drive cells to ease congestion, and detailed routing of scan-02
+ended with no violations with 613 of them placed. The repair after global
+routing takes the platform's list again and uses buffers.
 
 .. list-table::
    :header-rows: 1
 
-   * - Routed design, flow scenes
+   * - Routed design
      - route-01
-     - scan-01
+     - scan-02
    * - hold buffers
      - 9,697
-     - 1,412
+     - 2,339
    * - on scan inputs
      - 9,290
-     - 446
-   * - on data inputs and logic
+     - 444
+   * - on data inputs, ports and logic
      - 407
-     - 966
+     - 1,895
    * - cells, without fill, decap and tap cells
      - 82,029
-     - 74,038
+     - 75,186
    * - mean hop at placement
      - 2.5 um
      - 4.8 um
    * - wire
      - 729,586 um
-     - 765,833 um
-   * - worst hold at FF, func and shift
-     - +4.6 ps
-     - +10.2 ps
-   * - worst setup at SS, func
-     - +19.0 ps
-     - +19.1 ps
+     - 769,724 um
+   * - worst hold at FF, func and shift, sign-off
+     - +4.7 ps
+     - +9.9 ps
+   * - worst setup at SS, func, sign-off
+     - +28.0 ps
+     - +23.4 ps
    * - standard-cell leakage at TT
      - 73.2 uW
-     - 68.5 uW
+     - 67.0 uW
 
 The counts come from ``flow/report_hold.tcl`` and ``flow/report_leakage.tcl``
-on ``5_route`` with extracted parasitics. Most hold buffers left in scan-01
-sit on the inputs from the ports and on the crossings from ``hclk`` to
-``clk`` in shift mode, which the repair after global routing fills with
-chains of buffers.
+on ``5_route`` with extracted parasitics, and the slacks from the sign-off
+slack check. The hold buffers on scan inputs fall by a factor of 17 to 21
+in every run below. Those on the other endpoints follow the clock tree, which changes from
+run to run (see `Levels`_): they sit on the inputs from the ports, whose
+registers the tree clocks later than the mean, and on the crossings from
+``hclk`` to ``clk`` in shift mode, and the repair after global routing fills
+them with chains of buffers. Two more placements, at a placement density of
+0.553 and 0.547 in place of 0.55, were taken to global routing with each
+order and counted the same way (not kept as runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Density
+     - Order
+     - Hold buffers
+     - On scan inputs
+     - Others
+     - Cells
+   * - 0.55
+     - route-01
+     - 9,697
+     - 9,290
+     - 407
+     - 82,029
+   * - 0.55
+     - scan-02
+     - 2,339
+     - 444
+     - 1,895
+     - 75,186
+   * - 0.553
+     - route-01
+     - 8,832
+     - 8,385
+     - 447
+     - 81,158
+   * - 0.553
+     - by gate
+     - 1,117
+     - 495
+     - 622
+     - 74,053
+   * - 0.547
+     - route-01
+     - 9,072
+     - 8,709
+     - 363
+     - 81,616
+   * - 0.547
+     - by gate
+     - 1,336
+     - 468
+     - 868
+     - 73,859
