@@ -69,6 +69,36 @@ area without taps.
      - 0 judged
      - 82,036
      - 13,523
+   * - lanes-01
+     - 4cd8090
+     - detailed placement at three and four lanes
+     - -19.0 (3 lanes), -32.8 (4 lanes), before the tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 71,237 and 75,857 with taps
+     - 19,654 and 20,290 at synthesis
+   * - lanes-01 route
+     - 5c80d67
+     - detailed route, three lanes (flow's final report)
+     - +14.7
+     - 0
+     - +6.5
+     - 48 edges after global route, cleared by the router
+     - 0
+     - 82,080 with taps
+     - n/a
+   * - scan-02
+     - 5714d35
+     - detailed route, four lanes, chains by clock gate; sign-off slack checks
+     - +23.4
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 75,186
+     - n/a
 
 Records
 -------
@@ -81,3 +111,6 @@ Records
    signoff-01
    power-01
    release-01
+   views-01
+   lanes-01
+   scan-02
