@@ -978,4 +978,86 @@ module ocsi_eigen #(
     end
   end
 
+`ifndef SYNTHESIS
+  // ORDER OF REGISTER-FILE WRITES AND READS
+  // From its start until each write lands, an update has A[k][p] and A[k][q] to write for every
+  // row k in use. A read may return either copy of a Hermitian pair, so both copies share one
+  // flag. The latest update and the one before it can both have an entry to write, and the older
+  // write lands first, so each parity of the update count keeps its own flags. C overwrites Y in
+  // the A area, and a read of Y for a kept column of C must not find an entry that C has written.
+  function automatic int pair_index(input int row, input int col);
+    return (row < col) ? 8 * row + col : 8 * col + row;
+  endfunction
+
+  logic upd_parity;                  // parity of the latest update started
+  logic [1:0][63:0] a_unwritten;     // entries still to write, by update parity
+  logic [63:0] c_stored;             // stored A entries that hold C, 8 row + column
+  logic c_kept;                      // some lane writes the column of C being read
+
+  always_ff @(posedge clk) begin
+    if (rst | eig_start) begin
+      upd_parity <= 1'b0;
+      a_unwritten <= '0;
+      c_stored <= '0;
+      c_kept <= 1'b0;
+    end else begin
+      c_kept <= |(c_lanes & c_wmask);
+
+      // writes that land
+      if ((wb.mode != MODE_Y) & ~wb.sel_v) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (wb.lanes[l]) begin
+            if (wb.mode == MODE_C) begin
+              c_stored[8 * (LANES * int'(wb.group) + l) + int'(wb.col)] <= 1'b1;
+            end
+            if (a_unwritten[~upd_parity][pair_index(LANES * int'(wb.group) + l, int'(wb.col))]) begin
+              a_unwritten[~upd_parity][pair_index(LANES * int'(wb.group) + l, int'(wb.col))] <= 1'b0;
+            end else begin
+              a_unwritten[upd_parity][pair_index(LANES * int'(wb.group) + l, int'(wb.col))] <= 1'b0;
+            end
+          end
+        end
+      end
+
+      // entries of an update that starts
+      if (upd_go) begin
+        upd_parity <= ~upd_parity;
+        for (int r = 0; r < 8; r++) begin
+          if (row_used(r, beams)) begin
+            a_unwritten[~upd_parity][pair_index(r, int'(res_p))] <= 1'b1;
+            a_unwritten[~upd_parity][pair_index(r, int'(res_q))] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  logic stale_update_read;
+  logic spent_y_read;
+
+  always_comb begin
+    stale_update_read = 1'b0;
+    spent_y_read = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (rf_rd_en[l] & ~rf_rd_sel_v & (LANES * int'(rf_rd_group) + l < 8)) begin
+        if (s0_jac & a_unwritten[~upd_parity][pair_index(LANES * int'(rf_rd_group) + l, int'(rf_rd_col))]) begin
+          stale_update_read = 1'b1;
+        end
+        if (s0_bcast & c_kept & c_stored[8 * (LANES * int'(rf_rd_group) + l) + int'(rf_rd_col)]) begin
+          spent_y_read = 1'b1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      a_update_order: assert (!stale_update_read)
+        else $error("rotation update reads an A entry before the previous update's write of it");
+      a_y_unspent: assert (!spent_y_read)
+        else $error("projection reads a Y entry that C has overwritten");
+    end
+  end
+`endif
+
 endmodule
