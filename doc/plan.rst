@@ -132,7 +132,7 @@ Datapath
 --------
 
 ``LANES`` complex multiply-accumulate lanes serve every step that multiplies.
-The count is a parameter of ``ouidah_csi`` and may be 3 or 4 (default 4); an
+The count is a parameter of ``ouidah_csi`` and may be 3 or 4 (default 3); an
 elaboration check refuses any other value. Each lane takes a 24-bit complex
 operand A and an 18-bit complex operand B, forms the exact product,
 accumulates in 48 bits and returns ``sat28(rnd(sum, shift))`` five cycles
@@ -149,9 +149,10 @@ does not depend on the lane count, only the cycle counts do.
      - Rate
    * - intake
      - the 4E products ``h[i][a] conj(h[j][a])`` of a PRB form one stream in
-       entry and antenna order, ``LANES`` a cycle; at four lanes lane a takes
-       antenna a of one entry, at three lanes an entry can span two cycles
-       and its two partial sums are added in a stage of their own
+       entry and antenna order, ``LANES`` a cycle. At four lanes lane a takes
+       antenna a of one entry. At three lanes every entry spans two cycles,
+       its antennas split 3+1, 2+2 or 1+3 between them in turn, and its two
+       partial sums are added in a stage of their own
      - one PRB every ceil(4E / ``LANES``) cycles: 136 and 36 at four lanes,
        182 and 48 at three (16 and 8 ports)
    * - beam power
@@ -161,11 +162,16 @@ does not depend on the lane count, only the cycle counts do.
        and ceil(N / ``LANES``) over the chosen group, the last of each
        partly idle
    * - projection
-     - each lane holds one chosen beam; Y rows and then C columns
-     - ceil(L / ``LANES``) passes of 4N^2 cycles for Y and 2MN for C
+     - in the first pass lane l holds beam l (l < ``LANES``) of the
+       polarization being formed. The second pass, at three lanes with
+       L = 4, holds beam 3 on lane t alone, the owner of its row 6 + t, and
+       the other two lanes are idle. All of Y is formed, then C column by
+       column (see `Projection schedule`_)
+     - ceil(L / ``LANES``) passes, each of 4N^2 cycles for Y and 2MN for C.
+       The second pass takes as long as the first
    * - rotation update
-     - two-term products ``c x + conj(sigma) y`` for the rows of A and V
-       that each lane owns
+     - two-term products ``c x + conj(sigma) y`` for the rows of A and then
+       of V that each lane owns
      - 8 cycles for each group of ``LANES`` rows in use; one rotation every
        24 cycles, 27 at three lanes with L = 4
 
@@ -173,8 +179,8 @@ does not depend on the lane count, only the cycle counts do.
   row-major order of the upper triangle, and slot i is free again after entry
   (i, P-1), so the next PRB's beats load while the last entries of this one
   issue and no PRB waits for its beats when ``est_valid`` is held high. At
-  three lanes the operand select keeps a copy of the last antennas of the
-  entry that spans into the next cycle.
+  three lanes the operand select keeps a copy of the last antennas of each
+  entry, which the lowest lanes take in the next cycle.
 - A subband's read-modify-write takes one read and one write of its bank for
   every two entries (two entries a word), 136 bank cycles a PRB at 16 ports.
   At four lanes this keeps the bank busy in every cycle, which is why the
@@ -184,19 +190,92 @@ does not depend on the lane count, only the cycle counts do.
   hold its bank for 136 cycles, so they would miss the intake goal without
   another memory map.
 - Lane l owns the rows r of A and V with r mod ``LANES`` = l and writes only
-  those rows, so each entry takes its data from one lane. Beam l of
-  polarization t lies in row ``LANES`` t + l, and at three lanes beam 3 lies
-  in row 6 + t, so the rows of one projection pass and polarization form one
-  group of ``LANES`` rows. At four lanes lane l holds beam l of both
-  polarizations. Only one copy of each Hermitian pair is rewritten by a
-  rotation; a flag per pair marks which copy is current, and the other is
+  those rows, so each entry takes its data from one lane. Group g holds rows
+  ``LANES`` g to ``LANES`` g + ``LANES`` - 1. Beam l < ``LANES`` of
+  polarization t lies in row ``LANES`` t + l. At three lanes beam 3 lies in
+  row 6 + t, owned by lane t, and group 2 holds rows 6 and 7 only. The rows
+  that one projection pass writes for one polarization therefore lie in one
+  group: rows 3t to 3t + 2 in the first pass and row 6 + t in the second. At
+  four lanes lane l holds beam l of both polarizations in a single pass.
+- Only one copy of each Hermitian pair is rewritten by a rotation or by the
+  projection. A flag per pair marks which copy is current, and the other is
   read through the conjugate.
-- During the projection the register file also holds Y (P x 2L entries):
-  the rows of the first polarization in the A area and those of the second in
-  the V area.
 - The quantizer has its own small multiplier and uses the angle unit's phase
   port once the sweeps are done; the angle unit serves one operation at a
   time.
+- At three lanes the operand select puts a 4:1 antenna select and the choice
+  between the held and the new entry in front of each lane operand. Trial
+  synthesis of the three-lane design met the clock by the layout estimate of
+  synthesis, with +1 ps worst slack and 60,178 cells. The worst paths that
+  the estimate lists end in the covariance banks' write data and the angle
+  unit, and none of the listed paths passes through the operand select. The routed three-lane
+  design met setup at SS in the flow, with +14.7 ps in the final report of
+  run lanes-01. Both are the flow's figures, because sign-off has not yet
+  been run on the three-lane design.
+
+Projection schedule
+~~~~~~~~~~~~~~~~~~~
+
+Let row(k) be the register-file row of matrix index k, that is of beam
+``s_(k mod L)`` in polarization ``k div L`` (see above). The projection
+forms all of Y before any of C.
+
+- Y. For each port row i = 0 to P-1, for each polarization t of the beams
+  and for each pass, the N terms j run on the lanes of that pass. Y[i][k] is
+  stored transposed, in row(k) at column i of the A area for i < N and at
+  column i - N of the V area for i >= N. C starts only when the lanes have
+  drained, so every Y entry is written before the first read of C.
+- C. For each column l = 0 to M-1 in index order, for each polarization t
+  and for each pass, the N terms i read Y[tN+i][l] from row(l) of the A area
+  (t = 0) or of the V area (t = 1) and broadcast it to the lanes of the pass.
+  Each lane forms C[k][l] for its own beam k in polarization t. A result with
+  k > l is dropped, and C[k][l] with k <= l is written to A at row(k),
+  column row(l), the diagonal with its real part alone.
+- V is loaded with the identity only after the last C write.
+
+The passes are thus the innermost loop of both Y and C, and every pass of one
+column reads the same Y entries. A write of C[k][l] to A at (row(k), row(l))
+replaces Y[row(l)][k] where row(l) < N, and that entry is read only for
+column k. For k < l, column k is complete before column l starts. For k = l,
+the write comes at the end of the pass that holds beam l, and the reads of
+row(l) that follow in column l either belong to a pass whose only result is
+dropped (the second pass of the first polarization, C[3][l] for l < 3) or
+read the V area (the second polarization). No C write reaches the V area.
+
+Take 4x2 with L = 4 at three lanes, where rows 0 to 2 hold beams 0 to 2 of
+the first polarization, rows 3 to 5 those of the second, and rows 6 and 7
+beam 3 of each. Column 4 (beam 0 of the second polarization, row 3) runs four
+passes in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Polarization, pass
+     - Lanes (beams)
+     - Reads
+     - Writes to A at the end
+   * - first, 1
+     - 0, 1, 2 (beams 0 to 2)
+     - Y[0..7][4] at A(3, 0..7)
+     - C[0..2][4] at (0..2, 3)
+   * - first, 2
+     - 0 (beam 3)
+     - Y[0..7][4] at A(3, 0..7)
+     - C[3][4] at (6, 3)
+   * - second, 1
+     - 0, 1, 2 (beams 0 to 2)
+     - Y[8..15][4] at V(3, 0..7)
+     - C[4][4] at (3, 3), the others dropped
+   * - second, 2
+     - 1 (beam 3)
+     - Y[8..15][4] at V(3, 0..7)
+     - none, C[7][4] is dropped
+
+C[3][4] reads Y[3][4] at A(3, 3) before C[4][4] replaces it. Were the first
+pass run over all columns before the second, C[4][4] would overwrite A(3, 3)
+before the second pass formed C[3][4] from it. An assertion in the RTL
+checks in every simulation that no read of Y whose result is kept finds an
+entry that C has already written.
 
 Arithmetic
 ----------
@@ -468,20 +547,65 @@ eigenvectors and quantization. Beam power takes LANES N/4 cycles to load each
 pass's coefficients and 2N^2 + 4N for its terms.
 
 The rotation loop takes T_rot cycles per rotation and the last rotation ends
-with its update of T_upd cycles. An update takes 8 cycles for each group of
-``LANES`` register-file rows in use: two groups at four lanes, and three at
-three lanes with L = 4, where rows 6 and 7 form the third. Normally the loop
-is set by the pivot read and the 23 cycles of the angle unit, 24 cycles, with
-the previous update running alongside. An update of 24 cycles and the next
-pivot read share the register file's read ports, so at three lanes with
-L = 4 the loop takes 27 cycles. That update keeps its own copy of c and
-sigma, so the next angle starts while it runs. At M = 4 each round boundary
-adds a wait of 23 cycles, because the next pivots share an index with the
-last update.
+with its update of T_upd cycles. Normally the loop is set by the pivot read
+and the 23 cycles of the angle unit, 24 cycles, with the previous update
+running alongside. An update of 24 cycles and the next pivot read share the
+register file's read ports, so at three lanes with L = 4 the loop takes 27
+cycles. That update keeps its own copy of c and sigma, so the next angle
+starts while it runs. At M = 4 each round boundary adds a wait of 23 cycles,
+because the next pivots share an index with the last update.
+
+An update addresses one read a cycle, group by group, all of A first and
+then all of V. In each group of rows k it takes four cycles, in this order:
+``c A[k][p]``, ``conj(sigma) A[k][q]``, ``-sigma A[k][p]`` and
+``c A[k][q]``. The first two terms give A'[k][p] and the last two A'[k][q].
+Counting from the update's first read address as cycle 0, a read addressed
+in cycle c takes its data from the register file in cycle c + 1, and the
+result of a term pair whose last term is addressed in cycle c is written at
+the end of cycle c + 8. With G groups in use the update takes
+T_upd = 8G cycles: G = 2 at four lanes and at three lanes with L <= 3, and
+G = 3 at three lanes with L = 4, where rows 6 and 7 form the third group.
+
+The last A result of an update is therefore written at the end of its cycle
+4G + 7, and the V part follows. The next update addresses its first read
+T_rot cycles after the previous update's, so the margin between the last A
+write of one update and the first A read of the next is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes, L
+     - Last A write (end of cycle)
+     - Next update's first read (cycle)
+     - Cycles between
+   * - three, L = 4
+     - 19
+     - 28
+     - 8
+   * - four, or three with L <= 3
+     - 15
+     - 25
+     - 9
+
+For example, in round 0 at L = 4 the update of pair (0, 1) writes A'[7][1]
+in its third group, at the end of cycle 19. The update of pair (2, 7) that
+follows reads entry (1, 7) for row 1 in its first group, through the
+conjugate of that copy, in cycle 27 + 2 = 29.
+
+Every update uses the same order, so the margin does not depend on where the
+V part sits. Were the V terms formed first, the last A write of one update
+and the first A read of the next would both move 4G cycles later. A read
+always sees the previous update's write when T_rot >= 4G + 7, that is 19
+cycles at G = 3, and T_rot is never below the 24 cycles of the pivot read and
+the angle unit. Besides this margin, an update starts only once the previous
+update's A writes have landed, and at the margins above this never delays an
+update. An assertion in the RTL checks in every simulation that no update
+reads an A entry before the previous update's write of it has landed.
 
 The bench checks every run against this formula at the design's lane count.
 The figures below are those of its runs ``test=full`` and ``test=partial`` at
-commit c500094, built by ``make bench`` and ``make bench LANES=3``.
+commit c500094, where four lanes were the default. Today ``make bench``
+builds three lanes and ``make bench LANES=4`` builds four.
 
 .. list-table::
    :header-rows: 1
@@ -498,6 +622,47 @@ commit c500094, built by ``make bench`` and ``make bench LANES=3``.
 
 The full-load figure is 71% of the 85,000-cycle limit at four lanes and 88%
 at three.
+
+Power workloads
+---------------
+
+The power figures come from three testbench runs. Each covers a window of
+two occasion periods of 102,000 core cycles (120 us at 850 MHz), and a
+workload with occasions offers its first beat at the start of each period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Configuration
+     - PRBs per occasion
+     - Occasions in the window
+   * - full
+     - 4x2, L = 4, rank 2, 18 subbands of 8 PRBs from PRB 0
+     - 144
+     - 2
+   * - partial
+     - 2x2, L = 4, rank 1, 9 subbands of 8 PRBs from PRB 24
+     - 72
+     - 2
+   * - idle
+     - that of full, enabled, with no beats offered
+     - none
+     - 0
+
+The block takes one occasion at a time. It accepts the next occasion's first
+beat only after the report has been sent and the configuration copied. At
+three lanes the bench's run ``test=full`` takes one PRB every 182 cycles and
+has a latency of 74,490 cycles, so a full-load occasion holds the block for
+at most 144 x 182 + 74,490 + 20 = 100,718 cycles and the copy. The cycle
+counts of that run, printed from a copy of the bench, give 100,456 cycles
+from the first beat to ``est_ready`` rising again, the copy included. The
+period is 1,544 cycles (1.5%) longer, so the full workload runs the block at
+the highest occasion rate that it sustains at full load and three lanes, to
+within that 1.5%. A partial-load occasion holds the block for 31,859 cycles
+of the same period, counted the same way. At four lanes the full-load
+occasion is shorter, since both the intake (136 cycles a PRB) and the
+latency (60,340 cycles) are.
 
 Configuration copy
 ------------------
