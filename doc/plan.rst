@@ -233,14 +233,15 @@ forms all of Y before any of C.
   column row(l), the diagonal with its real part alone.
 - V is loaded with the identity only after the last C write.
 
-The passes are thus the innermost loop of both Y and C, and every pass of one
-column reads the same Y entries. A write of C[k][l] to A at (row(k), row(l))
-replaces Y[row(l)][k] where row(l) < N, and that entry is read only for
-column k. For k < l, column k is complete before column l starts. For k = l,
-the write comes at the end of the pass that holds beam l, and the reads of
-row(l) that follow in column l either belong to a pass whose only result is
-dropped (the second pass of the first polarization, C[3][l] for l < 3) or
-read the V area (the second polarization). No C write reaches the V area.
+The passes are thus the innermost loop of both Y and C, and the passes of one
+column and polarization read the same Y entries. A write of C[k][l] to A at
+(row(k), row(l)) replaces Y[row(l)][k] where row(l) < N, and that entry is
+read only for column k. For k < l, column k is complete before column l
+starts. For k = l, the write comes at the end of the pass that holds beam l,
+and the reads of row(l) that follow in column l either belong to a pass whose
+only result is dropped (the second pass of the first polarization, C[3][l]
+for l < 3) or read the V area (the second polarization). No C write reaches
+the V area.
 
 Take 4x2 with L = 4 at three lanes, where rows 0 to 2 hold beams 0 to 2 of
 the first polarization, rows 3 to 5 those of the second, and rows 6 and 7
