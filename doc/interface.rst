@@ -195,8 +195,9 @@ to P-1 within a PRB, and marks the last beat with ``est_last``.
   start the next one.
 - With CTRL.ENABLE at 0 in the copy, every beat is accepted and dropped.
 
-Sustained intake at full configuration is one PRB every 136 cycles with
-``est_valid`` held high.
+Sustained intake at full configuration is one PRB every 182 cycles with
+``est_valid`` held high (ceil(544 / 3) at the three lanes that the block is
+built with, 136 cycles at four).
 
 Report stream
 -------------
