@@ -103,7 +103,8 @@ First review
      - medium
      - LANES set on the placed count with scan and repair.
      - cell counts at synthesis and placement
-     - open: counts in synth-01 and place-01, no neighbour
+     - passed (lanes-01: three lanes, 71,237 placed cells against 75,857 at
+       four)
    * - DR-11
      - The first outline estimate gave 55.4% utilization, not 54%.
      - low
@@ -203,3 +204,76 @@ Changes after the review
        cycles in the latency.
      - bench runs full and partial, latency against the formula
      - passed (bench)
+
+Lane-count review
+-----------------
+
+The change from four lanes to a ``LANES`` parameter built at three was
+reviewed against the requirements and the plan alone, by cases worked step
+by step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-20
+     - 4x2, L = 4, three lanes: if the first projection pass formed C over
+       every column before the second pass, its results would overwrite Y
+       entries that beam 3 still reads.
+     - high
+     - None needed in the RTL, which forms all of Y first and then C column
+       by column with the passes innermost. The plan now gives where Y and C
+       sit and the order, with column 4 worked through.
+     - assertion ``a_y_unspent`` in every run; bench run full at three lanes
+     - passed (bench)
+   * - DR-21
+     - Beam 3 lies in rows 6 and 7, owned by lanes 0 and 1, so "each lane
+       holds one chosen beam" left the second pass's length open.
+     - medium
+     - The plan states that in the second pass lane t alone computes beam 3
+       of polarization t, in as many cycles as the first pass, as the
+       formula counts.
+     - bench latency against the formula, every run
+     - passed (bench)
+   * - DR-22
+     - Three lanes, L = 4: an update starts 27 cycles after the previous
+       one, whose third row group writes late, so a read of entry {1,7}
+       could be stale depending on the term order.
+     - medium
+     - The plan states the term order (A, then V) and the margin of 8
+       cycles between the last A write and the next update's first read.
+     - assertion ``a_update_order`` in every run; fails on a copy that puts V
+       first in every other update
+     - passed (bench)
+   * - DR-23
+     - At three lanes every lane operand selects among four antennas and two
+       entries, on the path that the requirements name as critical.
+     - medium
+     - Trial synthesis and layout at three lanes measured: the worst paths
+       lie in the banks' write data and the angle unit, not the operand
+       select.
+     - lanes-01 (synthesis estimate +1 ps, routed +14.7 ps in the flow);
+       whole sign-off run release-02
+     - passed (lanes-01)
+   * - DR-24
+     - A longer occasion at three lanes spreads the same work over more
+       cycles, so idle power can pass 15% of full load, and the power runs'
+       period was not defined.
+     - medium
+     - The plan defines the workloads and the period (102,000 cycles). Idle
+       clock power was cut at its cause by a gate above the 128
+       register-file entry gates.
+     - power check on the three workloads
+     - passed (14.7% before the scan change; release-02)
+   * - DR-25
+     - "An entry can span two cycles": at three lanes every entry does.
+     - low
+     - Wording corrected, with the 3+1, 2+2, 1+3 pattern.
+     - n/a
+     - fixed in the plan
