@@ -113,8 +113,14 @@ foreach inst [$block getInsts] {
   set gate "NULL"
   set cell [tree_driver [[$inst findITerm CLK] getNet]]
   while { $cell != "NULL" } {
-    if { [string match "ICG*" [[$cell getMaster] getName]] && $gate == "NULL" } {
-      set gate $cell
+    # A second gate above the register's own one (the register file's write
+    # gate) counts as a level above the gate.
+    if { [string match "ICG*" [[$cell getMaster] getName]] } {
+      if { $gate == "NULL" } {
+        set gate $cell
+      } else {
+        incr above
+      }
       set cell [tree_driver [[$cell findITerm CLK] getNet]]
       continue
     }
