@@ -18,49 +18,64 @@ The specification is [doc/plan.rst](doc/plan.rst), the interface
 
 ## Status
 
-**Not signed off.** The whole sign-off run from a clean checkout
-(release-01, commit f1db6b4) ends SIGNOFF OPEN: 27 checks pass, among them
-every timing, layout, DRC, LVS, drop, power, equivalence, gate-simulation and
-coverage check, and the one failing check, mutants, is on the pending list
-in `signoff/pending`.
+**Not signed off.** The design is now built with three lanes (the
+specification's sizing parameter, chosen in lanes-01), its scan chains are
+ordered by clock gate (scan-02), and the register file's entry gates sit
+below one write gate. The last whole sign-off run on record, release-01, is
+of the earlier four-lane design (commit f1db6b4, SIGNOFF OPEN with only
+mutants open). The whole run of the current design from a clean checkout
+(release-02, commit e7cc1cb) stopped after routing on a fault in the
+project's own clock report, which did not expect two clock gates in series;
+the report is mended (commit after 15c68a1), and that run has not been
+repeated to its end. The figures below name the run and commit that gave
+each one; figures from the flow are the flow's own reports, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns) | +28.0 ps slack | release-01 |
-| hold at FF | met | +4.7 ps slack | release-01 |
-| fabric clock, setup and hold | 400 MHz | met (within the 36 slack items) | release-01 |
-| scan shift | 100 MHz | +4.67 ns setup, +4.7 ps hold | release-01 |
-| latency, last beat to report, full load | at most 85,000 cycles | 60,340 cycles | bench, commit 2b31fb9 |
+| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns) | +14.7 ps (3 lanes, flow's final report); +23.4 ps (4 lanes, sign-off slack check) | lanes-01 route (5c80d67); scan-02 (5714d35) |
+| hold at FF, func and shift | met | +9.9 ps (sign-off slack check, 4 lanes) | scan-02 (5714d35) |
+| fabric clock `hclk`, setup at SS / hold at FF | 400 MHz | +772.4 ps / +8.5 ps (4 lanes) | release-01 (f1db6b4) |
+| scan shift | 100 MHz | +4.58 ns setup, +9.9 ps hold (4 lanes) | scan-02 (5714d35) |
+| latency, last beat to report, full load | at most 85,000 cycles | 74,490 cycles (3 lanes) | bench, commit 15c68a1 |
 | angle computation | at most 26 cycles | 24 cycles (pivot read and 23) | RTL assertion, every run |
-| intake, cycles per PRB x lanes | at most 546 | 136 x 4 = 544 | bench, commit 2b31fb9 |
-| placed cells | about 50,000 | 82,036 (64,310 synthesized) | route-01 |
-| SLVT share | at most 25% | 9.9% of the final netlist | route-01 |
-| flops behind clock gates | at least 90% | 98.3% | route-01 |
-| full-load power, TT, standard cells | | 14.15 mW (59.12 mW with the SRAMs) | power-01 |
-| idle / full power, standard cells | at most 15% | 13.8% | power-01 |
-| partial / full power, standard cells | at most 55% | 42.3% | power-01 |
-| static IR drop | 2% per rail | 0.27% VDD, 0.26% VSS | release-01 |
-| scan | 16 balanced chains | 16 chains of 1,062 to 1,063 flops, flush passes | route-01 |
-| utilization at the start | 54% | 53.95% | place-01 |
+| intake, cycles per PRB x lanes | at most 546 | 182 x 3 = 546 | bench, commit 15c68a1 |
+| placed cells | about 50,000 | 71,237 with taps at placement (75,857 at four lanes) | lanes-01 (4cd8090) |
+| routed cells | | 82,080 with taps (3 lanes, before scan-02); scan-02 took 4-lane routed cells from 82,029 to 75,186 | lanes-01, scan-02 |
+| idle / full power, standard cells | at most 15% | 14.7% (1.949 / 13.302 mW, 3 lanes with the write gate) | power check, commit f636e3e |
+| partial / full power, standard cells | at most 55% | 42.8% (5.778 / 13.508 mW, 3 lanes before the write gate) | power check, commit 5c80d67 |
+| flops behind clock gates | at least 90% | 98.2% (3-lane synthesis) | lanes-01 |
+| SLVT share | at most 25% | 9.9% (4 lanes) | release-01 |
+| static IR drop | 2% per rail | 0.27% VDD, 0.26% VSS (4 lanes) | release-01 |
+| mutants | 26 of 30 over all modules | 28 of 30 over all modules, control draw passes (3-lane RTL) | coverage and mutants check, commit 15c68a1 |
+| utilization at the start | 54% | 54.08%, die 1.6000:1 | lanes-01 |
 
-The outline is frozen at a die of 250.830 x 158.490 um (core 246.510 x
-154.170 um, 38,004 um2), computed by the floorplan script in place-01.
-RTL freeze is at commit 9d0751c.
+The outline is frozen at a die of 247.968 x 154.980 um (38,430 um2, 1.6:1)
+and a core of 243.648 x 150.660 um, computed by the floorplan script at 54%
+from the three-lane synthesized netlist (lanes-01). The RTL was frozen at
+9d0751c and changed after freeze for the lane count (design review DR-20 to
+DR-25) and the register file's write gate.
 
 ## Open
 
-- Mutants: 25 of 30 caught in the draw over all modules, where the bar is 26.
-  Four survivors change nothing at the ports in zero-delay simulation and one
-  adds a wait state that the interface allows (`signoff/pending`).
-- Cell count: 82,036 placed cells against a plan of about 50,000. The RTL
-  implements four lanes only (one per receive antenna in the intake), so the
-  lane count could not be traded against area, and the neighbouring counts
-  were not measured.
-- Idle power passes its bound with little margin (13.8% against 15%).
-- Hold at FF keeps 4.7 ps, and about 9,700 hold buffers went in, most on scan
-  inputs.
-- The timing models leave the derates out of their clock-to-output arcs; see
-  [doc/integration.rst](doc/integration.rst).
+- The whole sign-off run of the current design has not completed: release-02
+  stopped in the clock report after routing (see Status). Timing, IR drop,
+  DRC, LVS and power of the current three-lane design with the scan order of
+  scan-02 are not yet signed off; the figures above come from the runs named.
+- Mutants pass on the three-lane RTL (28 of 30). The two survivors in the
+  draw over all modules are a lane's last flag stuck at 1, whose partial
+  results no reader takes, and an index-map bit that no configuration in the
+  bench reaches; no test was found for either.
+- Cell count: 71,237 placed cells at three lanes against about 50,000 planned.
+  The register file (6,443 flops), the sample buffer and the inverters that
+  the kit's scan flops need set most of it (lanes-01).
+- Idle power passes its bound with 0.3 points to spare at three lanes.
+- After scan-02, hold buffers on data inputs rose (263 to 1,590), and the
+  clock tree's insertion moves between 348 and 399 ps at SS with small
+  placement changes.
+- The timing models cannot carry the 5% derate in their clock-to-output arcs;
+  the integration notes give the margin to add.
+- The GDS holds an empty cell for each SRAM, because the kit ships no layout
+  for `fakeram_256x128`.
 
 ## Tools
 
@@ -76,6 +91,7 @@ pytest.
 make test        # model tests, the testbench in Verilator, sign-off lock, design and bench
 make place       # synthesis, floorplan, power grid, scan, placement
 make final       # clock tree, routing, GDS
-make views       # GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC in build/views
+make views       # GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner, stand-alone SDC in build/views
+make views-readback  # read the views back as chip integration would
 make signoff     # the whole sign-off run and the project's own checks
 ```
