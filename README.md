@@ -26,7 +26,7 @@ of the earlier four-lane design (commit f1db6b4, SIGNOFF OPEN with only
 mutants open). The whole run of the current design from a clean checkout
 (release-02, commit e7cc1cb) stopped after routing on a fault in the
 project's own clock report, which did not expect two clock gates in series;
-the report is mended (commit after 15c68a1), and that run has not been
+the report is mended (commit 03e6fcf), and that run has not been
 repeated to its end. The figures below name the run and commit that gave
 each one; figures from the flow are the flow's own reports, not sign-off's.
 
