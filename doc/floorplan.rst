@@ -13,10 +13,12 @@ for 54% starting utilization::
 
     utilization = (standard-cell area of the synthesized netlist + macro area) / core area
 
-The floorplan script computed the outline from the synthesized netlist in
-run place-01: 10,672.2 um2 of standard cells and 9,831.4 um2 of macros at
-53.95% give the core below. The outline was frozen at the end of the first
-full pass (route-01) and is set in the flow's configuration.
+The floorplan script computed the outline from the three-lane synthesized
+netlist in run lanes-01: 10,022.1 um2 of standard cells and 9,831.4 um2 of
+macros give a core of 36,708 um2 at 54.08%. The script solves the die, not
+the core, at 1.6:1 and rounds the core's height down to whole rows, so the
+die is 1.6000:1 and the core 1.617:1. The outline was frozen from that run
+and is set in the flow's configuration.
 
 .. list-table::
    :header-rows: 1
@@ -26,16 +28,17 @@ full pass (route-01) and is set in the flow's configuration.
      - Height (um)
      - Area (um2)
    * - die
-     - 250.830
-     - 158.490
-     - 39,754
+     - 247.968
+     - 154.980
+     - 38,430
    * - core
-     - 246.510
-     - 154.170
-     - 38,004
+     - 243.648
+     - 150.660
+     - 36,708
 
-The die is the core plus a 2.16 um margin on every side. Placement, the
-clock tree and repair take the utilization to 61.8% (route-01).
+The die is the core plus a 2.16 um margin on every side. The earlier
+four-lane outline (250.830 x 158.490 um, 1.583:1) was replaced when the lane
+count changed.
 
 Macros
 ------

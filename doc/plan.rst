@@ -515,6 +515,42 @@ Subband, per layer, with e its eigenvector and ``q``, ``P`` formed as above:
   halfway between the two subband levels on a logarithmic scale; 46341 is
   ``round(2^16 / sqrt 2)``.
 
+Size
+----
+
+The requirements size the block at about 50,000 placed cells beside the
+seven SRAMs, with the lane count as the parameter that sets it. Three lanes
+came nearest (run lanes-01), and the block is built with three. The
+measured count stays well above the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+   * - synthesis, three lanes
+     - 60,178 (16,607 registers)
+   * - detailed placement, with tap cells
+     - 71,327
+   * - after global routing, with the tree and repair buffers
+     - 74,319
+
+The synthesis count is from lanes-01 and the later counts from the flow's
+reports of release-03. Three things set the count, and the lanes are a
+small share of it:
+
+- The register file holds one subband's beam-domain matrix A, its
+  eigenvectors V and the projection's Y as 6,443 flops, because the
+  rotation loop reads and writes several entries a cycle and an SRAM cannot
+  serve it.
+- The kit's flops have an inverted output only, which brings about 8,900
+  inverters at synthesis.
+- The clock tree, the hold buffers on the SRAM inputs and the repair add
+  about 3,000 cells after placement.
+
+The design was neither padded nor cut to reach the estimate. Growth from
+synthesis to placement is recorded in lanes-01.
+
 Latency
 -------
 
