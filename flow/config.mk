@@ -89,9 +89,16 @@ export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_
 # GLOBAL ROUTE
 # The repair after global routing covers hold in scan shift too.
 export PRE_GLOBAL_ROUTE_TCL   = flow/shift_mode.tcl
-export POST_GLOBAL_ROUTE_TCL  = flow/port_buffers.tcl
+export POST_GLOBAL_ROUTE_TCL  = flow/port_repair.tcl
 # Buffer for an input port whose buffer a repair took out
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
+# Hold slack (ps, fast corner, global-route estimate) that input ports keep
+# after the repair, and the setup slack (ps) that padding leaves them at least
+export PORT_HOLD_MARGIN       = 20
+export SCAN_INPUT_PORTS       = scan_in*
+export SCAN_INPUT_HOLD_MARGIN = 80
+export PORT_SETUP_RESERVE     = 100
+export PORT_HOLD_CELL         = HB1xp67_ASAP7_75t_R
 
 # FROZEN OUTLINE
 # Computed by flow/floorplan.tcl at 54% starting utilization from the

@@ -17,7 +17,7 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/pin
   flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_SCRIPTS = flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_arrival.tcl flow/shift_mode.tcl
-GRT_SCRIPTS = flow/port_buffers.tcl
+GRT_SCRIPTS = flow/port_repair.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
