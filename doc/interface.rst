@@ -4,7 +4,8 @@ Ouidah-CSI interface
 The block has an estimate stream on the west edge, a report stream on the
 east edge, an AHB-Lite slave on the north edge, and clocks, resets and scan on
 the south edge. Both streams and the covariance engine run on ``clk``; the
-AHB-Lite slave and its registers run on ``hclk``.
+AHB-Lite slave and its registers run on ``hclk``. Everything below holds for
+the released lane count of three.
 
 Ports
 -----
@@ -81,17 +82,17 @@ Ports
      - out
      - 64
      - clk
-     - report beat
+     - report beat, defined only with ``rpt_valid``
    * - ``rpt_first``
      - out
      - 1
      - clk
-     - first beat of a report
+     - first beat of a report, 0 while ``rpt_valid`` is low
    * - ``rpt_last``
      - out
      - 1
      - clk
-     - last beat of a report
+     - last beat of a report, 0 while ``rpt_valid`` is low
    * - ``ahb_hsel``
      - in
      - 1
@@ -101,12 +102,13 @@ Ports
      - in
      - 13
      - hclk
-     - byte address
+     - byte address; bits 1:0 are ignored
    * - ``ahb_htrans``
      - in
      - 2
      - hclk
-     - transfer type
+     - transfer type; NONSEQ and SEQ start a transfer, IDLE and BUSY are
+       ignored
    * - ``ahb_hwrite``
      - in
      - 1
@@ -151,7 +153,7 @@ Ports
      - out
      - 32
      - hclk
-     - read data
+     - read data, 0 outside a read's data phase
    * - ``scan_en``
      - in
      - 1
@@ -173,40 +175,43 @@ Estimate stream
 ---------------
 
 A beat transfers when ``est_valid`` and ``est_ready`` are both high at a
-rising edge of ``clk``. ``est_ready`` does not depend on ``est_valid`` in the
-same cycle. The estimator sends the beats of an occasion PRB by PRB, ports 0
-to P-1 within a PRB, and marks the last beat with ``est_last``.
+rising edge of ``clk``. ``est_ready`` is registered and does not depend on
+``est_valid`` in the same cycle. The estimator sends the beats of an occasion
+PRB by PRB, ports 0 to P-1 within a PRB, and marks the last beat with
+``est_last``.
 
 - When the core can start an occasion, ``est_ready`` is high and every beat
   that does not start an occasion is accepted and dropped. A beat starts an
   occasion when the core's copy of CTRL.ENABLE is 1, ``est_port`` is 0 and
-  ``est_prb`` equals the copied ``first_prb``.
+  ``est_prb`` equals the copied ``first_prb``. With ENABLE at 0 in the copy,
+  every beat is accepted and dropped.
 - The core can start an occasion when it is out of reset, holds a
-  configuration copy, no occasion is running and the previous report has been
-  sent completely (its last beat taken). A new report therefore never
-  overwrites an unread one.
+  configuration copy that no later register write or fabric reset has made
+  stale, no occasion is running and the previous report has been sent
+  completely (its last beat taken). A new report therefore never overwrites
+  an unread one.
 - During an occasion the intake counts beats. A beat whose port, PRB or
   ``est_last`` differs from the count's expectation sets the occasion's
   framing error flag (report bit and STATUS.FRAME_ERR). Such a beat still
   takes its counted place (its data is used as the counted port's), and the
   occasion still ends on the count.
-- ``est_ready`` is low while the core is in reset, while a configuration copy
-  is in flight, and from the last beat of an occasion until the core can
-  start the next one.
-- With CTRL.ENABLE at 0 in the copy, every beat is accepted and dropped.
+- ``est_ready`` is low while the core is in reset, from the cycle after a
+  configuration change reaches the core until its copy is taken, during an
+  occasion while the sample buffer has no free slot, and from the last beat of
+  an occasion until the core can start the next one.
 
-Sustained intake at full configuration is one PRB every 182 cycles with
-``est_valid`` held high (ceil(544 / 3) at the three lanes that the block is
-built with, 136 cycles at four).
+With ``est_valid`` held high the intake takes one PRB every ceil(4E / 3)
+cycles: 182 cycles at 16 ports and 48 at 8 ports.
 
 Report stream
 -------------
 
 The report sits in a buffer of 20 beats. ``rpt_valid`` rises when the whole
 report is in the buffer, a fixed number of cycles after the occasion's last
-beat (see Latency). Beats leave in order; ``rpt_ready`` only advances the
-buffer's read side. ``rpt_first`` is high with beat 0 and ``rpt_last`` with
-the final beat. A core reset empties the buffer; the encoder discards any
+beat (see `Latency`_). Beats leave in order, and ``rpt_ready`` only advances
+the buffer's read side, so a late reader delays nothing but the next
+occasion. ``rpt_first`` is high with beat 0 and ``rpt_last`` with the final
+beat. A core reset empties the buffer, so the receiver must discard any
 report that it had not received up to ``rpt_last`` when it sees the next
 ``rpt_first``.
 
@@ -258,9 +263,9 @@ A report has 2 + ``num_subbands`` beats. Unused bits are 0.
    * - 4i+3:4i+1
      - phase of layer 1, coefficient i
    * - 32+4i
-     - subband amplitude k2 of layer 2, coefficient i
+     - subband amplitude k2 of layer 2, coefficient i (0 at rank 1)
    * - 32+4i+3:32+4i+1
-     - phase of layer 2, coefficient i
+     - phase of layer 2, coefficient i (0 at rank 1)
 
 A coefficient that carries a subband amplitude and an 8-PSK phase has both
 fields. One that carries a QPSK phase only has k2 = 0 and the phase 0 to 3.
@@ -276,75 +281,131 @@ depends on the configuration only, and its formula is given in :doc:`plan`.
 Registers
 ---------
 
-The slave decodes ``ahb_haddr[12:0]``. All registers are 32 bits wide and only
-32-bit transfers (``ahb_hsize`` = 2) are accepted; any other size gets an
-ERROR response and changes nothing. Reads of unmapped addresses return 0 with
-OKAY; writes to them are ignored.
+The slave decodes ``ahb_haddr[12:0]`` and answers every accepted transfer
+without wait states, except a grid-table commit (see `Grid-table writes`_).
+Only 32-bit transfers (``ahb_hsize`` = 2) are accepted; any other size gets
+a two-cycle ERROR response and changes nothing. Offsets 0x010 to 0xFFF are
+unmapped: reads return 0 with OKAY and writes are ignored.
 
 .. list-table::
    :header-rows: 1
 
    * - Offset
-     - Name
+     - Register
+     - Bits
+     - Field
      - Access
      - Reset
-     - Fields
    * - 0x000
      - ID
+     - 31:0
+     - block identifier
      - RO
      - 0x0C51_0100
-     - block identifier
    * - 0x004
      - CTRL
+     - 0
+     - ENABLE, occasions may start
      - RW
      - 0
-     - bit 0 ENABLE
    * - 0x008
      - CONFIG
+     - 1:0
+     - ``layout``
      - RW
-     - 0x0000_0048
-     - 1:0 layout, 4:2 L, 5 rank - 1, 10:6 ``num_subbands``, 12:11 subband
-       size code (4, 8, 16, 32 PRBs), 24:16 ``first_prb``
+     - 0
+   * -
+     -
+     - 4:2
+     - ``beams``, L
+     - RW
+     - 2
+   * -
+     -
+     - 5
+     - rank - 1
+     - RW
+     - 0
+   * -
+     -
+     - 10:6
+     - ``num_subbands``
+     - RW
+     - 1
+   * -
+     -
+     - 12:11
+     - subband size code, 4 << code PRBs
+     - RW
+     - 0
+   * -
+     -
+     - 24:16
+     - ``first_prb``
+     - RW
+     - 0
    * - 0x00C
      - STATUS
-     - RO, bits 3:2 W1C
      - 0
-     - 0 CORE_READY, 1 BUSY, 2 GRID_ERR, 3 FRAME_ERR
+     - CORE_READY
+     - RO
+     - follows the core
+   * -
+     -
+     - 1
+     - BUSY
+     - RO
+     - 0
+   * -
+     -
+     - 2
+     - GRID_ERR
+     - RO, write 1 to clear
+     - 0
+   * -
+     -
+     - 3
+     - FRAME_ERR
+     - RO, write 1 to clear
+     - 0
    * - 0x1000 to 0x1FFF
      - GRID
-     - WO
+     - 31:0
+     - slice ``haddr[3:2]`` of grid word ``haddr[11:4]``
+     - WO, reads return 0
      - none
-     - grid-table window, 32-bit slice ``addr[3:2]`` of word ``addr[11:4]``
 
-The reset value of CONFIG is layout 0, L = 2, rank 1, one subband of 4 PRBs,
-``first_prb`` 0.
+CONFIG resets to 0x0000_0048 (layout 0, L = 2, rank 1, one subband of 4
+PRBs, ``first_prb`` 0). Register bits not listed read 0 and ignore writes.
+CONFIG is stored as written, without a range check, and values outside the
+ranges of :doc:`plan` give an undefined report.
 
-- CORE_READY is the core's reset state as the fabric side sees it: 1 when the
-  core is out of reset.
-- BUSY is 1 from an occasion's first beat until its report is in the buffer.
+- CORE_READY is 1 when the core is out of reset, as the fabric side sees it
+  through a two-stage synchronizer. It keeps following the core during a
+  fabric reset, so STATUS reads 0x1 after a fabric reset alone.
+- BUSY is 1 from an occasion's first beat until its report is in the buffer,
+  seen through a two-stage synchronizer.
 - GRID_ERR is set when a slice-3 grid-table write ends with ERROR, because
   the core refused it or was in reset. A wrong transfer size does not set it.
-  FRAME_ERR is set when an occasion had a framing error.
-- Unlisted register bits read 0 and ignore writes. CONFIG is stored as
-  written, without a range check; values outside the ranges of :doc:`plan`
-  give an undefined report.
+- FRAME_ERR is set when an occasion had a framing error.
 
 Grid-table writes
 ~~~~~~~~~~~~~~~~~
 
 The grid table has no write mask, so 128-bit words are written whole. Writes
-to slices 0 to 2 of a word are held in the fabric side's write buffer and get
-OKAY at once. A write to slice 3 commits the word with the three held slices:
-``ahb_hreadyout`` stays low while the request crosses to the core and its
-answer returns, and the transfer then ends with OKAY when the core wrote the
-word or with ERROR when it refused.
+to slices 0 to 2 are held in the fabric side's write buffer and get OKAY at
+once. A write to slice 3 commits its own data with the three held slices to
+its word: ``ahb_hreadyout`` stays low while the request crosses to the core
+and its answer returns, and the transfer then ends with OKAY when the core
+wrote the word or with ERROR when it refused. The held slices carry no word
+address and are not cleared by a commit, so a slice-3 write takes whatever
+was last written to slices 0 to 2.
 
 - The core alone decides, in one cycle, between a pending grid write and an
   occasion's first beat. A write is refused while the table is in use, which
   is from an occasion's first accepted beat until the beam selection has
   copied the chosen beams' coefficients out of the table. A write that is
-  pending in the cycle in which a first beat is accepted is refused, because
-  the beat was offered before the write arrived.
+  decided in the cycle in which a first beat is accepted is refused.
 - The length of a slice-3 write that reaches the core follows from the phase
   of the two clocks. Let t0 be the rising edge of ``hclk`` that samples its
   address phase. The request is launched at t0 + Thclk, the core samples it
@@ -364,60 +425,91 @@ word or with ERROR when it refused.
   the answer then leaves as in the latest case above.
 - The crossing is idle again at most two ``hclk`` cycles after a slice-3
   write ends. A slice-3 write whose address phase is sampled earlier is
-  launched one cycle after the crossing is idle instead of at t0 + Thclk.
+  launched at the end of the first cycle in which the crossing is idle
+  instead of at t0 + Thclk, and takes correspondingly longer.
 - A refused write changes nothing in the table and sets STATUS.GRID_ERR.
 - A slice-3 write while the core is in reset, as the fabric side sees it,
-  gets ERROR at once.
-- Reads of the grid window return 0 with OKAY.
+  gets ERROR at once and sets STATUS.GRID_ERR.
 
 Resets
 ------
 
-Both resets are asynchronous at the pins and released synchronously inside
-their own domains. Every flop resets synchronously. A domain's reset ends at
-the second rising edge of its clock after its reset pin rises, so the first
-cycle after a reset is the cycle that starts at that edge. An AHB address
-phase sampled at the third rising edge of ``hclk`` after ``hresetn`` rises, or
-later, is served; the master must not start a transfer earlier, because the
-slave still ignores it with ``ahb_hreadyout`` high.
+Both reset pins may change at any time. Each is sampled by a two-stage
+synchronizer in its own domain, and every flop resets synchronously, so both
+clocks must run while either reset is low. A domain's reset takes effect two
+or three edges of its clock after its pin falls, and ends at the second
+rising edge after its pin rises, or at the third when the pin rises within
+the setup and hold window of the first. The first cycle after a reset is the
+cycle that starts at that edge. With ``hresetn`` released just after an
+``hclk`` edge, as AHB-Lite requires, an address phase sampled at the third
+rising edge of ``hclk`` after ``hresetn`` rises, or later, is served. The
+master must not start a transfer earlier, because the slave ignores it with
+``ahb_hreadyout`` high and ``ahb_hresp`` low.
+
+Each domain sees the other's reset through a two-stage synchronizer. Each
+half of a clock crossing is held in reset while either domain is, so no
+request survives a reset of one domain and none is replayed after it. The
+data of a crossing sits in holding registers without reset, loaded only when
+a new request is launched, so a reset during a capture cannot tear a word.
 
 .. list-table::
    :header-rows: 1
 
-   * - Event
-     - Core side
-     - Fabric side
-   * - ``rst_n`` low
-     - occasion abandoned, report buffer emptied, ``est_ready`` and
-       ``rpt_valid`` low, configuration copy cleared
-     - registers kept; CORE_READY falls; a grid write in flight ends with
-       ERROR unless the core's answer arrived before the reset was seen (a
-       write that ends with ERROR this way may already be in the table)
-   * - ``hresetn`` low
-     - a running occasion goes on with its copy; no new configuration copy
-       is taken until the fabric side is out of reset, and the configuration
-       then counts as changed, so the next copy holds the reset values
-       (ENABLE 0)
-     - registers to reset values; the bus sees ``ahb_hreadyout`` high
-   * - both low
-     - as for each alone
-     - as for each alone
+   * -
+     - ``rst_n`` low, core reset
+     - ``hresetn`` low, fabric reset
+   * - Cleared
+     - the running occasion, the report buffer, the configuration copy (to
+       ENABLE 0), the occasion's framing error; ``est_ready``, ``rpt_valid``,
+       ``rpt_first`` and ``rpt_last`` are low
+     - CTRL and CONFIG to their reset values, GRID_ERR, FRAME_ERR and BUSY to
+       0, any open transfer; the bus sees ``ahb_hreadyout`` high,
+       ``ahb_hresp`` low and ``ahb_hrdata`` at 0
+   * - Kept
+     - CTRL, CONFIG, GRID_ERR and FRAME_ERR, the grid table, the held grid
+       slices
+     - the running occasion and its copy, the report buffer, the grid table,
+       the held grid slices
+   * - Seen by the other side meanwhile
+     - CORE_READY and BUSY fall. A slice-3 write gets ERROR and sets
+       GRID_ERR; one in flight ends with ERROR unless the core's answer
+       arrived before the reset was seen, and a write that ends with ERROR
+       this way may already be in the table. Register accesses are served.
+       The reset never shows as a framing error.
+     - No configuration copy is taken. An idle core keeps its copy and may
+       still start an occasion with it. A configuration copy in flight is
+       abandoned and asked for again. A framing error in this time is given
+       in its report but not in STATUS.FRAME_ERR.
+   * - After the release
+     - the core takes a new copy of CTRL and CONFIG, and ``est_ready`` rises
+       once it has it
+     - the configuration counts as changed, so the core's next copy holds
+       the reset values (ENABLE 0), taken at once when the core is idle and
+       after the report otherwise
 
-Each half of a clock crossing is held in reset while either domain is, so no
-request survives a reset of one domain and none is replayed after it. The data
-of a crossing sits in holding registers without reset, loaded only when a new
-request is launched, so a reset during a capture cannot tear a word.
+With both resets low, each side is cleared as in its own column and only the
+grid table and the held slices are kept. The core takes its copy once both
+are out of reset, in whichever order they are released, and that copy holds
+the reset values. Both resets must be asserted at power-up.
 
-Both resets must be asserted at power-up.
+Each reset pin must stay low for at least 8 cycles of ``clk`` and 8 cycles
+of ``hclk``, 20 ns at the nominal clocks. This is the length that the
+testbench applies in its run ``test=minreset``. The synchronizers need less:
 
-Minimum reset length: ``rst_n`` and ``hresetn`` must each stay low for at
-least 8 cycles of ``clk`` and 8 cycles of ``hclk`` (20 ns). The structures
-need less: ``rst_n`` must cover the two-stage synchronizer and 8 cycles of
-internal reset, so that the fabric half of each crossing, which sees the core
-reset within 3 ``hclk`` edges, is cleared too (9 ``clk`` cycles, 10.6 ns);
-``hresetn`` needs 2 ``hclk`` cycles (5.0 ns). The clock gates add no cycle,
-because the reset is ORed into each gate's enable and the latch passes it in
-the same cycle.
+- The internal reset of a domain lasts at least one cycle less than its pin
+  is low.
+- The ``hclk`` halves of the crossings clear at most three ``hclk``
+  periods (7.5 ns), plus the flop delays, after the internal core reset
+  rises. The core's halves must not sample them again before that, so the
+  internal core reset must last 6 ``clk`` cycles (their first sample then
+  comes 8.2 ns after it rose), and ``rst_n`` must be low for 7 ``clk``
+  cycles (8.2 ns).
+- The ``clk`` halves clear at most three ``clk`` periods (3.5 ns), plus the
+  flop delays, after the internal fabric reset rises, so that reset must
+  last one ``hclk`` cycle (first sample 5.0 ns after it rose), and
+  ``hresetn`` must be low for 2 ``hclk`` cycles (5.0 ns).
+- The clock gates add no cycle, because the reset is ORed into each gate's
+  enable and the latch passes it in the same cycle.
 
 Requests that meet
 ------------------
@@ -427,16 +519,38 @@ Requests that meet
 
    * - Case
      - Outcome
+   * - CTRL or CONFIG write during an occasion
+     - the running occasion keeps its copy; the new values apply from the
+       first occasion that starts after the copy that follows its report
+   * - CTRL or CONFIG write while the core is idle
+     - the change reaches the core through a two-stage synchronizer,
+       ``est_ready`` falls in the next cycle and a copy is taken. A first
+       beat accepted before ``est_ready`` falls starts an occasion with the
+       previous copy, and the write then applies from the next occasion
+   * - CTRL or CONFIG write in the ``hclk`` cycle of a snapshot
+     - the write is not in that snapshot; the change flag stays set, so the
+       core takes another copy
+   * - register write, then a read of the same register
+     - the read returns the written value
+   * - STATUS write of 1 to a flag in the cycle in which the flag is set
+     - the flag stays set
    * - grid write while the table is in use
      - ERROR, table unchanged, GRID_ERR set
-   * - grid write and first beat in the same core cycle
+   * - grid write decided in the core cycle of a first beat
      - the beat is accepted and the write is refused with ERROR
-   * - CONFIG or CTRL write during an occasion
-     - the running occasion keeps its copy; the new values apply from the
-       next occasion that starts after the fabric's change flag has crossed
-       and a new copy has been taken
-   * - first beat while the previous report is unread
-     - ``est_ready`` stays low until the last beat of that report is taken
+   * - grid write after the beam selection of a running occasion, or between
+       occasions
+     - the word is written and applies from the next occasion
+   * - slice-3 write while the crossing still serves the previous commit
+     - ``ahb_hreadyout`` stays low until the crossing is idle; no write is
+       lost
+   * - first beat offered while an occasion runs
+     - ``est_ready`` stays low from the running occasion's last beat until
+       its report has been taken and the configuration copy that follows it
+       is done; the beat waits
+   * - report beat held by ``rpt_ready`` low
+     - ``rpt_valid`` and the beat stay; the core finishes its work, but no
+       new occasion starts until the report's last beat is taken
    * - access in the first cycle after a reset ends
      - served normally by the side that left reset; a grid write that reaches
        a core still in reset gets ERROR
