@@ -9,12 +9,13 @@ projects every covariance onto those beams, takes its eigenvectors with three
 cyclic Jacobi sweeps and quantizes them into wideband amplitudes and subband
 amplitudes and phases. The report leaves on a 64-bit valid/ready stream.
 
-The block is one level, ``ouidah_csi``, hardened as an ASAP7 macro. The core
+The block is one level, ``ouidah_csi``, hardened as an ASAP7 macro with a
+die of 247.968 x 154.980 um and a core of 243.648 x 150.660 um. The core
 clock ``clk`` runs at 850 MHz (1.176 ns) and the fabric clock ``hclk`` at
 400 MHz, asynchronous to it. Ports, registers and formats are in
 :doc:`interface`. The width of every internal signal is derived in
-:doc:`widths`, and the floorplan and clocking are in :doc:`floorplan`. The review findings and the tests that cover them are in
-:doc:`design_review`.
+:doc:`widths`, and the floorplan and clocking are in :doc:`floorplan`. The
+review findings and the tests that cover them are in :doc:`design_review`.
 
 .. toctree::
 
@@ -132,14 +133,15 @@ Datapath
 --------
 
 ``LANES`` complex multiply-accumulate lanes serve every step that multiplies.
-The count is a parameter of ``ouidah_csi`` and may be 3 or 4 (default 3); an
-elaboration check refuses any other value. Each lane takes a 24-bit complex
-operand A and an 18-bit complex operand B, forms the exact product,
-accumulates in 48 bits and returns ``sat28(rnd(sum, shift))`` five cycles
-after the last term. The operand select in front of the lanes chooses the
-source for each step and holds the operands of an idle lane, whose pipeline
-is clock-gated. Every sum is exact before its stated rounding, so the report
-does not depend on the lane count, only the cycle counts do.
+The count is a parameter of ``ouidah_csi`` and may be 3 or 4; an
+elaboration check refuses any other value. The released design uses the
+default, three. Each lane takes a 24-bit complex operand A and an 18-bit
+complex operand B, forms the exact product, accumulates in 48 bits and
+returns ``sat28(rnd(sum, shift))`` five cycles after the last term. The
+operand select in front of the lanes chooses the source for each step and
+holds the operands of an idle lane, whose pipeline is clock-gated. Every
+sum is exact before its stated rounding, so the report does not depend on
+the lane count, only the cycle counts do.
 
 .. list-table::
    :header-rows: 1
@@ -208,10 +210,10 @@ does not depend on the lane count, only the cycle counts do.
   synthesis of the three-lane design met the clock by the layout estimate of
   synthesis, with +1 ps worst slack and 60,178 cells. The worst paths that
   the estimate lists end in the covariance banks' write data and the angle
-  unit, and none of the listed paths passes through the operand select. The routed three-lane
-  design met setup at SS in the flow, with +14.7 ps in the final report of
-  run lanes-01. Both are the flow's figures, because sign-off has not yet
-  been run on the three-lane design.
+  unit, and none of the listed paths passes through the operand select. The
+  routed three-lane design met setup at SS in the flow, with +14.7 ps in the
+  final report of run lanes-01. Both are the flow's figures, because
+  sign-off has not yet been run on the three-lane design.
 
 Projection schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -290,9 +292,11 @@ All values are two's-complement integers. The notation is:
 - A complex product is formed exactly and accumulated exactly. Rounding and
   saturation happen only where a formula below writes them.
 
-Every write into a bank, the register file or a kept register saturates. The
-analysis in :doc:`widths` shows that no input in range reaches a saturation
-bound, so saturation is a guard, not a function.
+Every write into a bank or the register file and every kept wideband
+coefficient saturates, and so does every value that a formula below writes
+with ``sat``. Other registers are wide enough for every value of their
+operands. The analysis in :doc:`widths` shows that no input in range reaches
+a saturation bound, so saturation is a guard, not a function.
 
 Estimates and covariance
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -456,9 +460,14 @@ Pass 3, cosine and sine. ``rot(KINV, 0, theta)`` gives ``c = sat18(x_16)`` and
 ``s = y_16``. Then ``sigma = sat18(rnd(s * u, 16))``, real and imaginary part
 each.
 
-The angle unit takes 1 + 3 ceil(16 / 3) + 1 cycles or a few more for the
-multiplies, at most 26, from pivot read to c and sigma. An assertion in the
-RTL checks the fixed count in every simulation.
+Each pass takes six cycles, five of three iterations and one of iteration
+15 alone. Counted from the angle unit's start, pass 1 runs in cycles 1 to 6,
+r is formed in cycle 7, pass 2 runs in cycles 8 to 13 and pass 3 in 14 to
+19, and the two products of sigma take cycles 20 and 21. c, sigma, d_p and
+d_q are loaded at the end of cycle 22 and signalled done in cycle 23. With
+the pivot read that is 24 cycles, against the specification's 26. A phase
+for the quantizer runs pass 1 alone and is done in cycle 7. An assertion in
+the RTL checks both counts in every simulation.
 
 Eigenvalues and layers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -639,10 +648,12 @@ update's A writes have landed, and at the margins above this never delays an
 update. An assertion in the RTL checks in every simulation that no update
 reads an A entry before the previous update's write of it has landed.
 
-The bench checks every run against this formula at the design's lane count.
-The figures below are those of its runs ``test=full`` and ``test=partial`` at
-commit c500094, where four lanes were the default. Today ``make bench``
-builds three lanes and ``make bench LANES=4`` builds four.
+The bench checks every run against this formula at the design's lane count
+and prints the result as ``FIGURE latency_cycles``. ``make bench`` builds
+three lanes and ``make bench LANES=4`` builds four. The figures below are
+those of the runs ``test=full`` and ``test=partial``: at three lanes from
+``make bench`` at commit d075008, and at four lanes from commit c500094,
+where four lanes were the default. Both columns equal the formula.
 
 .. list-table::
    :header-rows: 1
