@@ -52,11 +52,11 @@ Covariance
      - input, Q1.11
    * - one product part ``Re(h_i conj h_j)`` for one antenna
      - 2^23
-     - 25
-     - two products of at most 2^22 each
+     - 25, held in 28
+     - two products of at most 2^22 each, in a lane result
    * - PRB contribution x[i][j]
      - 2^25
-     - 27
+     - 27, held in 30
      - four antennas
    * - subband entry S[i][j]
      - 2^30
@@ -64,8 +64,8 @@ Covariance
      - at most 32 PRBs
    * - wideband sum before the shift
      - 9 x 2^30
-     - 35
-     - at most 288 PRBs
+     - 35, held in 37
+     - at most 288 PRBs, summed over up to 18 subbands
    * - wideband entry G[i][j]
      - 9 x 2^27 + 1
      - 32
@@ -101,11 +101,11 @@ group make ``B^H B`` the identity up to the same rounding.
      - ``|Xn w| <= trace(Xn) |w|``
    * - polarization power p[b, t]
      - 2^19 (1 + 2^-12)
-     - 21
+     - 21, held in 28
      - ``w^H Xn w <= trace |w|^2``
    * - beam power p[b]
      - 2^20 (1 + 2^-12)
-     - 22, held in 28
+     - 22, held in 29
      - two polarizations
    * - projection Y[i][k]
      - 2^20 (1 + 2^-13)
@@ -148,10 +148,10 @@ spare.
      - Q1.22 in 24
      - near-unitary product of rotations
    * - lane accumulator
-     - 2^44
-     - 48
-     - two terms of 2^23 x 2^17 in the update; eight of 2^17 x 2^15 in the
-       projection
+     - 2^42
+     - 44, held in 48
+     - at most eight complex terms of a 24-bit and a 16-bit part (projection
+       and beam power), or two of a 24-bit and an 18-bit part (update)
 
 Angle unit
 ----------
@@ -196,24 +196,32 @@ Quantizer
      - from V
    * - coefficient power P
      - 2^29.1
-     - 30
+     - 30, held in 32
      - ``Re q^2 + Im q^2``
-   * - threshold sides
-     - 2^52 and 2^46
-     - 53 and 47
-     - ``P 2^23`` against ``T 92682``
+   * - threshold ``T 46341``
+     - 2^44.6
+     - 45, held in 48 without sign
+     - both thresholds use ``T 46341``, the wideband one with one shift
+       less, which is the same test because 92682 = 2 x 46341. The test
+       ``P 2^s >= D`` is made as ``P > (D - 1) >> s``, so P is never
+       shifted up
    * - relative coefficient z
      - 2^21.1
      - 23, held in 24
      - ``rnd(q q*, 8)``
    * - overlap t
      - 1.03 in Q1.14
-     - 16
+     - 16, held in 22
      - unit vectors
    * - overlap power o
      - 2^29.1
      - 30
      - two squares
+   * - quantizer sums
+     - 2^36.1
+     - 38, held in 46
+     - the overlap sum of 2L products of a Q1.14 and a Q1.22 part; P, z
+       and the sum ``o(1,1) + o(2,2) - o(1,2) - o(2,1)`` are smaller
 
 Measured peaks
 --------------
