@@ -195,10 +195,11 @@ PRB by PRB, ports 0 to P-1 within a PRB, and marks the last beat with
   framing error flag (report bit and STATUS.FRAME_ERR). Such a beat still
   takes its counted place (its data is used as the counted port's), and the
   occasion still ends on the count.
-- ``est_ready`` is low while the core is in reset, from the cycle after a
-  configuration change reaches the core until its copy is taken, during an
-  occasion while the sample buffer has no free slot, and from the last beat of
-  an occasion until the core can start the next one.
+- ``est_ready`` is low while the core is in reset and until it holds its
+  first copy after the reset, from the cycle after a configuration change
+  reaches an idle core until the new copy is taken, during an occasion while
+  the sample buffer has no free slot, and from the last beat of an occasion
+  until the core can start the next one.
 
 With ``est_valid`` held high the intake takes one PRB every ceil(4E / 3)
 cycles: 182 cycles at 16 ports and 48 at 8 ports.
@@ -382,7 +383,7 @@ ranges of :doc:`plan` give an undefined report.
 
 - CORE_READY is 1 when the core is out of reset, as the fabric side sees it
   through a two-stage synchronizer. It keeps following the core during a
-  fabric reset, so STATUS reads 0x1 after a fabric reset alone.
+  fabric reset, so its value after a reset depends on the core.
 - BUSY is 1 from an occasion's first beat until its report is in the buffer,
   seen through a two-stage synchronizer.
 - GRID_ERR is set when a slice-3 grid-table write ends with ERROR, because
