@@ -717,8 +717,9 @@ Configuration copy
 
 The core asks the fabric side for a snapshot of CTRL and CONFIG after each
 core reset, after each report has been sent and whenever the fabric side
-flags a configuration write, provided no occasion is running. While a copy is
-in flight ``est_ready`` is low. The copy is what the intake uses to find an
+flags a change, provided no occasion is running. A register write and a
+fabric reset both raise that flag. While a copy is pending or in flight
+``est_ready`` is low. The copy is what the intake uses to find an
 occasion's first beat, so a core reset alone never leaves the intake waiting
 for a PRB that the fabric registers no longer name.
 
