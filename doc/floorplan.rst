@@ -136,7 +136,7 @@ Clock tree
      - Tree
    * - ``clk``
      - 1.176 ns
-     - from the south pin over the whole core to 292 clock gates and the
+     - from the south pin over the whole core to 289 clock gates and the
        ungated registers; the SRAM clock pins hang on the register tree
        and are clocked early by a planned amount
    * - ``hclk``
@@ -145,8 +145,8 @@ Clock tree
        of ``clk``
 
 The figures below are from the clock report of the final database with
-extracted parasitics (``make final``, run scan-02). Times are means over the
-rising-edge registers unless a range is given.
+extracted parasitics (``make final``, run release-04, the released design).
+Times are means over the rising-edge registers unless a range is given.
 
 .. list-table::
    :header-rows: 1
@@ -159,59 +159,66 @@ rising-edge registers unless a range is given.
      - At the gate outputs (ps)
    * - ``clk``
      - SS
-     - 376.9 to 435.4, mean 399.2
-     - 58.5
-     - 280.5
-     - 308.3
+     - 338.3 to 385.3, mean 354.0
+     - 47.0
+     - 241.5
+     - 268.9
    * - ``clk``
      - FF
-     - 199.6 to 243.4, mean 219.0
-     - 43.7
-     - 159.4
-     - 172.9
+     - 177.8 to 204.7, mean 188.6
+     - 27.0
+     - 131.4
+     - 144.6
    * - ``hclk``
      - SS
-     - 355.2 to 367.4, mean 361.1
-     - 12.2
-     - 231.1
-     - 269.6
+     - 315.0 to 331.9, mean 323.9
+     - 16.9
+     - 232.3
+     - 269.1
    * - ``hclk``
      - FF
-     - 181.2 to 190.6, mean 187.4
-     - 9.5
-     - 121.8
-     - 139.3
+     - 166.4 to 181.0, mean 173.0
+     - 14.6
+     - 127.9
+     - 144.9
+
+The four-lane design of scan-02 had a mean insertion of 399.2 ps at SS
+and 219.0 ps at FF, with a fifth and sixth level above most gates (see
+`Levels`_).
 
 Levels
 ~~~~~~
 
-Every clock gate sits in its registers, 3.4 um from their centre on average
-and 30 um at most. The registers of one gate are not together, though.
-Placement puts each register where its data paths want it, so the 55.7
-registers of an average gate spread over 104 um of half perimeter (187 um
-at most). That spread, not the count, sets the levels below a gate: the tree
-builder gives most gates two levels of buffers, and more where the
-registers stand far apart. Below the gates lies about a quarter of the
-insertion (91 ps at SS). The levels above the gates carry the clock from
-the south pin to 292 gates and the ungated registers across the core.
+Every clock gate sits in its registers, 3.8 um from their centre on average
+and 42.9 um at most (release-04). The registers of one gate are not
+together, though. Placement puts each register where its data paths want
+it, so the 54.9 registers of an average gate spread over 85.3 um of half
+perimeter (166.6 um at most). That spread, not the count, sets the levels
+below a gate: the tree builder gives most gates two levels of buffers, and
+more where the registers stand far apart. Below the gates lies about a
+quarter of the insertion (85 ps at SS). The levels above the gates carry the
+clock from the south pin to 297 gates and the ungated registers across the
+core.
 
 .. list-table::
    :header-rows: 1
 
    * - Buffer levels, ``clk`` and ``hclk``
      - Registers
-   * - 4 above the gate, 2 below
-     - 9,533
    * - 5 above the gate, 2 below
-     - 4,846
+     - 10,828
+   * - 4 above the gate, 2 below
+     - 3,359
    * - 6 above the gate, 1 below
-     - 1,473
-   * - 4 above the gate, 3 below
-     - 378
+     - 1,644
    * - ungated, 7 to 9 levels
-     - 295
+     - 301
+   * - 4 above the gate, 1 below
+     - 152
+   * - 3 above the gate, 3 below
+     - 136
    * - others
-     - 480
+     - 187
 
 The levels above the gates are not stable from run to run. Run scan-01,
 whose chains differed from scan-02 in one flop's place, reached the gates
@@ -232,7 +239,7 @@ to build that part of the tree itself.
 ``hclk`` alone would need two levels for its 311 registers. In scan shift
 both clocks come from one tester clock and the paths between them have hold
 checks, so the tree builder delays ``hclk`` toward the insertion of
-``clk``. It ends 32 ps early at FF in scan-02, and the repair after global
+``clk``. It ends 15.6 ps early at FF in release-04 (173.0 against 188.6 ps), and the repair after global
 routing pays for that with delay on the crossings from ``hclk`` to ``clk``.
 
 SRAM clocks
@@ -244,10 +251,9 @@ chain of hold buffers on each input; the read path (240 ps, then a capture
 register) and the input setup paths pay for it. The flow holds the SRAM clock
 pins off the tree builder and then hangs each on the register tree through
 its own buffer, at the tap that arrives 45 ps before the registers' mean at
-FF. The seven SRAM clock pins arrive 46.0 to 51.7 ps before the mean at FF
-and 74.2 to 96.4 ps before it at SS, and no hold buffer sits on an SRAM
-input. The largest clock-pin slew is 47.9 ps at SS, at a register
-(scan-02).
+FF. The seven SRAM clock pins arrive 32.8 to 44.2 ps before the mean at FF
+and 64.9 to 83.4 ps before it at SS (release-04). The largest clock-pin
+slew is 46.8 ps at SS, at a register.
 
 Scan
 ----

@@ -99,6 +99,16 @@ area without taps.
      - 0
      - 75,186
      - n/a
+   * - release-03
+     - 01c17a3
+     - whole sign-off run, three lanes; SIGNOFF FAIL on four port buffers
+     - +24.8
+     - 0
+     - +0.8
+     - n/a
+     - 0
+     - 74,319
+     - 12,154
 
 Records
 -------
@@ -114,3 +124,4 @@ Records
    views-01
    lanes-01
    scan-02
+   release-03
