@@ -259,8 +259,8 @@ by step.
        lie in the banks' write data and the angle unit, not the operand
        select.
      - lanes-01 (synthesis estimate +1 ps, routed +14.7 ps in the flow);
-       whole sign-off run release-02
-     - passed (lanes-01)
+       whole sign-off run release-04
+     - passed (release-04, setup +24.9 ps at SS)
    * - DR-24
      - A longer occasion at three lanes spreads the same work over more
        cycles, so idle power can pass 15% of full load, and the power runs'
@@ -270,7 +270,7 @@ by step.
        clock power was cut at its cause by a gate above the 128
        register-file entry gates.
      - power check on the three workloads
-     - passed (14.7% before the scan change; release-02)
+     - passed (14.0%, power-02 on release-04)
    * - DR-25
      - "An entry can span two cycles": at three lanes every entry does.
      - low

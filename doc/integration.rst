@@ -1,11 +1,11 @@
 Integration notes
 =================
 
-Ouidah-CSI is delivered as one hard macro, ``ouidah_csi``, 250.830 x 158.490
+Ouidah-CSI is delivered as one hard macro, ``ouidah_csi``, 247.968 x 154.980
 um. ``make views`` writes its views into ``build/views/`` from the final
 database, and ``make views-readback`` reads them back as the chip does. The
-figures below come from the release-01 database (commit f1db6b4), its sign-off
-run and the read-back run views-01.
+figures below come from the release-04 database (commit d9e9113, three
+lanes), its sign-off run and the read-back run views-02.
 
 .. list-table::
    :header-rows: 1
@@ -79,17 +79,18 @@ abstract gives both layers as supply pins.
      - VSS straps
    * - M9
      - vertical
-     - 23
+     - 22
      - 23
    * - M8
      - horizontal
      - 14
-     - 15
+     - 14
 
-The static drop inside the block is 0.27% on VDD and 0.26% on VSS at the
-full-load workload (release-01), with every M9 strap held at the supply. The
-specification allows 2% per rail, so the chip's own drop up to the straps
-must stay within 1.73%. A chip grid that reaches only some of the straps
+The static drop inside the block is 0.26% on each of VDD and VSS (1.83 mV,
+worst at the SRAMs of banks 1 and 4) at the full-load workload
+(release-04), with every M9 strap held at the supply. The specification
+allows 2% per rail, so the chip's own drop up to the straps must stay
+within 1.74%. A chip grid that reaches only some of the straps
 raises the block's share, which must then be analysed again.
 
 Clocks and resets
@@ -105,7 +106,7 @@ Clocks and resets
   clock at up to 100 MHz, with ``scan_en`` high and both resets high.
 
 The insertion delay and skew at sign-off, with a ``BUFx4`` driving each
-clock pin (release-01):
+clock pin (release-04):
 
 .. list-table::
    :header-rows: 1
@@ -114,19 +115,20 @@ clock pin (release-01):
      - Mean arrival at SS
      - Mean arrival at FF
    * - ``clk``
-     - 340.1 ps
-     - 181.5 ps
+     - 352.8 ps
+     - 188.8 ps
    * - ``hclk``
-     - 332.2 ps
-     - 183.3 ps
+     - 325.6 ps
+     - 173.9 ps
 
-The registers on port paths lie within 25.9 ps of their clock's mean
-arrival, and the skew over all registers of ``clk`` is 56.7 ps. The timing
-models give the insertion range over every sink, derated, for an ideal edge
-at the pin: 197 to 342 ps at SS and 113 to 193 ps at FF for ``clk``, 309 to
-340 ps and 170 to 188 ps for ``hclk``. The ``clk`` range is wide because it
-holds the SRAM clock pins, which are clocked ahead of the registers by design
-(45 ps ahead of their mean at FF). A chip that balances its tree against the
+The registers on port paths lie within 30.8 ps of their clock's mean
+arrival, and the skew over all registers of ``clk`` is 50.4 ps. The timing
+models give the insertion range over every sink, clock gates included and
+without derates, for an ideal edge at the pin: 239 to 378 ps at SS and 132
+to 207 ps at FF for ``clk``, 267 to 335 ps and 151 to 180 ps for ``hclk``.
+The ``clk`` range is wide because it holds the clock gates and the SRAM
+clock pins, which are clocked ahead of the registers by design (33 to 44 ps
+ahead of their mean at FF). A chip that balances its tree against the
 block should aim at the mean arrival, not at either end of the range.
 
 Keep-outs and routing above the block
@@ -168,10 +170,10 @@ registered input at the encoder.
 
 The SDC files are written from the routed database and source nothing. Each
 counts its budgets from one register clock pin per clock, the one whose
-arrival is nearest the registers' mean at both SS and FF. On release-01 these
-are ``u_intake.g_slot[8].slot_data[43]$_DFF_P_/CLK`` for ``clk`` (0.11 ps
-from the mean at SS, 0.08 ps at FF) and ``u_ahb.commit_data[82]$_DFF_P_/CLK``
-for ``hclk`` (0.34 ps and 0.23 ps). The pins change with every new layout, so
+arrival is nearest the registers' mean at both SS and FF. On release-04 these
+are ``u_intake.row_data[19]$_DFF_P_/CLK`` for ``clk`` (0.05 ps from the mean
+at SS, 0.13 ps at FF) and ``u_ahb.slice1_q[29]$_DFF_P_/CLK`` for ``hclk``
+(0.16 ps and 0.17 ps). The pins change with every new layout, so
 the SDC must always come from the same ``make views`` as the netlist.
 
 Timing models
@@ -186,17 +188,19 @@ constraints without the driving cell. The chip adds its own drivers.
   the SS model had the same clock-to-output tables. The chip must therefore
   apply 1.05 late and 0.95 early to the block's cell arcs, as a design-wide
   ``set_timing_derate -cell_delay`` does. Applied that way, every output of
-  the models lies within 4.0 ps late and 7.0 ps early of the flat netlist, on
-  the safe side (views-01).
-- Without those derates the outputs read up to 35.7 ps early for setup and
-  36.1 ps late for hold at SS, and 18.4 ps and 19.8 ps at FF. A chip that
-  leaves macros out of its derates must add these margins. Against sign-off's
-  own figure: ``ahb_hrdata[0]`` arrives 759.8 ps after the ``hclk`` edge at
-  SS in sign-off, and the SS model without derates gives 732.1 ps, which is
-  27.7 ps short.
-- The models come from the place-and-route tool's timer, which reads some
-  cells' arcs more slowly than sign-off. ``ahb_hrdata[0]`` is 7.9 ps later
-  there than in sign-off at SS.
+  the SS model lies within 7.5 ps late and 4.0 ps early of the flat netlist,
+  on the safe side. At FF one output, ``ahb_hreadyout``, arrives 2.8 ps
+  later in the model than in the netlist on its early edge, so a hold check
+  at the chip on the outputs of the FF model must keep 2.8 ps of margin
+  (views-02).
+- Without those derates the outputs read up to 34.5 ps early for setup and
+  34.3 ps late for hold at SS, and 16.8 ps and 18.3 ps at FF (views-02). A
+  chip that leaves macros out of its derates must add these margins.
+- The models come from the place-and-route tool's timer, not from
+  sign-off's. In views-01 that timer read ``ahb_hrdata[0]`` 7.9 ps later than
+  sign-off at SS, and in views-02 the flat netlist under the delivered SDC
+  read setup 6 ps below sign-off's figure. The models inherit those
+  differences.
 - Path exceptions with ``-to`` or ``-through`` are left out of the models, so
   a port check can be tighter than the block's constraints. Every port is
   checked against its own clock, except ``scan_in[15]``, whose chain starts
@@ -219,7 +223,7 @@ Liberty view only. The following figures rest on that and are estimates:
 - Every SRAM delay at SS and FF is the typical view with 10% derates (0.90
   early, 1.10 late). The slack of the paths into and out of the SRAMs and
   the 55 ps of hold that their inputs need rest on it.
-- The SRAMs' power of 44.9 mW includes the 4 mW that the limits add for each
+- The SRAMs' power of 44.9 mW includes the 4 mW that the specification adds for each
   SRAM, and the static drop above counts that power.
 - The GDS holds each SRAM as an empty cell of the kit's name, placed as in
   the DEF. The SRAM's own layout must replace it at the chip's merge.

@@ -25,9 +25,12 @@ review findings and the tests that cover them are in :doc:`design_review`.
    integration
    design_review
 
-The RTL was frozen at commit 9d0751c, after the first full pass to GDS
-(route-01). Any later RTL change names the report, review finding or failing
-test that calls for it.
+The RTL was first frozen at commit 9d0751c, after the first full pass to GDS
+(route-01). It changed after that for the lane count (run lanes-01, design
+review DR-20 to DR-25) and for the register file's write gate (idle power,
+lanes-01), and the RTL is frozen again at commit 15c68a1, the RTL of release
+1.0. Any later RTL change names the report, review finding or failing test
+that calls for it.
 
 Configuration
 -------------
@@ -527,8 +530,8 @@ Subband, per layer, with e its eigenvector and ``q``, ``P`` formed as above:
 Size
 ----
 
-The requirements size the block at about 50,000 placed cells beside the
-seven SRAMs, with the lane count as the parameter that sets it. Three lanes
+The block was estimated at about 50,000 placed cells beside the seven
+SRAMs, with the lane count as the parameter that sets the size. Three lanes
 came nearest (run lanes-01), and the block is built with three. The
 measured count stays well above the estimate:
 
@@ -538,15 +541,16 @@ measured count stays well above the estimate:
    * - Stage
      - Cells
    * - synthesis, three lanes
-     - 60,178 (16,607 registers)
+     - 60,162 (16,607 registers)
    * - detailed placement, with tap cells
      - 71,327
-   * - after global routing, with the tree and repair buffers
-     - 74,319
+   * - routed, with tap cells
+     - 74,339
+   * - routed, without tap and fill cells (sign-off's count)
+     - 69,267
 
-The synthesis count is from lanes-01 and the later counts from the flow's
-reports of release-03. Three things set the count, and the lanes are a
-small share of it:
+The counts are from release-04, the flow's reports and its sign-off run.
+Three things set the count, and the lanes are a small share of it:
 
 - The register file holds one subband's beam-domain matrix A, its
   eigenvectors V and the projection's Y as 6,443 flops, because the
@@ -554,8 +558,8 @@ small share of it:
   serve it.
 - The kit's flops have an inverted output only, which brings about 8,900
   inverters at synthesis.
-- The clock tree, the hold buffers on the SRAM inputs and the repair add
-  about 3,000 cells after placement.
+- The clock tree, the hold buffers and the repair after the tree add about
+  3,000 cells after placement.
 
 The design was neither padded nor cut to reach the estimate. Growth from
 synthesis to placement is recorded in lanes-01.

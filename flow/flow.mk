@@ -30,7 +30,7 @@ define flow_def
 endef
 
 .PHONY: floorplan place place-picture check-floorplan check-floorplan-bad place-report \
-  cts cts-report grt route final route-picture
+  cts cts-report grt route final route-picture readme-picture
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -110,3 +110,7 @@ route-picture: $(FLOW_WORK)/ouidah_csi_routed.png
 $(FLOW_WORK)/ouidah_csi_routed.png: $(FLOW_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=flow/picture.tcl \
 	  RUN_LOG_NAME_STEM=6_picture LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_PNG=$@ PICTURE_WIDTH=1000
+
+# Small copy of the routed picture for the README
+readme-picture: $(FLOW_WORK)/ouidah_csi_routed.png
+	convert $< -resize 700x -colors 64 doc/images/ouidah_csi_routed.png
