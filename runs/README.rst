@@ -109,6 +109,16 @@ area without taps.
      - 0
      - 74,319
      - 12,154
+   * - release-04
+     - d9e9113, 1d663b2
+     - clean clone to GDS, views, whole sign-off run and release run; SIGNOFF PASS (release 1.0)
+     - +24.9
+     - 0
+     - +9.8
+     - n/a
+     - 0
+     - 74,339
+     - 12,155
 
 Records
 -------
@@ -125,3 +135,6 @@ Records
    lanes-01
    scan-02
    release-03
+   power-02
+   views-02
+   release-1.0

@@ -18,64 +18,65 @@ The specification is [doc/plan.rst](doc/plan.rst), the interface
 
 ## Status
 
-**Not signed off.** The design is now built with three lanes (the
-specification's sizing parameter, chosen in lanes-01), its scan chains are
-ordered by clock gate (scan-02), and the register file's entry gates sit
-below one write gate. The last whole sign-off run on record, release-01, is
-of the earlier four-lane design (commit f1db6b4, SIGNOFF OPEN with only
-mutants open). The whole run of the current design from a clean checkout
-(release-02, commit e7cc1cb) stopped after routing on a fault in the
-project's own clock report, which did not expect two clock gates in series;
-the report is mended (commit 03e6fcf), and that run has not been
-repeated to its end. The figures below name the run and commit that gave
-each one; figures from the flow are the flow's own reports, not sign-off's.
+**Signed off: SIGNOFF PASS.** Release 1.0 is commit 1d663b2. Its build
+(run release-04, a clean clone with an empty build folder) passed the whole
+sign-off run (`make signoff`) and the release run
+(`signoff run signoff/ouidah_csi.toml --release`); see
+[runs/release-1.0.rst](runs/release-1.0.rst). Unless a row says otherwise,
+every figure below comes from that build and its sign-off run. The design has
+three lanes (the specification's sizing parameter, chosen in lanes-01).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 850 MHz (1.176 ns) | +14.7 ps (3 lanes, flow's final report); +23.4 ps (4 lanes, sign-off slack check) | lanes-01 route (5c80d67); scan-02 (5714d35) |
-| hold at FF, func and shift | met | +9.9 ps (sign-off slack check, 4 lanes) | scan-02 (5714d35) |
-| fabric clock `hclk`, setup at SS / hold at FF | 400 MHz | +772.4 ps / +8.5 ps (4 lanes) | release-01 (f1db6b4) |
-| scan shift | 100 MHz | +4.58 ns setup, +9.9 ps hold (4 lanes) | scan-02 (5714d35) |
-| latency, last beat to report, full load | at most 85,000 cycles | 74,490 cycles (3 lanes) | bench, commit 15c68a1 |
+| core clock `clk`, setup at SS 0.63 V 100 C, func | 850 MHz (1.176 ns) | +24.9 ps | release-04 |
+| `clk` hold at FF, func and shift | met | +9.8 ps | release-04 |
+| fabric clock `hclk`, setup at SS / hold at FF | 400 MHz (2.5 ns) | +705.0 ps / +15.2 ps | release-04 |
+| scan shift, setup at SS / hold at FF | 100 MHz | +4.71 ns / +9.8 ps | release-04 |
+| latency, last beat to report, full load | at most 85,000 cycles | 74,490 cycles | release-04 (bench) |
 | angle computation | at most 26 cycles | 24 cycles (pivot read and 23) | RTL assertion, every run |
-| intake, cycles per PRB x lanes | at most 546 | 182 x 3 = 546 | bench, commit 15c68a1 |
-| placed cells | about 50,000 | 71,237 with taps at placement (75,857 at four lanes) | lanes-01 (4cd8090) |
-| routed cells | | 82,080 with taps (3 lanes, before scan-02); scan-02 took 4-lane routed cells from 82,029 to 75,186 | lanes-01, scan-02 |
-| idle / full power, standard cells | at most 15% | 14.7% (1.949 / 13.302 mW, 3 lanes with the write gate) | power check, commit f636e3e |
-| partial / full power, standard cells | at most 55% | 42.8% (5.778 / 13.508 mW, 3 lanes before the write gate) | power check, commit 5c80d67 |
-| flops behind clock gates | at least 90% | 98.2% (3-lane synthesis) | lanes-01 |
-| SLVT share | at most 25% | 9.9% (4 lanes) | release-01 |
-| static IR drop | 2% per rail | 0.27% VDD, 0.26% VSS (4 lanes) | release-01 |
-| mutants | 26 of 30 over all modules | 28 of 30 over all modules, control draw passes (3-lane RTL) | coverage and mutants check, commit 15c68a1 |
+| intake, cycles per PRB x lanes | at most 546 | 182 x 3 = 546 | release-04 (bench) |
+| placed cells | about 50,000 | 71,327 with taps at placement; 69,267 routed without taps and fill (sign-off's count) | release-04 |
 | utilization at the start | 54% | 54.08%, die 1.6000:1 | lanes-01 |
+| die area | at most 39,755 um2 | 38,430 um2 (247.968 x 154.980 um) | release-04 |
+| idle / full power, standard cells | at most 15% | 14.0% (1.827 / 13.074 mW) | power-02 |
+| partial / full power, standard cells | at most 55% | 42.1% (5.500 / 13.074 mW) | power-02 |
+| flops behind clock gates | at least 90% | 98.2% | release-04 |
+| SLVT share | at most 25% | 11.7% | release-04 |
+| static IR drop | 2% per rail | 0.26% VDD, 0.26% VSS | release-04 |
+| clock skew / insertion at SS | | 50.4 ps / 352.8 ps mean | release-04 |
+| DRC, LVS | clean | 0 violations; LVS by traced connectivity (the kit has no LVS deck) | release-04 |
+| mutants | 26 of 30 over all modules, 85% of the control draw | 28 of 30, 85% | release-04 |
+| scan flush, four-state check | pass | 16 chains pass; 8 of 8 outputs known after reset | release-04 |
 
-The outline is frozen at a die of 247.968 x 154.980 um (38,430 um2, 1.6:1)
-and a core of 243.648 x 150.660 um, computed by the floorplan script at 54%
-from the three-lane synthesized netlist (lanes-01). The RTL was frozen at
-9d0751c and changed after freeze for the lane count (design review DR-20 to
-DR-25) and the register file's write gate.
+The outline is frozen at a die of 247.968 x 154.980 um and a core of
+243.648 x 150.660 um, computed by the floorplan script at 54% from the
+three-lane synthesized netlist (lanes-01). The RTL was frozen at 9d0751c,
+changed after freeze for the lane count (design review DR-20 to DR-25) and
+the register file's write gate, and is frozen again at 15c68a1. CI ran
+`.ci/run` in 928 s on the last stop before this release.
 
 ## Open
 
-- The whole sign-off run of the current design has not completed: release-02
-  stopped in the clock report after routing (see Status). Timing, IR drop,
-  DRC, LVS and power of the current three-lane design with the scan order of
-  scan-02 are not yet signed off; the figures above come from the runs named.
-- Mutants pass on the three-lane RTL (28 of 30). The two survivors in the
-  draw over all modules are a lane's last flag stuck at 1, whose partial
-  results no reader takes, and an index-map bit that no configuration in the
-  bench reaches; no test was found for either.
-- Cell count: 71,237 placed cells at three lanes against about 50,000 planned.
-  The register file (6,443 flops), the sample buffer and the inverters that
-  the kit's scan flops need set most of it (lanes-01).
-- Idle power passes its bound with 0.3 points to spare at three lanes.
-- After scan-02, hold buffers on data inputs rose (263 to 1,590), and the
-  clock tree's insertion moves between 348 and 399 ps at SS with small
-  placement changes.
-- The timing models cannot carry the 5% derate in their clock-to-output arcs;
-  the integration notes give the margin to add.
+- The narrowest margin is hold at FF: +9.8 ps on register-to-register
+  paths, which the flow repairs to a 10 ps margin. The scan inputs met hold
+  by only 0.8 ps in release-03, because the flow's global-route estimate
+  misreads their long wires; they are now padded after global routing.
+- The placed count, 71,327 with taps, is well above the estimate of 50,000.
+  The register file, the inverters that the kit's flops need and the clock
+  tree set it (see the plan's Size section); the design was not cut to
+  reach the estimate.
+- Mutants: two survivors in the draw over all modules, a lane's last flag
+  stuck at 1, whose partial results no reader takes, and an index-map bit
+  that no configuration in the bench reaches. No test was found for either.
+- The timing models cannot carry the 5% derate in their clock-to-output
+  arcs; the integration notes give the margin to add, and at FF one output
+  (`ahb_hreadyout`) is 2.8 ps on the unsafe side even with the derates
+  (views-02).
 - The GDS holds an empty cell for each SRAM, because the kit ships no layout
-  for `fakeram_256x128`.
+  for `fakeram_256x128`. SRAM timing and power rest on its typical-only view
+  and are estimates.
+- The clock tree's levels above the gates vary between layouts, and we did
+  not find a flow setting that fixes them (doc/floorplan.rst, Levels).
 
 ## Tools
 
