@@ -19,7 +19,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the interface
 ## Status
 
 **Signed off: SIGNOFF PASS.** Release 1.0 is commit 1d663b2. Its build
-(run release-04, a clean clone with an empty build folder) passed the whole
+(run release-04, a clean clone of d9e9113 with an empty build folder; the
+release commit adds only the sign-off record, run records and notes) passed the whole
 sign-off run (`make signoff`) and the release run
 (`signoff run signoff/ouidah_csi.toml --release`); see
 [runs/release-1.0.rst](runs/release-1.0.rst). Unless a row says otherwise,
@@ -84,7 +85,7 @@ The project needs the installed `signoff` command (its verdict is the only
 sign-off), the synthesis, place-and-route, simulation and equivalence tools
 described in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with
 the ASAP7 platform, OpenROAD, Verilator, KLayout and Python 3 with numpy and
-pytest.
+pytest. `make readme-picture` also needs ImageMagick.
 
 ## Use
 
@@ -95,4 +96,5 @@ make final       # clock tree, routing, GDS
 make views       # GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner, stand-alone SDC in build/views
 make views-readback  # read the views back as chip integration would
 make signoff     # the whole sign-off run and the project's own checks
+make power-ratio # the sign-off power check on the full, partial and idle workloads
 ```
