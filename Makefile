@@ -3,6 +3,7 @@ CONFIG := signoff/$(DESIGN).toml
 BUILD := build/f1
 PYTHON ?= python3
 MUTANT_JOBS ?= 4
+GATING_JOBS ?= 4
 
 # Lane count of the design; empty keeps the RTL's default.
 LANES ?=
@@ -19,7 +20,7 @@ SYNTH_DIR := build/synth$(LANES_SUFFIX)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 
-.PHONY: test model-test bench signoff-quick coverage-mutants lint synth early checks utilization
+.PHONY: test model-test bench signoff-quick coverage-mutants gating-check lint synth early checks utilization
 
 # TESTS
 test: model-test bench signoff-quick
@@ -33,6 +34,12 @@ bench: $(CELL_MODELS)
 
 signoff-quick:
 	signoff run $(CONFIG) --only lock,design,bench
+
+# Every bench run with the core branch clock gate working and held open:
+# equal outputs, and no unit's clock gate enabled behind the stopped branch
+gating-check: $(CELL_MODELS)
+	$(PYTHON) scripts/gating_check.py --build $(BUILD)/gating $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS)) \
+	  --jobs $(GATING_JOBS)
 
 coverage-mutants:
 	signoff run $(CONFIG) --only coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/$(DESIGN).mutants
@@ -108,3 +115,14 @@ $(POWER_DIR)/%/report.json: $(FLOW_RESULTS)/6_final.gds
 
 power-ratio: power-reports
 	$(PYTHON) scripts/power_ratio.py $(foreach workload,$(WORKLOADS),--$(workload) $(POWER_DIR)/$(workload)/report.json)
+
+# Clock power by tree level, from each power run's activity and parasitics
+CLOCK_POWER_DIR := build/clock_power
+CLOCK_POWER_TABLES := $(foreach workload,$(WORKLOADS),$(CLOCK_POWER_DIR)/$(workload)/clock_power.txt)
+
+.PHONY: clock-power
+
+clock-power: $(CLOCK_POWER_TABLES)
+
+$(CLOCK_POWER_DIR)/%/clock_power.txt: $(POWER_DIR)/%/report.json $(FINAL_NETLIST) scripts/clock_power.py scripts/clock_power.tcl scripts/netlist.py
+	$(PYTHON) scripts/clock_power.py --netlist $(FINAL_NETLIST) --power-run $(POWER_DIR)/$* --out $(CLOCK_POWER_DIR)/$*

@@ -242,6 +242,67 @@ checks, so the tree builder delays ``hclk`` toward the insertion of
 ``clk``. It ends 15.6 ps early at FF in release-04 (173.0 against 188.6 ps), and the repair after global
 routing pays for that with delay on the crossings from ``hclk`` to ``clk``.
 
+Branch gate
+~~~~~~~~~~~
+
+The block sits clocked but idle between CSI-RS occasions for most of a
+connection. Release 1.0 gated 98.2% of the registers at their own gates, but
+the tree above those gates, and the gates' own clock pins, ran at 850 MHz in
+every cycle, so 1.270 mW of the 1.827 mW idle standard-cell power was clock
+(power-02). Release 1.1 puts one clock gate, ``u_core_branch_gate``, at the
+top of the tree of the core's units: the covariance banks with their six
+SRAMs, the operand select, the three lanes, beam power and selection, the
+register file, the eigen engine, the angle unit, the quantizer and the
+report buffer.
+
+The gate is enabled in every sequencer state but IDLE, and while the core
+reset is asserted, because every register behind it has a synchronous reset.
+After a reset and after each report the sequencer takes the configuration
+copy (COPY) before it waits in IDLE, so the branch runs for at least the
+copy's handshake and its pipelines reach their rest values before it stops.
+It stays stopped from then until the next occasion's first beat. In scan shift the
+test enable (``scan_en``) holds it open, as it does the units' own gates.
+The intake, the grid table, the fabric interface, the reset synchronizers
+and the sequencer stay on ``clk``, because they answer the ports in any
+cycle. This ungated part holds every register that changes between
+occasions: the configuration copy and the table-in-use flag (sequencer),
+the framing flag (intake) and the grid table.
+
+The state enters INTAKE on the edge that takes the first beat, from the same
+condition that the intake uses, and the branch runs from the next edge on.
+Nothing behind the gate is written on the first beat's edge, and the lanes'
+first operands are taken one edge later. The report buffer stays clocked
+through REPORT until its last beat has been taken, since the sequencer leaves
+REPORT only then.
+
+The rule that makes the gate safe is that no register behind it may be due a
+write while the branch is stopped: no unit gate behind it may be enabled,
+and no register there without a gate of its own may have its data differ
+from its value. The gating check (``make gating-check``) holds the design to
+that rule in every bench run. It runs each run twice, once with the gate
+working and once with it held open (the define ``OCSI_BRANCH_GATES_OPEN``),
+and compares the block's outputs and the 74 registers of the branch that
+have no gate of their own (at three lanes) after every rising edge of either
+clock, from the end of the first core reset. In the gated run it also
+checks every unit gate behind the branch against the branch clock. Two kinds
+of gate in the register file, the quantizer read gate and the three lane
+read gates, stay enabled whenever the eigen engine is idle, and so between
+occasions. Their registers are read only by the quantizer, in QUANTIZE, and
+the branch runs in every cycle of that state and in the cycle before it, so
+a load that the stopped branch skips is never read. The check leaves these
+four gates out.
+
+One gate for all the units keeps the paths between them on one branch, so
+the gate adds no clock path that the two ends of such a path do not share.
+The paths that cross from the ungated part into the branch (intake to
+operand select, sequencer to the units) have the gate's delay on the
+capture side only.
+
+The enable path runs from the sequencer's state register, at the register
+insertion, to the gate, one to two levels below the root. It has the period
+less the difference of those insertions, the register's clock-to-output
+delay, one level of decode and the gate's setup time.
+
 SRAM clocks
 ~~~~~~~~~~~
 

@@ -20,6 +20,7 @@ module ocsi_seq (
   // status
   output logic           core_busy,
   output logic           table_in_use,
+  output logic           core_clock_on,
 
   // covariance banks
   output logic           wb_start,
@@ -81,6 +82,25 @@ module ocsi_seq (
   assign y_mode = lane_owner == OWNER_BEAM;
   assign quant_wideband = cov_wideband;
   assign quant_subband = cov_subband;
+
+  // CORE BRANCH CLOCK
+  // The units behind the core branch gate work only between the first beat
+  // and the report's last beat. The state enters INTAKE on the edge that
+  // takes the first beat, which nothing behind the gate uses. The branch
+  // also runs during a reset, in COPY and for four cycles into IDLE, so that
+  // the units' pipelines take the new configuration and come to rest
+  // before it stops.
+  logic [3:0] idle_settle;
+
+  always_ff @(posedge clk) begin
+    idle_settle <= {idle_settle[2:0], rst | (state != IDLE)};
+  end
+
+`ifdef OCSI_BRANCH_GATES_OPEN
+  assign core_clock_on = 1'b1;
+`else
+  assign core_clock_on = rst | (state != IDLE) | (|idle_settle);
+`endif
 
   // PHASES
   always_ff @(posedge clk) begin

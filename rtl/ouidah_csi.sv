@@ -253,6 +253,20 @@ module ouidah_csi #(
     .rd_data           (grid_rd_data)
   );
 
+  // CORE BRANCH CLOCK GATE
+  // The tree above the units' own gates stops between occasions. Intake,
+  // grid, fabric interface and sequencer stay on clk, since they answer the
+  // ports at any time.
+  logic core_clock_on;
+  logic core_clk;
+
+  ocsi_icg u_core_branch_gate (
+    .clk         (clk),
+    .enable      (core_clock_on),
+    .test_enable (scan_en),
+    .gated_clk   (core_clk)
+  );
+
   // SEQUENCER
   ocsi_seq u_seq (
     .clk               (clk),
@@ -269,6 +283,7 @@ module ouidah_csi #(
     .acc_done          (acc_done),
     .core_busy         (core_busy),
     .table_in_use      (table_in_use),
+    .core_clock_on     (core_clock_on),
     .wb_start          (wb_start),
     .wb_done           (wb_done),
     .norm_start        (norm_start),
@@ -328,7 +343,7 @@ module ouidah_csi #(
   ocsi_cov_banks #(
     .LANES (LANES)
   ) u_cov_banks (
-    .clk           (clk),
+    .clk           (core_clk),
     .rst           (rst),
     .scan_en       (scan_en),
     .cfg           (cfg),
@@ -358,7 +373,7 @@ module ouidah_csi #(
   ocsi_opsel #(
     .LANES (LANES)
   ) u_opsel (
-    .clk             (clk),
+    .clk             (core_clk),
     .rst             (rst),
     .scan_en         (scan_en),
     .lane_owner      (lane_owner),
@@ -388,7 +403,7 @@ module ouidah_csi #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     ocsi_lane u_lane (
-      .clk          (clk),
+      .clk          (core_clk),
       .rst          (rst),
       .scan_en      (scan_en),
       .op_valid     (op_valid[lane]),
@@ -406,7 +421,7 @@ module ouidah_csi #(
   ocsi_beam_sel #(
     .LANES (LANES)
   ) u_beam_sel (
-    .clk             (clk),
+    .clk             (core_clk),
     .rst             (rst),
     .scan_en         (scan_en),
     .cfg             (cfg),
@@ -439,7 +454,7 @@ module ouidah_csi #(
   ocsi_regfile #(
     .LANES (LANES)
   ) u_regfile (
-    .clk        (clk),
+    .clk        (core_clk),
     .rst        (rst),
     .scan_en    (scan_en),
     .beams      (cfg.beams),
@@ -467,7 +482,7 @@ module ouidah_csi #(
   ocsi_eigen #(
     .LANES (LANES)
   ) u_eigen (
-    .clk               (clk),
+    .clk               (core_clk),
     .rst               (rst),
     .scan_en           (scan_en),
     .eig_start         (eig_start),
@@ -513,7 +528,7 @@ module ouidah_csi #(
   );
 
   ocsi_angle u_angle (
-    .clk            (clk),
+    .clk            (core_clk),
     .rst            (rst),
     .scan_en        (scan_en),
     .jac_start      (jac_start),
@@ -533,7 +548,7 @@ module ouidah_csi #(
 
   // QUANTIZER AND REPORT BUFFER
   ocsi_quant u_quant (
-    .clk            (clk),
+    .clk            (core_clk),
     .rst            (rst),
     .scan_en        (scan_en),
     .quant_start    (quant_start),
@@ -559,7 +574,7 @@ module ouidah_csi #(
   );
 
   ocsi_pack u_pack (
-    .clk           (clk),
+    .clk           (core_clk),
     .rst           (rst),
     .scan_en       (scan_en),
     .wr_en         (pack_wr_en),

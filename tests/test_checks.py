@@ -76,3 +76,24 @@ def test_power_ratios_fail_on_idle():
 def test_power_ratios_fail_without_figure():
     code, last = power("full.json", "no_figure.json", "idle.json")
     assert code == 1 and last.startswith("FAIL")
+
+
+# BRANCH GATING TRACES
+GATING = ROOT / "tests" / "cases" / "gating"
+
+
+def test_gating_traces_equal():
+    assert check("gating_check.py", "--build", "unused", "--compare",
+                 GATING / "reference.trace", GATING / "reference.trace") == (0, "equal")
+
+
+def test_gating_traces_differ():
+    code, last = check("gating_check.py", "--build", "unused", "--compare",
+                       GATING / "changed.trace", GATING / "reference.trace")
+    assert code == 1 and last.startswith("FAIL: line 2")
+
+
+def test_gating_trace_without_end_fails():
+    code, last = check("gating_check.py", "--build", "unused", "--compare",
+                       GATING / "cut.trace", GATING / "reference.trace")
+    assert code == 1 and "closing line" in last

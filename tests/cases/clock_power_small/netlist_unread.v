@@ -1,0 +1,27 @@
+module clock_power_small(clk, hclk, scan_en, enable, d, q);
+  input clk;
+  input hclk;
+  input scan_en;
+  input enable;
+  input d;
+  output q;
+  wire clk_root;
+  wire clk_gated;
+  wire clk_leaf;
+  wire clk_gated_leaf;
+  wire hclk_root;
+  wire n0;
+  wire n1;
+  wire n2;
+  wire n3;
+  BUFx4_ASAP7_75t_R u_clk_root (.A(clk), .Y(clk_root));
+  ICGx1_ASAP7_75t_R u_gate (.CLK(clk_root), .ENA(enable), .SE(scan_en), .GCLK(clk_gated));
+  BUFx2_ASAP7_75t_R u_clk_leaf (.A(clk_root), .Y(clk_leaf));
+  BUFx2_ASAP7_75t_R u_gated_leaf (.A(clk_gated), .Y(clk_gated_leaf));
+  DFFHQNx1_ASAP7_75t_R r0 (.CLK(clk_gated_leaf), .D(d), .QN(n0));
+  DFFHQNx1_ASAP7_75t_R r1 (.CLK(clk_gated_leaf), .D(n0), .QN(n1));
+  DFFHQNx1_ASAP7_75t_R r2 (.CLK(clk_leaf), .D(n1), .QN(n2));
+  BUFx2_ASAP7_75t_R u_hclk_root .A(hclk), .Y(hclk_root);
+  DLLx1_ASAP7_75t_R u_latch (.CLK(hclk_root), .D(n2), .Q(n3));
+  DFFHQNx1_ASAP7_75t_R r3 (.CLK(hclk_root), .D(n3), .QN(q));
+endmodule
