@@ -116,6 +116,14 @@ $(POWER_DIR)/%/report.json: $(FLOW_RESULTS)/6_final.gds
 power-ratio: power-reports
 	$(PYTHON) scripts/power_ratio.py $(foreach workload,$(WORKLOADS),--$(workload) $(POWER_DIR)/$(workload)/report.json)
 
+# Excerpts of a release's sign-off run and clock report, for runs/excerpts
+.PHONY: excerpts
+
+excerpts:
+	$(if $(RUN),,$(error RUN names no run, for example RUN=release-05))
+	$(PYTHON) scripts/signoff_excerpts.py build/signoff/$(DESIGN) --run $(RUN) \
+	  --clock-report $(FLOW_WORK)/reports/asap7/ouidah_csi/base/6_final_clock.rpt
+
 # Clock power by tree level, from each power run's activity and parasitics
 CLOCK_POWER_DIR := build/clock_power
 CLOCK_POWER_TABLES := $(foreach workload,$(WORKLOADS),$(CLOCK_POWER_DIR)/$(workload)/clock_power.txt)

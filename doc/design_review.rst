@@ -277,3 +277,82 @@ by step.
      - Wording corrected, with the 3+1, 2+2, 1+3 pattern.
      - n/a
      - fixed in the plan
+
+Branch gate review
+------------------
+
+The core branch clock gate of release 1.1 changed the clock architecture, so
+it was reviewed in the same way, from the requirements, the plan and the
+gating plan alone. The plan then had five branch gates, one for each group
+of units, each enabled in its own phases. The review worked the first cycle
+of an occasion, grid writes with the core idle and with the table in use,
+each reset alone and both together (also in mid-phase and ending while a
+branch is stopped), scan shift and capture, the share of gated registers,
+the configuration copy, a framing error, a stalled report, and the enables'
+timing at SS and FF. It found the five faults below. The cases not listed
+did not fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-26
+     - Registers of two branches share no clock path below the branch
+       gates, so a path between them, such as a bank read into a lane
+       operand or a lane result into the banks, carries the 5% derate on
+       about 200 ps of clock at each end (20 to 25 ps of setup), more than
+       the closure margin.
+     - high
+     - One branch gate for all the core's units, so that paths between
+       units keep their shared clock path. Only paths from the ungated part
+       (intake, sequencer) into the branch cross it.
+     - sign-off slack check on the layout with one gate
+     - passed (experiment gate2, slack 36 of 36)
+   * - DR-27
+     - "Every register is at rest when its branch stops" does not follow
+       from the done pulses: a value held across a stop, or a pipeline
+       flag that settles after the last state change, can be due a write
+       while the branch is stopped, and a comparison of outputs alone sees
+       it only when it reaches a port.
+     - medium
+     - The rule is now that no register behind the gate may be due a
+       write while it is stopped. The branch runs through COPY and four
+       cycles into IDLE. The gating check compares the 70 ungated registers
+       of the branch in every cycle and checks every unit gate behind it.
+     - ``make gating-check``; it failed on the enable without COPY and
+       the settling cycles (a bank pipeline flag), and on the register
+       file's read gates, which are enabled between occasions (left out
+       with their reason)
+     - passed (12 of 12 runs, commit 4f13bbe)
+   * - DR-28
+     - The plan did not say on which edge the state enters INTAKE. If it
+       came one edge after the first beat, the lanes' first capture would
+       be lost.
+     - low
+     - Stated: INTAKE is taken on the first beat's edge, from the same
+       condition as the intake's, and nothing behind the gate is written
+       on that edge.
+     - ``make gating-check`` (unit gates checked on every edge)
+     - passed (commit 4f13bbe)
+   * - DR-29
+     - The plan did not place the configuration copy and the table-in-use
+       flag, which change while every branch is stopped.
+     - low
+     - Listed in the ungated part: both are in the sequencer, the framing
+       flag in the intake.
+     - bench runs gridwrite and resets under the gating check
+     - passed (commit 4f13bbe)
+   * - DR-30
+     - The gating check compares ``scan_out``, which has no defined value
+       while ``scan_en`` is low.
+     - low
+     - None needed: the RTL ties ``scan_out`` low, since the chains are
+       stitched in layout, so it is equal in both builds.
+     - n/a
+     - no change

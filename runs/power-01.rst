@@ -49,8 +49,10 @@ add for each SRAM) is the same in every workload.
     PASS
 
 Idle keeps both clocks running with no occasion, so its power is the clock
-tree up to the clock gates, the always-on control and leakage (1.05 mW).
-It passes its bound with little margin; leakage alone is 7% of full load.
+tree up to the clock gates and the always-on control. It passes its bound
+with little margin. The report's leakage of 1.05 mW includes the seven
+SRAMs' 0.90 mW (128.9 uW each in the macro's view), so standard-cell
+leakage is about 0.15 mW, 1% of full load.
 The activity comes from a simulation without cell delays, so glitch power is
 not counted, and the SRAM figures rest on the macro's typical-only view and
 are estimates. The reports are excerpted in ``runs/excerpts/power/``.

@@ -55,8 +55,16 @@ Against power-01 (four lanes, 85,000-cycle period) full-load power fell
 from 14.15 to 13.07 mW and idle from 1.96 to 1.83 mW. The idle share rose
 from 13.8% to 14.0% with the longer period, and stays under its bound
 because the register file's write gate stops the clock above its 128 entry
-gates between occasions (lanes-01). Leakage is about 1.0 mW in every
-workload, so it alone is 8% of full load.
+gates between occasions (lanes-01). Idle power is mostly clock. Of its
+1.827 mW, the clock network takes 1.270 mW, the sequential cells 0.425 mW
+and the combinational cells 0.132 mW.
+
+The sign-off report's ``leakage_power_mw`` (1.012 mW at full load, 1.045 mW
+at idle) includes the seven SRAMs. The macro's Liberty view gives each a
+cell leakage of 128.9 uW, or 0.902 mW for the seven. Standard-cell leakage
+is the report's figure less the SRAMs' 0.902 mW, which gives 0.110 mW at
+full load (0.8% of full-load power) and 0.143 mW at idle (7.8% of idle
+power).
 
 The SRAM share (44.9 mW) is the macro's typical-only Liberty view plus the
 4 mW that the specification adds for each SRAM, and is an estimate. The
