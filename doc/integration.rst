@@ -187,15 +187,41 @@ constraints without the driving cell. The chip adds its own drivers.
   the clock-to-output and clock-tree arcs. Written with every derate at 1.0,
   the SS model had the same clock-to-output tables. The chip must therefore
   apply 1.05 late and 0.95 early to the block's cell arcs, as a design-wide
-  ``set_timing_derate -cell_delay`` does. Applied that way, every output of
-  the SS model lies within 7.5 ps late and 4.0 ps early of the flat netlist,
-  on the safe side. At FF one output, ``ahb_hreadyout``, arrives 2.8 ps
-  later in the model than in the netlist on its early edge, so a hold check
-  at the chip on the outputs of the FF model must keep 2.8 ps of margin
-  (views-02).
-- Without those derates the outputs read up to 34.5 ps early for setup and
-  34.3 ps late for hold at SS, and 16.8 ps and 18.3 ps at FF (views-02). A
-  chip that leaves macros out of its derates must add these margins.
+  ``set_timing_derate -cell_delay`` does.
+- Output margins. The chip's timer loads the driver of each clock pin with
+  the pin's capacitance as one lumped load, while in the flat netlist the
+  resistance of the clock net hides part of that load from the driver. The
+  driver's delay reads a few picoseconds longer at the chip, and every
+  clocked output of the model arrives that much later than in the netlist on
+  both edges. This is safe for setup and unsafe for hold. In views-02, before
+  the margins below, the early arrival of ``ahb_hreadyout`` in the FF model
+  was 2.8 ps later than in the netlist. The derates are not the cause,
+  because the model and the netlist both scale by exactly 0.95 early.
+- ``make views`` therefore reads each written model back against the flat
+  netlist under the delivered SDC, with the derates, and moves the early
+  output arcs of the delivered model earlier by the worst excess found at
+  that corner, rounded up to the next 0.1 ps. The late output arcs are moved
+  later in the same way when any output arrives earlier in the model than in
+  the netlist. The amounts of each corner stand in the library's ``comment``
+  attribute. With the derates applied as above, every output of both models
+  arrives no later on its early edge and no earlier on its late edge than in
+  the flat netlist, and ``make views-readback`` fails on any output where
+  this does not hold.
+- One amount covers all outputs of a corner, so most outputs carry more hold
+  margin than they need.
+- The margins were measured with a ``BUFx4`` driving each clock pin, as the
+  delivered SDC sets. A weaker driver on ``clk`` or ``hclk`` sees a larger
+  difference and needs more hold margin on the outputs. We have not measured
+  how much.
+- The read-back compares output arrivals only. The setup and hold checks on
+  the input pins and the clock-tree arcs are not compared with the netlist,
+  although the same lumped loads act on them. A late clock at the pin is
+  optimistic for setup on the inputs, and a late data pin is optimistic for
+  hold.
+- Without the derates the outputs read up to 34.5 ps early for setup and
+  34.3 ps late for hold at SS, and 16.8 ps and 18.3 ps at FF (views-02,
+  before the output margins). A chip that leaves macros out of its derates
+  must add these margins.
 - The models come from the place-and-route tool's timer, not from
   sign-off's. In views-01 that timer read ``ahb_hrdata[0]`` 7.9 ps later than
   sign-off at SS, and in views-02 the flat netlist under the delivered SDC

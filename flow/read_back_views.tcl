@@ -66,10 +66,13 @@ if { $step eq "netlist" } {
 # ABSTRACT AND TIMING MODEL
 # A wrapper instantiates the block with every port of the netlist and is
 # linked against the abstract and the timing model, beside the cell
-# libraries that the chip uses.
-if { $step eq "abstract" } {
-  foreach lef $::env(READBACK_LEF_FILES) {
-    read_lef $lef
+# libraries that the chip uses. The model step links the timing model
+# alone and only compares its arrivals, for the margins of the views flow.
+if { $step in {abstract model} } {
+  if { $step eq "abstract" } {
+    foreach lef $::env(READBACK_LEF_FILES) {
+      read_lef $lef
+    }
   }
   foreach liberty $::env(READBACK_LIBERTY_FILES) {
     read_liberty $liberty
@@ -122,7 +125,9 @@ if { $step eq "abstract" } {
 
   read_verilog $::env(READBACK_WRAPPER)
   link_design ${design}_wrapper
+}
 
+if { $step eq "abstract" } {
   # PINS
   # Every signal pin of the abstract is wired, has the netlist's direction
   # and lies on an edge of the outline.
@@ -214,12 +219,17 @@ if { $step eq "abstract" } {
       error "$open grid points inside the outline are free on $layer"
     }
   }
+}
 
-  # CLOCK-TO-OUTPUT
-  # The delivered constraints are read with their reference pins left out,
-  # because those pins lie inside the block, and each output's arrival is
-  # compared with the flat netlist's at the same corner: first with the
-  # constraints' derates on the model's arcs, then without them.
+# CLOCK-TO-OUTPUT
+# The delivered constraints are read with their reference pins left out,
+# because those pins lie inside the block, and each output's arrival is
+# compared with the flat netlist's at the same corner: first with the
+# constraints' derates on the model's arcs, then without them. A margin is
+# positive on the safe side, where the model's late arrival is no earlier and
+# its early arrival no later than the netlist's. With the derates, every
+# margin of the delivered model must be positive or zero.
+if { $step in {abstract model} } {
   set sdc_file [open $::env(READBACK_SDC)]
   set text [read $sdc_file]
   close $sdc_file
@@ -228,12 +238,13 @@ if { $step eq "abstract" } {
 
   set outputs [lsort [dict keys [dict filter $ports script {name fields} { expr { [lindex $fields 0] eq "output" } }]]]
   set model_arrivals {}
+  set unsafe {}
   foreach derated {1 0} {
     if { !$derated } {
       set_timing_derate -early 1.0
       set_timing_derate -late 1.0
     }
-    set worst [dict create late 0 "late port" - early 0 "early port" -]
+    set least [dict create late {} "late port" - early {} "early port" -]
     set compared 0
     foreach name $outputs {
       lassign [dict get $ports $name] direction flat_late flat_early
@@ -246,17 +257,22 @@ if { $step eq "abstract" } {
       }
       incr compared
       dict lappend model_arrivals $name $late $early
-      foreach {side model flat} [list late $late $flat_late early $early $flat_early] {
-        set difference [expr { $model - $flat }]
-        if { abs($difference) > abs([dict get $worst $side]) } {
-          dict set worst $side $difference
-          dict set worst "$side port" $name
+      foreach {side margin} [list late [expr { $late - $flat_late }] early [expr { $flat_early - $early }]] {
+        if { [dict get $least $side] eq "" || $margin < [dict get $least $side] } {
+          dict set least $side $margin
+          dict set least "$side port" $name
+        }
+        if { $derated && $margin < 0 } {
+          lappend unsafe [format "%s %s arrival %.3f ps beyond the netlist's" $name $side [expr { -$margin }]]
         }
       }
     }
-    puts [format "model %s derates against the netlist, %d outputs: late %+.2f ps (%s), early %+.2f ps (%s)" \
+    if { $compared == 0 } {
+      error "no output of the model has a clocked arrival"
+    }
+    puts [format "model %s derates against the netlist, %d outputs: least late margin %+.2f ps (%s), least early margin %+.2f ps (%s)" \
       [expr { $derated ? "with" : "without" }] $compared \
-      [dict get $worst late] [dict get $worst "late port"] [dict get $worst early] [dict get $worst "early port"]]
+      [dict get $least late] [dict get $least "late port"] [dict get $least early] [dict get $least "early port"]]
   }
   puts "outputs that no clock reaches: [expr { [llength $outputs] - $compared }]"
 
@@ -268,4 +284,11 @@ if { $step eq "abstract" } {
     puts $table [join [list $name $flat_late $late $plain_late $flat_early $early $plain_early] \t]
   }
   close $table
+
+  foreach line $unsafe {
+    puts "on the unsafe side with derates: $line"
+  }
+  if { $step eq "abstract" && [llength $unsafe] } {
+    error "timing model arrivals on the unsafe side of the netlist: [llength $unsafe]"
+  }
 }

@@ -85,16 +85,40 @@ $(VIEWS_DIR)/$(VIEWS_DESIGN).lef: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_FINAL) fl
 	test -s $@
 
 # TIMING MODELS
-# One session a corner, with that corner's cells, the SRAM's own view and the
-# corner's SPEF
-$(VIEWS_DIR)/$(VIEWS_DESIGN)_ss.lib: VIEWS_CORNER = SS
-$(VIEWS_DIR)/$(VIEWS_DESIGN)_ff.lib: VIEWS_CORNER = FF
+# One session a corner writes the model, with that corner's cells, the SRAM's
+# own view and the corner's SPEF. The model is then read back against the
+# flat netlist under the delivered constraints, and the hand-off copy has its
+# output arcs moved by the worst excess that this comparison finds
+# (flow/write_views.tcl, OUTPUT ARC MARGINS).
+VIEWS_MODEL_DIR := $(VIEWS_DIR)/model
+VIEWS_WRITTEN_MODELS := $(foreach corner,$(VIEWS_MODEL_CORNERS),$(VIEWS_MODEL_DIR)/$(VIEWS_DESIGN)_$(corner).lib)
+VIEWS_MODEL_PORTS := $(foreach corner,$(VIEWS_MODEL_CORNERS),$(VIEWS_MODEL_DIR)/ports_$(corner).tsv)
+VIEWS_MODEL_COMPARISONS := $(foreach corner,$(VIEWS_MODEL_CORNERS),$(VIEWS_MODEL_DIR)/outputs_$(corner).tsv)
 
-$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.spef $(VIEWS_FINAL) \
-  $(VIEWS_MODEL_SDC) $(VIEWS_FUNC_SDC) flow/write_views.tcl
+$(VIEWS_WRITTEN_MODELS): $(VIEWS_MODEL_DIR)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_RESULTS)/6_final.odb \
+  $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.spef $(VIEWS_FINAL) $(VIEWS_MODEL_SDC) $(VIEWS_FUNC_SDC) flow/write_views.tcl
+	mkdir -p $(VIEWS_MODEL_DIR)
 	$(call views_run,VIEWS_STEP=model VIEWS_ODB=$< VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_DESIGN)_$*.spef VIEWS_SDC=$(VIEWS_MODEL_SDC) \
-	  VIEWS_LIBERTY_FILES='$(strip $(call views_libs,$(VIEWS_CORNER)))' \
-	  VIEWS_LIBRARY=$(VIEWS_DESIGN)_$* VIEWS_LIBERTY=$@ $(VIEWS_SESSION),$(VIEWS_DESIGN)_$*)
+	  VIEWS_LIBERTY_FILES='$(strip $(call views_libs,$(call views_upper,$*)))' \
+	  VIEWS_LIBRARY=$(VIEWS_DESIGN)_$* VIEWS_LIBERTY=$@ $(VIEWS_SESSION),model/$(VIEWS_DESIGN)_$*)
+	test -s $@
+
+$(VIEWS_MODEL_PORTS): $(VIEWS_MODEL_DIR)/ports_%.tsv: $(VIEWS_DIR)/$(VIEWS_DESIGN).v $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.spef \
+  $(VIEWS_DIR)/$(VIEWS_DESIGN).sdc flow/read_back_views.tcl tools/views_tools.mk
+	mkdir -p $(VIEWS_MODEL_DIR)
+	$(call views_checked_run,$(VIEWS_MODEL_DIR)/netlist_$*.log,$(call views_readback_netlist,$*,$(VIEWS_DIR)/$(VIEWS_DESIGN).sdc) \
+	  READBACK_PORTS=$@)
+
+$(VIEWS_MODEL_COMPARISONS): $(VIEWS_MODEL_DIR)/outputs_%.tsv: $(VIEWS_MODEL_DIR)/$(VIEWS_DESIGN)_%.lib \
+  $(VIEWS_MODEL_DIR)/ports_%.tsv $(VIEWS_DIR)/$(VIEWS_DESIGN).sdc flow/read_back_views.tcl tools/views_tools.mk
+	$(call views_checked_run,$(VIEWS_MODEL_DIR)/model_$*.log,READBACK_STEP=model \
+	  READBACK_LIBERTY_FILES='$(strip $(call views_libs,$(call views_upper,$*))) $<' \
+	  READBACK_SDC=$(VIEWS_DIR)/$(VIEWS_DESIGN).sdc READBACK_PORTS=$(VIEWS_MODEL_DIR)/ports_$*.tsv \
+	  READBACK_WRAPPER=$(VIEWS_MODEL_DIR)/$(VIEWS_DESIGN)_wrapper_$*.v READBACK_COMPARISON=$@)
+
+$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_MODEL_DIR)/$(VIEWS_DESIGN)_%.lib $(VIEWS_MODEL_DIR)/outputs_%.tsv flow/write_views.tcl
+	$(call views_run,VIEWS_STEP=margin VIEWS_RAW_LIBERTY=$< VIEWS_COMPARISON=$(VIEWS_MODEL_DIR)/outputs_$*.tsv \
+	  VIEWS_LIBERTY=$@ $(VIEWS_SESSION),$(VIEWS_DESIGN)_$*)
 	test -s $@
 
 # CHIP CONSTRAINTS
@@ -122,6 +146,7 @@ VIEWS_READBACK_DIR ?= $(VIEWS_DIR)/readback
 VIEWS_READBACK_SDC ?= $(VIEWS_DIR)/$(VIEWS_DESIGN).sdc
 VIEWS_READBACK_SHIFT_SDC ?= $(VIEWS_DIR)/$(VIEWS_DESIGN)_shift.sdc
 VIEWS_READBACK_LEF ?= $(VIEWS_DIR)/$(VIEWS_DESIGN).lef
+VIEWS_READBACK_MODEL_DIR ?= $(VIEWS_DIR)
 VIEWS_READBACK_SESSION = $(PNR_EXE) -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/read_back_views.tcl
 
 # The kit ships only an abstract of its SRAM, and no layout.
@@ -131,12 +156,13 @@ VIEWS_NO_LAYOUT := fakeram_256x128
 # inside the edge band.
 VIEWS_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7
 
-# A session and its log: the log's name, then the session's settings
-define views_readback
-	READBACK_DESIGN=$(VIEWS_DESIGN) $(2) $(VIEWS_READBACK_SESSION) > $(VIEWS_READBACK_DIR)/$(1).log 2>&1 \
-	  || { tail -20 $(VIEWS_READBACK_DIR)/$(1).log; exit 1; }
-	$(call views_log_check,$(VIEWS_READBACK_DIR)/$(1).log)
+# A session and its log: the log, then the session's settings
+define views_checked_run
+	READBACK_DESIGN=$(VIEWS_DESIGN) $(2) $(VIEWS_READBACK_SESSION) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+	$(call views_log_check,$(1))
 endef
+
+views_readback = $(call views_checked_run,$(VIEWS_READBACK_DIR)/$(1).log,$(2))
 
 # The netlist at a corner (ss, ff) under a mode's constraints
 views_readback_netlist = READBACK_STEP=netlist READBACK_NETLIST=$(VIEWS_DIR)/$(VIEWS_DESIGN).v \
@@ -145,7 +171,7 @@ views_readback_netlist = READBACK_STEP=netlist READBACK_NETLIST=$(VIEWS_DIR)/$(V
 
 # The abstract and the corner's model, beside the kit's cells and SRAM
 views_readback_abstract = READBACK_STEP=abstract READBACK_LEF_FILES='$(VIEWS_LEF_FILES) $(2)' \
-  READBACK_LIBERTY_FILES='$(strip $(call views_libs,$(call views_upper,$(1)))) $(VIEWS_DIR)/$(VIEWS_DESIGN)_$(1).lib' \
+  READBACK_LIBERTY_FILES='$(strip $(call views_libs,$(call views_upper,$(1)))) $(VIEWS_READBACK_MODEL_DIR)/$(VIEWS_DESIGN)_$(1).lib' \
   READBACK_SDC=$(VIEWS_READBACK_SDC) READBACK_PORTS=$(VIEWS_READBACK_DIR)/ports_$(1).tsv \
   READBACK_WRAPPER=$(VIEWS_READBACK_DIR)/$(VIEWS_DESIGN)_wrapper.v READBACK_COMPARISON=$(VIEWS_READBACK_DIR)/outputs_$(1).tsv \
   READBACK_EDGE_DETAIL=$(VIEWS_EDGE_DETAIL) READBACK_BLOCKED_LAYERS='$(VIEWS_BLOCKED_LAYERS)'
@@ -170,8 +196,12 @@ views-readback: $(VIEWS) flow/read_back_views.tcl flow/read_back_gds.py
 	  $(addprefix $(VIEWS_READBACK_DIR)/,$(addsuffix .log,netlist_ss netlist_ff netlist_shift_ss netlist_shift_ff abstract_ss abstract_ff))
 
 # The read-back must fail on constraints whose core reference pin the netlist
-# lacks, and on an abstract without the rpt_valid pin.
+# lacks, on an abstract without the rpt_valid pin, and on an FF model whose
+# early ahb_hreadyout arcs are 10 ps later than delivered.
 VIEWS_BAD_DIR := $(VIEWS_READBACK_DIR)/bad
+VIEWS_BAD_MODEL_EDIT := if (/^\s*pin\("ahb_hreadyout"\)/ .. /^    \}$$/) { $$early = 1 if /sdf_cond/; \
+  $$early = 0 if /^      \}$$/; $$delay = 1 if /cell_(rise|fall)\(/; $$delay = 0 if /_transition\(/; \
+  s/(\d+\.\d+)/$$1 + 10/ge if $$early && $$delay && /^\s*(values\()?"/ }
 
 views-readback-bad: $(VIEWS) flow/read_back_views.tcl flow/read_back_gds.py
 	mkdir -p $(VIEWS_BAD_DIR)
@@ -183,3 +213,10 @@ views-readback-bad: $(VIEWS) flow/read_back_views.tcl flow/read_back_gds.py
 	! $(MAKE) --no-print-directory views-readback VIEWS_READBACK_DIR=$(VIEWS_BAD_DIR)/lef \
 	  VIEWS_READBACK_LEF=$(VIEWS_BAD_DIR)/$(VIEWS_DESIGN).lef > $(VIEWS_BAD_DIR)/lef.log 2>&1
 	grep -h "rpt_valid" $(VIEWS_BAD_DIR)/lef/abstract_ss.log
+	mkdir -p $(VIEWS_BAD_DIR)/lib
+	cp $(VIEWS_DIR)/$(VIEWS_DESIGN)_ss.lib $(VIEWS_BAD_DIR)/lib/
+	perl -pe '$(VIEWS_BAD_MODEL_EDIT)' $(VIEWS_DIR)/$(VIEWS_DESIGN)_ff.lib > $(VIEWS_BAD_DIR)/lib/$(VIEWS_DESIGN)_ff.lib
+	! cmp -s $(VIEWS_DIR)/$(VIEWS_DESIGN)_ff.lib $(VIEWS_BAD_DIR)/lib/$(VIEWS_DESIGN)_ff.lib
+	! $(MAKE) --no-print-directory views-readback VIEWS_READBACK_DIR=$(VIEWS_BAD_DIR)/lib \
+	  VIEWS_READBACK_MODEL_DIR=$(VIEWS_BAD_DIR)/lib > $(VIEWS_BAD_DIR)/lib.log 2>&1
+	grep -h "unsafe" $(VIEWS_BAD_DIR)/lib/abstract_ff.log

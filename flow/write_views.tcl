@@ -88,6 +88,133 @@ if { $step eq "model" } {
     $::env(VIEWS_LIBERTY)
 }
 
+# OUTPUT ARC MARGINS
+# The chip's timer loads the driver of each clock pin with the model's lumped
+# pin capacitance, where the flat netlist puts the clock net's resistance in
+# front of that capacitance. Every clocked output therefore arrives a few
+# picoseconds later at the chip than in the netlist, which is safe for setup
+# and unsafe for hold. The hand-off model is the written one with its early
+# output arcs moved earlier, and its late output arcs later where needed, by
+# the worst excess in the read-back of the written model, rounded up to the
+# next 0.1 ps. The excess is divided by the derate that the read-back applied,
+# because the chip derates the moved tables too.
+if { $step eq "margin" } {
+  set table [open $::env(VIEWS_COMPARISON)]
+  set rows [split [string trim [read $table]] \n]
+  close $table
+  set columns [split [lindex $rows 0] \t]
+  set needed {port netlist_late model_late model_late_underated netlist_early model_early model_early_underated}
+  foreach column $needed {
+    if { $column ni $columns } {
+      error "$::env(VIEWS_COMPARISON) has no column $column"
+    }
+  }
+  if { [llength $rows] < 2 } {
+    error "$::env(VIEWS_COMPARISON) compares no output"
+  }
+
+  set excess [dict create early 0.0 late 0.0]
+  set excess_port [dict create early - late -]
+  foreach row [lrange $rows 1 end] {
+    set fields [split $row \t]
+    if { [llength $fields] != [llength $columns] } {
+      error "$::env(VIEWS_COMPARISON): cannot read the line \"$row\""
+    }
+    foreach column $columns value $fields {
+      if { $column ne "port" && ![string is double -strict $value] } {
+        error "$::env(VIEWS_COMPARISON): $column is \"$value\" in the line \"$row\""
+      }
+      set $column $value
+    }
+    set table_excess [dict create \
+      early [expr { ($model_early - $netlist_early) * $model_early_underated / $model_early }] \
+      late [expr { ($netlist_late - $model_late) * $model_late_underated / $model_late }]]
+    foreach side {early late} {
+      if { [dict get $table_excess $side] > [dict get $excess $side] } {
+        dict set excess $side [dict get $table_excess $side]
+        dict set excess_port $side $port
+      }
+    }
+  }
+  set shift [dict create]
+  foreach side {early late} {
+    set worst [dict get $excess $side]
+    dict set shift $side [expr { $worst > 0 ? (floor($worst * 10.0) + 1) / 10.0 : 0.0 }]
+    puts [format "%s output arcs: worst excess %.3f ps (%s), tables moved by %.1f ps" \
+      $side $worst [dict get $excess_port $side] [dict get $shift $side]]
+  }
+
+  set raw [open $::env(VIEWS_RAW_LIBERTY)]
+  set lines [split [read $raw] \n]
+  close $raw
+  if { [lsearch -glob $lines {*Early times stand in the groups with an sdf_cond*}] < 0 } {
+    error "$::env(VIEWS_RAW_LIBERTY) does not mark its early groups with an sdf_cond"
+  }
+
+  # Groups open and close on lines of their own in the written model.
+  set groups {}
+  set moved [dict create early 0 late 0]
+  set output_lines {}
+  foreach line $lines {
+    if { [regexp {^\s*(\w+)\s*\(([^)]*)\)\s*\{\s*$} $line -> group argument] } {
+      lappend groups [dict create group $group]
+      if { $group in {cell_rise cell_fall} && [llength $groups] >= 3 } {
+        set timing [lindex $groups end-1]
+        set direction ""
+        foreach outer [lreverse [lrange $groups 0 end-2]] {
+          if { [dict exists $outer direction] } {
+            set direction [dict get $outer direction]
+            break
+          }
+        }
+        if { [dict get $timing group] eq "timing" && $direction eq "output" } {
+          set side [expr { [dict exists $timing sdf_cond] ? "early" : "late" }]
+          lset groups end [dict replace [lindex $groups end] side $side]
+          dict incr moved $side
+        }
+      }
+    } elseif { [regexp {^\s*\}\s*$} $line] } {
+      set groups [lrange $groups 0 end-1]
+    } elseif { [regexp {^\s*(\w+)\s*:\s*(.*?)\s*;\s*$} $line -> attribute value] && [llength $groups] } {
+      lset groups end [dict replace [lindex $groups end] $attribute $value]
+    } elseif { [llength $groups] && [dict exists [lindex $groups end] side] && [string match {*"*} $line]
+               && [dict get $shift [dict get [lindex $groups end] side]] > 0 } {
+      set offset [dict get $shift [dict get [lindex $groups end] side]]
+      if { [dict get [lindex $groups end] side] eq "early" } {
+        set offset [expr { -$offset }]
+      }
+      set edited ""
+      set start 0
+      foreach {first last} [concat {*}[regexp -all -indices -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $line]] {
+        append edited [string range $line $start [expr { $first - 1 }]]
+        append edited [format %.3f [expr { [string range $line $first $last] + $offset }]]
+        set start [expr { $last + 1 }]
+      }
+      set line "$edited[string range $line $start end]"
+    }
+    lappend output_lines $line
+  }
+  if { [llength $groups] } {
+    error "$::env(VIEWS_RAW_LIBERTY) ends inside a group"
+  }
+  if { [dict get $moved early] == 0 || [dict get $moved early] != [dict get $moved late] } {
+    error "$::env(VIEWS_RAW_LIBERTY) has [dict get $moved early] early and [dict get $moved late] late output tables"
+  }
+  puts "output tables: [dict get $moved early] early, [dict get $moved late] late"
+
+  set note [format "Early output arcs %.1f ps earlier and late output arcs %.1f ps later than written, by flow/write_views.tcl" \
+    [dict get $shift early] [dict get $shift late]]
+  set index [lsearch -regexp $output_lines {^\s*comment\s*:}]
+  if { $index < 0 } {
+    error "$::env(VIEWS_RAW_LIBERTY) has no library comment"
+  }
+  lset output_lines $index "  comment : \"$note\";"
+
+  set output [open $::env(VIEWS_LIBERTY) w]
+  puts -nonewline $output [join $output_lines \n]
+  close $output
+}
+
 # CHIP CONSTRAINTS
 # The mode's constraints are copied with each mean clock arrival replaced by
 # the register clock pin nearest that mean at every corner, so that the copy
