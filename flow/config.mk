@@ -55,6 +55,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 # PLACEMENT
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer's own repair passes run while the cells are still spread out
+# (overflow 0.3 and 0.18), and buffer wires that the final placement makes
+# short; the repair after placement does that work on real distances.
+export GPL_KEEP_OVERFLOW      = 0
 export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = flow/place_repair.tcl

@@ -71,13 +71,29 @@ foreach entry $::sram_clock_pins {
   lassign $entry sram root_name
   set root [$block findNet $root_name]
   set clock_pin [$sram findITerm $::env(SRAM_CLOCK_PIN)]
-  set clock [get_property [lindex [get_property [get_ports $root_name] clocks] 0] name]
+  # The bank SRAMs hang behind their branch's clock gate, the grid SRAM on
+  # the port's net
+  set root_pin [get_ports -quiet $root_name]
+  if { $root_pin == "" } {
+    set root_pin [driver_pin $root]
+  }
+  set clock [get_property [lindex [get_property $root_pin clocks] 0] name]
 
   # Candidate taps: tree nets that carry the rising edge upright, driven
-  # by a buffer of drive 4 or more, on which one more input adds little
+  # by a buffer of drive 4 or more, on which one more input adds little. The
+  # output of the branch clock gate is a tap too, whatever its drive, and
+  # the other SRAMs' own buffers are none.
   set candidates {}
-  foreach net [tree_nets $root] {
-    if { ![regexp {x(\d+)} [[[[$net getFirstOutput] getInst] getMaster] getName] -> drive] || $drive < 4 } {
+  set nets [tree_nets $root]
+  if { [get_ports -quiet $root_name] == "" } {
+    lappend nets $root
+  }
+  foreach net $nets {
+    set master [[[[$net getFirstOutput] getInst] getMaster] getName]
+    if { [string match sram_clock_* [$net getName]] } {
+      continue
+    }
+    if { ![string match ICG* $master] && (![regexp {x(\d+)} $master -> drive] || $drive < 4) } {
       continue
     }
     set time [clock_rise_arrival [driver_pin $net] $clock $fast]

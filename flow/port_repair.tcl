@@ -85,10 +85,19 @@ foreach port [all_inputs -no_clocks] {
   set before $hold
   set cells 0
   while { $hold < $hold_margin && ($setup eq "" || $setup > $setup_reserve) && $cells < 6 } {
+    # The delay cell stands at the net's loads, so that the driver outside
+    # the block, not the weak delay cell, drives the wire from the pin
     set net [[$block findBTerm $name] getNet]
-    lassign [[$block findBTerm $name] getFirstPinLocation] found x y
-    set x [expr { min(max($x, [$core xMin]), [$core xMax]) }]
-    set y [expr { min(max($y, [$core yMin]), [$core yMax]) }]
+    set loads [$net getITerms]
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr { min(max($x / [llength $loads], [$core xMin]), [$core xMax]) }]
+    set y [expr { min(max($y / [llength $loads], [$core yMin]), [$core yMax]) }]
     insert_buffer -net [$net getName] -buffer_cell $::env(PORT_HOLD_CELL) \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name port_hold -net_name port_hold
