@@ -116,6 +116,15 @@ $(POWER_DIR)/%/report.json: $(FLOW_RESULTS)/6_final.gds
 power-ratio: power-reports
 	$(PYTHON) scripts/power_ratio.py $(foreach workload,$(WORKLOADS),--$(workload) $(POWER_DIR)/$(workload)/report.json)
 
+# Cells by kind at synthesis, placement, global route and the final layout,
+# and what the synthesized netlist's inverters sit between
+.PHONY: cell-kinds
+
+cell-kinds: $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON) scripts/cell_kinds.py $(SYNTH_NETLIST) $(addprefix $(FLOW_RESULTS)/,3_place.def 5_1_grt.def 6_final.def) \
+	  --inverters $(SYNTH_NETLIST) > build/cell_kinds.txt
+	cat build/cell_kinds.txt
+
 # Excerpts of a release's sign-off run and clock report, for runs/excerpts
 .PHONY: excerpts
 

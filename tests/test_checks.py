@@ -97,3 +97,22 @@ def test_gating_trace_without_end_fails():
     code, last = check("gating_check.py", "--build", "unused", "--compare",
                        GATING / "cut.trace", GATING / "reference.trace")
     assert code == 1 and "closing line" in last
+
+
+# CELL KINDS
+KINDS = ROOT / "tests" / "cases" / "cell_kinds"
+
+
+def test_cell_kinds_of_a_small_netlist():
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "cell_kinds.py"), str(KINDS / "small.v"),
+                             "--inverters", str(KINDS / "small.v")], capture_output=True, text=True, timeout=60)
+    lines = result.stdout.splitlines()
+    assert result.returncode == 0
+    counts = {line[:24].strip(): line[24:].strip() for line in lines if line[:2] != "  " and line.strip()}
+    assert counts["flop"] == "2" and counts["inverter"] == "2" and counts["buffer"] == "1"
+    assert "       1  flop -> full adder" in lines and "       1  full adder -> flop data" in lines
+
+
+def test_cell_kinds_fails_on_a_miscounted_def():
+    code, last = check("cell_kinds.py", KINDS / "miscounted.def")
+    assert code == 1 and "COMPONENTS says 3" in last
