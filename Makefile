@@ -48,9 +48,9 @@ lint: $(CELL_MODELS)
 	verilator --lint-only --top-module $(DESIGN) $(if $(LANES),-GLANES=$(LANES)) $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
 
 # The clock gate that the RTL instantiates needs a model for Verilator.
-$(CELL_MODELS): scripts/cell_models.py
+$(CELL_MODELS): scripts/cell_models.py rtl/ocsi_icg.sv
 	$(PYTHON) scripts/cell_models.py --lib $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-	  --cell ICGx1_ASAP7_75t_R -o $@
+	  --cell $$(sed -n 's/^ *\(ICG[A-Za-z0-9_]*\) u_cell.*/\1/p' rtl/ocsi_icg.sv) -o $@
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)

@@ -1,4 +1,4 @@
-// Integrated clock gate of the standard-cell library.
+// Integrated clock gate of the standard-cell library, at drive 4.
 module ocsi_icg (
   input  logic clk,
   input  logic enable,
@@ -6,7 +6,7 @@ module ocsi_icg (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R u_cell (
+  ICGx4_ASAP7_75t_R u_cell (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

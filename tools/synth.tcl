@@ -29,7 +29,7 @@ flow_source $platform/setRC.tcl
 # Fractional drives are barred as in the platform. Flops without a scan twin
 # (DFFHQx4, DFFLQx4, the asynchronous DFFASRHQN) would block scan insertion,
 # and scan flops are swapped in during layout. No latch is wanted, and no clock
-# gate is inferred: the RTL instantiates its own ICGx1 cells.
+# gate is inferred: the RTL instantiates its own ICGx4 cells.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
