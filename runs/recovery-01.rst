@@ -77,8 +77,9 @@ What each trial showed:
   which took the SRAM estimate in idle from 44.9 to 31.2 mW. Full-load power
   rose by 0.421 mW: the branch gate keeps a trunk of its own for the
   ungated units (0.247 mW in every workload, ``make clock-power``), the
-  tree below the gate is as large as the whole tree was, and full load
-  keeps the branch running in 72% of its cycles. The gating check then
+  tree below the gate is as large as the whole tree was, and a full-load
+  occasion holds the block for 100,456 of each 102,000 cycles (the plan's
+  Power workloads), so the branch runs in 98.5% of them. The gating check then
   failed on pipeline flags of the banks that follow the configuration copy
   after the branch had stopped (DR-27), so the branch now runs through COPY
   and four cycles into IDLE.
