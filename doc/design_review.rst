@@ -188,6 +188,7 @@ Changes after the review
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 28 18 10
+
    * - Id
      - Case
      - Severity
@@ -313,7 +314,7 @@ did not fail.
        units keep their shared clock path. Only paths from the ungated part
        (intake, sequencer) into the branch cross it.
      - sign-off slack check on the layout with one gate
-     - passed (experiment gate2, slack 36 of 36)
+     - passed (gate2 and release-05, slack 36 of 36; setup +34.2 ps)
    * - DR-27
      - "Every register is at rest when its branch stops" does not follow
        from the done pulses: a value held across a stop, or a pipeline
@@ -329,7 +330,7 @@ did not fail.
        the settling cycles (a bank pipeline flag), and on the register
        file's read gates, which are enabled between occasions (left out
        with their reason)
-     - passed (12 of 12 runs, commit 4f13bbe)
+     - passed (12 of 12 runs, commits 4f13bbe and 4382986)
    * - DR-28
      - The plan did not say on which edge the state enters INTAKE. If it
        came one edge after the first beat, the lanes' first capture would
@@ -339,7 +340,7 @@ did not fail.
        condition as the intake's, and nothing behind the gate is written
        on that edge.
      - ``make gating-check`` (unit gates checked on every edge)
-     - passed (commit 4f13bbe)
+     - passed (commit 4382986)
    * - DR-29
      - The plan did not place the configuration copy and the table-in-use
        flag, which change while every branch is stopped.
@@ -347,7 +348,7 @@ did not fail.
      - Listed in the ungated part: both are in the sequencer, the framing
        flag in the intake.
      - bench runs gridwrite and resets under the gating check
-     - passed (commit 4f13bbe)
+     - passed (commit 4382986)
    * - DR-30
      - The gating check compares ``scan_out``, which has no defined value
        while ``scan_en`` is low.

@@ -136,16 +136,17 @@ Clock tree
      - Tree
    * - ``clk``
      - 1.176 ns
-     - from the south pin over the whole core to 289 clock gates and the
-       ungated registers; the SRAM clock pins hang on the register tree
-       and are clocked early by a planned amount
+     - from the south pin to the core branch gate and the ungated
+       registers and gates of the intake, grid, fabric interface and
+       sequencer; below the branch gate over the whole core to 279 clock
+       gates; the SRAM clock pins hang on the register tree and are clocked
+       early by a planned amount
    * - ``hclk``
      - 2.5 ns
-     - a small tree in the north-east corner, delayed toward the insertion
-       of ``clk``
+     - a small tree in the north-east corner
 
 The figures below are from the clock report of the final database with
-extracted parasitics (``make final``, run release-04, the released design).
+extracted parasitics (``make final``, run release-05, release 1.1).
 Times are means over the rising-edge registers unless a range is given.
 
 .. list-table::
@@ -159,28 +160,32 @@ Times are means over the rising-edge registers unless a range is given.
      - At the gate outputs (ps)
    * - ``clk``
      - SS
-     - 338.3 to 385.3, mean 354.0
-     - 47.0
-     - 241.5
-     - 268.9
+     - 354.3 to 395.5, mean 376.4
+     - 41.2
+     - 272.7
+     - 304.2
    * - ``clk``
      - FF
-     - 177.8 to 204.7, mean 188.6
-     - 27.0
-     - 131.4
-     - 144.6
+     - 183.9 to 215.6, mean 199.9
+     - 31.8
+     - 146.7
+     - 162.6
    * - ``hclk``
      - SS
-     - 315.0 to 331.9, mean 323.9
-     - 16.9
-     - 232.3
-     - 269.1
+     - 254.6 to 262.9, mean 256.9
+     - 8.3
+     - 186.2
+     - 219.7
    * - ``hclk``
      - FF
-     - 166.4 to 181.0, mean 173.0
-     - 14.6
-     - 127.9
-     - 144.9
+     - 143.1 to 150.0, mean 147.5
+     - 6.9
+     - 109.5
+     - 126.1
+
+The mean insertion of ``clk`` at SS rose from 354.0 ps in release 1.0
+(release-04) to 376.4 ps, by the branch gate's delay. The branch gate's
+clock pin is 25.7 ps from the port at SS.
 
 The four-lane design of scan-02 had a mean insertion of 399.2 ps at SS
 and 219.0 ps at FF, with a fifth and sixth level above most gates (see
@@ -189,36 +194,39 @@ and 219.0 ps at FF, with a fifth and sixth level above most gates (see
 Levels
 ~~~~~~
 
-Every clock gate sits in its registers, 3.8 um from their centre on average
-and 42.9 um at most (release-04). The registers of one gate are not
+Every clock gate sits in its registers, 4.2 um from their centre on average
+and 76.7 um at most (release-05). The registers of one gate are not
 together, though. Placement puts each register where its data paths want
-it, so the 54.9 registers of an average gate spread over 85.3 um of half
-perimeter (166.6 um at most). That spread, not the count, sets the levels
-below a gate: the tree builder gives most gates two levels of buffers, and
-more where the registers stand far apart. Below the gates lies about a
-quarter of the insertion (85 ps at SS). The levels above the gates carry the
-clock from the south pin to 297 gates and the ungated registers across the
-core.
+it, so the 55.4 registers of an average gate spread over 90.1 um of half
+perimeter (275.1 um at most). That spread, not the count, sets the levels
+below a gate: the tree builder gives most gates one or two levels of
+buffers, and more where the registers stand far apart. The levels above the
+gates carry the clock from the south pin through the branch gate to 298
+gates and the ungated registers across the core. The report counts levels
+from the nearest gate above a register, so the branch gate counts only for
+the registers behind no gate of their own.
 
 .. list-table::
    :header-rows: 1
 
    * - Buffer levels, ``clk`` and ``hclk``
      - Registers
+   * - 6 above the gate, 2 below
+     - 7,511
    * - 5 above the gate, 2 below
-     - 10,828
-   * - 4 above the gate, 2 below
-     - 3,359
+     - 2,478
+   * - 7 above the gate, 1 below
+     - 1,941
    * - 6 above the gate, 1 below
-     - 1,644
-   * - ungated, 7 to 9 levels
-     - 301
-   * - 4 above the gate, 1 below
-     - 152
-   * - 3 above the gate, 3 below
-     - 136
+     - 1,937
+   * - 7 above the gate, 2 below
+     - 1,061
+   * - behind the branch gate alone, 7 to 9 levels
+     - 204
+   * - ungated, 7 or 8 levels
+     - 101
    * - others
-     - 187
+     - 1,378
 
 The levels above the gates are not stable from run to run. Run scan-01,
 whose chains differed from scan-02 in one flop's place, reached the gates
@@ -236,11 +244,15 @@ of the same netlist that were not kept as runs. The flow keeps its
 settings. Fixing the number of levels above the gates would need the flow
 to build that part of the tree itself.
 
-``hclk`` alone would need two levels for its 311 registers. In scan shift
-both clocks come from one tester clock and the paths between them have hold
-checks, so the tree builder delays ``hclk`` toward the insertion of
-``clk``. It ends 15.6 ps early at FF in release-04 (173.0 against 188.6 ps), and the repair after global
-routing pays for that with delay on the crossings from ``hclk`` to ``clk``.
+``hclk`` alone needs few levels for its 311 registers. In scan shift both
+clocks come from one tester clock and the paths between them have hold
+checks. In release 1.0 the tree builder delayed ``hclk`` to 15.6 ps before
+``clk`` at FF. With the branch gate's delay on ``clk`` it now ends 52.4 ps
+early at FF (147.5 against 199.9 ps), and the repair after global routing
+pays for that with delay on the paths from ``hclk`` to ``clk`` registers:
+304 of the 1,436 hold cells of release-05 (650 of 1,655 in release 1.0).
+Delaying ``hclk`` at its root by 20 ps on a trial layout did not lower the
+count (recovery-01).
 
 Branch gate
 ~~~~~~~~~~~
@@ -298,10 +310,13 @@ The paths that cross from the ungated part into the branch (intake to
 operand select, sequencer to the units) have the gate's delay on the
 capture side only.
 
-The enable path runs from the sequencer's state register, at the register
-insertion, to the gate, one to two levels below the root. It has the period
-less the difference of those insertions, the register's clock-to-output
-delay, one level of decode and the gate's setup time.
+The enable path runs from the sequencer's state register and the core
+reset, at the register insertion, to the gate, whose clock pin the tree
+builder puts 25.7 ps from the port at SS (release-05). The worst such path
+starts at 412.9 ps (the reset synchronizer's last stage), so it has the
+period less 387 ps of clock difference and 35 ps of uncertainty, about
+750 ps, for a clock-to-output delay and a few gates. It passes sign-off's
+setup check with the rest of the design.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -312,9 +327,11 @@ chain of hold buffers on each input; the read path (240 ps, then a capture
 register) and the input setup paths pay for it. The flow holds the SRAM clock
 pins off the tree builder and then hangs each on the register tree through
 its own buffer, at the tap that arrives 45 ps before the registers' mean at
-FF. The seven SRAM clock pins arrive 32.8 to 44.2 ps before the mean at FF
-and 64.9 to 83.4 ps before it at SS (release-04). The largest clock-pin
-slew is 46.8 ps at SS, at a register.
+FF. The bank SRAMs hang on the tree below the branch gate, so their clocks
+stop with it, and the grid SRAM on the ungated part. The seven SRAM clock
+pins arrive 32.9 to 51.8 ps before the registers' mean at FF and 63.5 to
+96.9 ps before it at SS (release-05). The largest clock-pin slew is 47.5 ps
+at SS, at a register.
 
 Scan
 ----

@@ -4,8 +4,8 @@ Integration notes
 Ouidah-CSI is delivered as one hard macro, ``ouidah_csi``, 247.968 x 154.980
 um. ``make views`` writes its views into ``build/views/`` from the final
 database, and ``make views-readback`` reads them back as the chip does. The
-figures below come from the release-04 database (commit d9e9113, three
-lanes), its sign-off run and the read-back run views-02.
+figures below come from the release 1.1 database of run release-05 (commit
+4382986, three lanes), its sign-off run and the read-back run views-03.
 
 .. list-table::
    :header-rows: 1
@@ -86,12 +86,13 @@ abstract gives both layers as supply pins.
      - 14
      - 14
 
-The static drop inside the block is 0.26% on each of VDD and VSS (1.83 mV,
-worst at the SRAMs of banks 1 and 4) at the full-load workload
-(release-04), with every M9 strap held at the supply. The specification
-allows 2% per rail, so the chip's own drop up to the straps must stay
-within 1.74%. A chip grid that reaches only some of the straps
-raises the block's share, which must then be analysed again.
+The static drop inside the block is 0.304% on VDD (2.13 mV) and 0.275% on
+VSS (1.93 mV) at the full-load workload (release-05), with every M9 strap
+held at the supply. Both rails are worst at one clock buffer in the channel
+between the SRAMs of banks 0 and 1. The specification allows 2% per rail, so
+the chip's own drop up to the straps must stay within 1.69% on VDD and 1.72%
+on VSS. A chip grid that reaches only some of the straps raises the
+block's share, which must then be analysed again.
 
 Clocks and resets
 -----------------
@@ -106,7 +107,7 @@ Clocks and resets
   clock at up to 100 MHz, with ``scan_en`` high and both resets high.
 
 The insertion delay and skew at sign-off, with a ``BUFx4`` driving each
-clock pin (release-04):
+clock pin (release-05):
 
 .. list-table::
    :header-rows: 1
@@ -115,21 +116,31 @@ clock pin (release-04):
      - Mean arrival at SS
      - Mean arrival at FF
    * - ``clk``
-     - 352.8 ps
-     - 188.8 ps
+     - 376.1 ps
+     - 200.3 ps
    * - ``hclk``
-     - 325.6 ps
-     - 173.9 ps
+     - 258.2 ps
+     - 148.7 ps
 
-The registers on port paths lie within 30.8 ps of their clock's mean
-arrival, and the skew over all registers of ``clk`` is 50.4 ps. The timing
+The registers on port paths lie within 20.0 ps of their clock's mean
+arrival, and the skew over all registers of ``clk`` is 40.4 ps. The timing
 models give the insertion range over every sink, clock gates included and
-without derates, for an ideal edge at the pin: 239 to 378 ps at SS and 132
-to 207 ps at FF for ``clk``, 267 to 335 ps and 151 to 180 ps for ``hclk``.
+without derates, for an ideal edge at the pin: 240 to 384 ps at SS and 134
+to 215 ps at FF for ``clk``, 222 to 274 ps and 128 to 153 ps for ``hclk``.
 The ``clk`` range is wide because it holds the clock gates and the SRAM
-clock pins, which are clocked ahead of the registers by design (33 to 44 ps
+clock pins, which are clocked ahead of the registers by design (33 to 52 ps
 ahead of their mean at FF). A chip that balances its tree against the
 block should aim at the mean arrival, not at either end of the range.
+
+Near its root the tree of ``clk`` passes through the core branch gate
+(see the Branch gate section of :doc:`floorplan`), which stops the clock of
+the core's units between CSI-RS occasions. Its clock pin is 25.7 ps from
+the port at SS in the clock report of release-05, so it is the one clock
+gate that the models' range above does not cover. We have not traced why
+the model writer leaves it out. The six bank SRAMs hang on the tree below
+the branch gate, so their clocks stop with it between occasions, and the
+grid SRAM stays on the ungated part. The SRAMs' power in the idle workload
+is therefore 31.2 mW, below the full-load figure in `SRAM`_.
 
 Keep-outs and routing above the block
 -------------------------------------
@@ -170,10 +181,10 @@ registered input at the encoder.
 
 The SDC files are written from the routed database and source nothing. Each
 counts its budgets from one register clock pin per clock, the one whose
-arrival is nearest the registers' mean at both SS and FF. On release-04 these
-are ``u_intake.row_data[19]$_DFF_P_/CLK`` for ``clk`` (0.05 ps from the mean
-at SS, 0.13 ps at FF) and ``u_ahb.slice1_q[29]$_DFF_P_/CLK`` for ``hclk``
-(0.16 ps and 0.17 ps). The pins change with every new layout, so
+arrival is nearest the registers' mean at both SS and FF. On release-05 these
+are ``u_regfile.g_row[1].g_col[4].v_q[17]$_DFF_P_/CLK`` for ``clk`` (0.12 ps
+from the mean at SS, 0.03 ps at FF) and ``u_ahb.commit_data[16]$_DFF_P_/CLK``
+for ``hclk`` (0.19 ps and 0.21 ps). The pins change with every new layout, so
 the SDC must always come from the same ``make views`` as the netlist.
 
 Timing models
@@ -193,10 +204,11 @@ constraints without the driving cell. The chip adds its own drivers.
   resistance of the clock net hides part of that load from the driver. The
   driver's delay reads a few picoseconds longer at the chip, and every
   clocked output of the model arrives that much later than in the netlist on
-  both edges. This is safe for setup and unsafe for hold. In views-02, before
-  the margins below, the early arrival of ``ahb_hreadyout`` in the FF model
-  was 2.8 ps later than in the netlist. The derates are not the cause,
-  because the model and the netlist both scale by exactly 0.95 early.
+  both edges. This is safe for setup and unsafe for hold. In views-03, before
+  the margins below, the early arrival of ``scan_out[9]`` was 3.58 ps later
+  than in the netlist in the SS model and 3.06 ps later in the FF model. The
+  derates are not the cause, because the model and the netlist both scale by
+  exactly 0.95 early.
 - ``make views`` therefore reads each written model back against the flat
   netlist under the delivered SDC, with the derates, and moves the early
   output arcs of the delivered model earlier by the worst excess found at
@@ -218,14 +230,14 @@ constraints without the driving cell. The chip adds its own drivers.
   although the same lumped loads act on them. A late clock at the pin is
   optimistic for setup on the inputs, and a late data pin is optimistic for
   hold.
-- Without the derates the outputs read up to 34.5 ps early for setup and
-  34.3 ps late for hold at SS, and 16.8 ps and 18.3 ps at FF (views-02,
-  before the output margins). A chip that leaves macros out of its derates
-  must add these margins.
+- Without the derates the outputs of the delivered models read up to
+  33.2 ps early for setup and 33.9 ps late for hold at SS, and 16.5 ps and
+  17.7 ps at FF (views-03, with the output margins). A chip that leaves
+  macros out of its derates must add these margins.
 - The models come from the place-and-route tool's timer, not from
   sign-off's. In views-01 that timer read ``ahb_hrdata[0]`` 7.9 ps later than
-  sign-off at SS, and in views-02 the flat netlist under the delivered SDC
-  read setup 6 ps below sign-off's figure. The models inherit those
+  sign-off at SS, and in views-03 the flat netlist under the delivered SDC
+  read setup 3.6 ps below sign-off's figure. The models inherit those
   differences.
 - Path exceptions with ``-to`` or ``-through`` are left out of the models, so
   a port check can be tighter than the block's constraints. Every port is
@@ -249,7 +261,8 @@ Liberty view only. The following figures rest on that and are estimates:
 - Every SRAM delay at SS and FF is the typical view with 10% derates (0.90
   early, 1.10 late). The slack of the paths into and out of the SRAMs and
   the 55 ps of hold that their inputs need rest on it.
-- The SRAMs' power of 44.9 mW includes the 4 mW that the specification adds for each
-  SRAM, and the static drop above counts that power.
+- The SRAMs' power of 44.8 mW at full load includes the 4 mW that the
+  specification adds for each SRAM, and the static drop above counts that
+  power.
 - The GDS holds each SRAM as an empty cell of the kit's name, placed as in
   the DEF. The SRAM's own layout must replace it at the chip's merge.

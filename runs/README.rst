@@ -119,6 +119,66 @@ area without taps.
      - 0
      - 74,339
      - 12,155
+   * - kp0
+     - c64c62a's RTL
+     - global route (recovery-01)
+     - +18.6 (flow)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 73,142
+     - n/a
+   * - gate1
+     - five branch gates, not kept
+     - global route (recovery-01)
+     - +16.3 (flow)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 74,839
+     - n/a
+   * - gate2
+     - one branch gate, 4f13bbe without its settling cycles
+     - GDS, sign-off slack and power (recovery-01)
+     - +37.5
+     - 0
+     - +11.0
+     - n/a
+     - n/a
+     - 74,227
+     - n/a
+   * - gate3
+     - gate2 with a delayed ``hclk``, not kept
+     - global route (recovery-01)
+     - +21.2 (flow)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 74,244
+     - n/a
+   * - gate4
+     - 4382986
+     - GDS and power (recovery-01)
+     - +20.3 (flow, final)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 74,038
+     - n/a
+   * - release-05
+     - 4382986, 7fbd61a
+     - clean clone to GDS, views, whole sign-off run and release run; SIGNOFF PASS (release 1.1)
+     - +34.2
+     - 0
+     - +10.2
+     - n/a
+     - 0
+     - 74,038
+     - 12,197
 
 Records
 -------
@@ -138,3 +198,7 @@ Records
    power-02
    views-02
    release-1.0
+   recovery-01
+   power-03
+   views-03
+   release-1.1

@@ -18,61 +18,98 @@ The specification is [doc/plan.rst](doc/plan.rst), the interface
 
 ## Status
 
-**Signed off: SIGNOFF PASS.** Release 1.0 is commit 1d663b2. Its build
-(run release-04, a clean clone of d9e9113 with an empty build folder; the
-release commit adds only the sign-off record, run records and notes) passed the whole
-sign-off run (`make signoff`) and the release run
+**Signed off: SIGNOFF PASS.** Release 1.1 is commit 7fbd61a. Its build (run
+release-05, a clean clone of 4382986 with an empty build folder; the release
+commit adds only the sign-off record, run records and notes) passed the
+recording run (`make signoff-record`), the whole sign-off run that compares
+the record (`make signoff`) and the release run
 (`signoff run signoff/ouidah_csi.toml --release`); see
-[runs/release-1.0.rst](runs/release-1.0.rst). Unless a row says otherwise,
-every figure below comes from that build and its sign-off run. The design has
-three lanes (the specification's sizing parameter, chosen in lanes-01).
+[runs/release-1.1.rst](runs/release-1.1.rst). Unless a row says otherwise,
+every figure below comes from that build and its sign-off run. Release 1.0
+is commit 1d663b2 (run release-04). A build of c64c62a, which holds the
+design files of release 1.0, at the start of this work gave the same cell
+count and the same power figures as release-04.
 
-| Target | Limit | Measured | Run |
+Release 1.1 recovers idle power at the frozen outline, with the function and
+the testbench unchanged. Since 1.0:
+
+- A clock gate above the core's units stops the tree of the covariance
+  banks, lanes, beam selection, register file, eigen engine, angle unit,
+  quantizer and report buffer between occasions (doc/floorplan.rst, Branch
+  gate; design review DR-26 to DR-30). `make gating-check` runs every bench
+  run with the gate working and held open and compares the outputs and the
+  branch's ungated registers.
+- Every clock gate is the kit's drive-4 cell, and the placer's own repair
+  passes are off, so the repair after placement buffers real distances
+  (runs/recovery-01.rst).
+- The timing models' output arcs are moved onto the safe side of the flat
+  netlist at both corners, and the read-back fails otherwise (views-03).
+- The power records no longer count the SRAMs' leakage as the standard
+  cells'.
+
+| Target | Limit | Release 1.0 (release-04) | Release 1.1 (release-05) |
 |---|---|---|---|
-| core clock `clk`, setup at SS 0.63 V 100 C, func | 850 MHz (1.176 ns) | +24.9 ps | release-04 |
-| `clk` hold at FF, func and shift | met | +9.8 ps | release-04 |
-| fabric clock `hclk`, setup at SS / hold at FF | 400 MHz (2.5 ns) | +705.0 ps / +15.2 ps | release-04 |
-| scan shift, setup at SS / hold at FF | 100 MHz | +4.71 ns / +9.8 ps | release-04 |
-| latency, last beat to report, full load | at most 85,000 cycles | 74,490 cycles | release-04 (bench) |
-| angle computation | at most 26 cycles | 24 cycles (pivot read and 23) | RTL assertion, every run |
-| intake, cycles per PRB x lanes | at most 546 | 182 x 3 = 546 | release-04 (bench) |
-| placed cells | about 50,000 | 71,327 with taps at placement; 69,267 routed without taps and fill (sign-off's count) | release-04 |
-| utilization at the start | 54% | 54.08%, die 1.6000:1 | lanes-01 |
-| die area | at most 39,755 um2 | 38,430 um2 (247.968 x 154.980 um) | release-04 |
-| idle / full power, standard cells | at most 15% | 14.0% (1.827 / 13.074 mW) | power-02 |
-| partial / full power, standard cells | at most 55% | 42.1% (5.500 / 13.074 mW) | power-02 |
-| flops behind clock gates | at least 90% | 98.2% | release-04 |
-| SLVT share | at most 25% | 11.7% | release-04 |
-| static IR drop | 2% per rail | 0.26% VDD, 0.26% VSS | release-04 |
-| clock skew / insertion at SS | | 50.4 ps / 352.8 ps mean | release-04 |
-| DRC, LVS | clean | 0 violations; LVS by traced connectivity (the kit has no LVS deck) | release-04 |
-| mutants | 26 of 30 over all modules, 85% of the control draw | 28 of 30, 85% | release-04 |
-| scan flush, four-state check | pass | 16 chains pass; 8 of 8 outputs known after reset | release-04 |
+| core clock `clk`, setup at SS 0.63 V 100 C, func | 850 MHz (1.176 ns) | +24.9 ps | +34.2 ps |
+| `clk` hold at FF, func and shift | met | +9.8 ps | +10.2 ps |
+| fabric clock `hclk`, setup at SS / hold at FF | 400 MHz (2.5 ns) | +705.0 ps / +15.2 ps | +721.8 ps / +15.4 ps |
+| scan shift, setup at SS / hold at FF | 100 MHz | +4.71 ns / +9.8 ps | +4.80 ns / +10.2 ps |
+| latency, last beat to report, full load | at most 85,000 cycles | 74,490 cycles | 74,490 cycles |
+| angle computation | at most 26 cycles | 24 cycles | 24 cycles (RTL assertion, every run) |
+| intake, cycles per PRB x lanes | at most 546 | 182 x 3 = 546 | 182 x 3 = 546 |
+| placed cells | about 50,000 | 69,267 routed without taps and fill | 68,966 routed without taps and fill (sign-off's count) |
+| utilization at the start | 54% | 54.08%, die 1.6000:1 | same outline |
+| die area | at most 39,755 um2 | 38,430 um2 (247.968 x 154.980 um) | 38,430 um2 (frozen) |
+| idle / full power, standard cells | at most 15% | 14.0% (1.827 / 13.074 mW) | 4.0% (0.530 / 13.243 mW) |
+| partial / full power, standard cells | at most 55% | 42.1% (5.500 / 13.074 mW) | 35.2% (4.668 / 13.243 mW) |
+| flops behind clock gates | at least 90% | 98.2% | 99.4% |
+| SLVT share | at most 25% | 11.7% | 9.3% |
+| static IR drop | 2% per rail | 0.26% VDD, 0.26% VSS | 0.30% VDD, 0.28% VSS |
+| clock skew / insertion at SS | | 50.4 ps / 352.8 ps mean | 40.4 ps / 376.1 ps mean |
+| DRC, LVS | clean | 0 violations; LVS by traced connectivity | 0 violations; LVS by traced connectivity (the kit has no LVS deck) |
+| mutants | 26 of 30 over all modules, 85% of the control draw | 28 of 30, 85% | 28 of 30, 85% |
+| scan flush, four-state check | pass | 16 chains pass; 8 of 8 outputs known | 16 chains pass; 8 of 8 outputs known after reset |
+
+The job's own aims for release 1.1, measured on the whole design from a
+clean build with the testbench's workloads:
+
+| Aim | Release 1.0 | Aim | Release 1.1 | |
+|---|---|---|---|---|
+| idle / full, standard cells at TT | 14.0% | at most 10% | 4.0% | met |
+| full-load standard-cell power | 13.074 mW | at least 5% lower | 13.243 mW (1.3% higher) | missed |
+| routed cells without taps and fill | 69,267 | at least 10% fewer | 68,966 (0.4% fewer) | missed |
+| setup at SS, hold at FF | +24.9 ps, +9.8 ps | no worse than the limits allow | +34.2 ps, +10.2 ps | met, nothing eased |
 
 The outline is frozen at a die of 247.968 x 154.980 um and a core of
 243.648 x 150.660 um, computed by the floorplan script at 54% from the
-three-lane synthesized netlist (lanes-01). The RTL was frozen at 9d0751c,
-changed after freeze for the lane count (design review DR-20 to DR-25) and
-the register file's write gate, and is frozen again at 15c68a1. CI ran
-`.ci/run` in 928 s on the last stop before this release.
+three-lane synthesized netlist (lanes-01). The RTL of release 1.1 is frozen
+at 4382986.
 
 ## Open
 
-- The narrowest margin is hold at FF: +9.8 ps on register-to-register
-  paths, which the flow repairs to a 10 ps margin. The scan inputs met hold
-  by only 0.8 ps in release-03, because the flow's global-route estimate
-  misreads their long wires; they are now padded after global routing.
-- The placed count, 71,327 with taps, is well above the estimate of 50,000.
-  The register file, the inverters that the kit's flops need and the clock
-  tree set it (see the plan's Size section); the design was not cut to
-  reach the estimate.
-- Mutants: two survivors in the draw over all modules, a lane's last flag
-  stuck at 1, whose partial results no reader takes, and an index-map bit
-  that no configuration in the bench reaches. No test was found for either.
-- The timing models cannot carry the 5% derate in their clock-to-output
-  arcs; the integration notes give the margin to add, and at FF one output
-  (`ahb_hreadyout`) is 2.8 ps on the unsafe side even with the derates
-  (views-02).
+- Full-load power is 1.3% above release 1.0, not 5% below it. The branch
+  gate needs a trunk of its own for the ungated units (0.25 mW in every
+  workload), and a full-load occasion keeps the block busy for 98.5% of the
+  period, so the gate saves little there; drive-4 gates and placement
+  repair on real distances took back part of it, and power recovery in the
+  place-and-route tool changed no cell (runs/recovery-01.rst).
+- Routed cells are 0.4% fewer, not 10%. The synthesized netlist alone has
+  61,131 cells against the aim's 62,340 routed: 16,611 flops, whose kit cell
+  has only an inverted output (8,800 inverters at synthesis, kept by the
+  register-polarity rule that the equivalence checks need), plus about 1,700
+  clock-tree, 1,900 hold and 4,700 repair cells in layout. A phase
+  assignment of the full adders removed only 271 inverters and was not kept.
+- The narrowest margin is hold at FF: +10.2 ps, which the flow repairs to a
+  10 ps margin.
+- The placed count is well above the estimate of 50,000 (see the plan's
+  Size section); the design was not cut to reach it.
+- Mutants: the same two survivors as in release 1.0 in the draw over all
+  modules: a lane's last flag stuck at 1, whose partial results no reader
+  takes, and an index-map bit that no configuration in the bench reaches. No
+  test was found for either. One more mutant of the quantizer was set aside
+  by the sign-off command in that draw.
+- The timing models' output arcs are corrected by one amount per corner,
+  measured with a `BUFx4` on each clock pin; input-pin checks and clock-tree
+  arcs of the models are not compared with the netlist (integration notes).
 - The GDS holds an empty cell for each SRAM, because the kit ships no layout
   for `fakeram_256x128`. SRAM timing and power rest on its typical-only view
   and are estimates.
