@@ -98,6 +98,12 @@ at 4382986.
   register-polarity rule that the equivalence checks need), plus about 1,700
   clock-tree, 1,900 hold and 4,700 repair cells in layout. A phase
   assignment of the full adders removed only 271 inverters and was not kept.
+- No threshold-voltage recovery stage was added: `repair_timing
+  -recover_power` on a globally routed trial changed no cell, and
+  standard-cell leakage is 0.09 mW at full load (power-03), with 9.3% SLVT.
+- Hold cells: 1,436 at global route (release-05), 304 of them on paths from
+  `hclk` to `clk` registers in scan shift, which share no clock cell.
+  Delaying `hclk` at its root did not lower the count (recovery-01).
 - The narrowest margin is hold at FF: +10.2 ps, which the flow repairs to a
   10 ps margin.
 - The placed count is well above the estimate of 50,000 (see the plan's
