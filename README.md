@@ -82,7 +82,9 @@ clean build with the testbench's workloads:
 The outline is frozen at a die of 247.968 x 154.980 um and a core of
 243.648 x 150.660 um, computed by the floorplan script at 54% from the
 three-lane synthesized netlist (lanes-01). The RTL of release 1.1 is frozen
-at 4382986.
+at 4382986. A run of `.ci/run` with an empty HOME on a clean clone of 0f34019
+passed in 16 min 40 s, the gating check and the mutants beside the layout
+steps.
 
 ## Open
 
