@@ -142,4 +142,8 @@ make views       # GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner, sta
 make views-readback  # read the views back as chip integration would
 make signoff     # the whole sign-off run and the project's own checks
 make power-ratio # the sign-off power check on the full, partial and idle workloads
+make gating-check  # every bench run with the core branch gate working and held open
+make clock-power # clock power by tree level for each workload, after power-ratio
+make cell-kinds  # cells by kind at synthesis, placement, global route and the final layout
+make excerpts RUN=name  # worst paths and clock report of a sign-off run, for runs/excerpts
 ```
