@@ -30,10 +30,15 @@ flow_source $platform/setRC.tcl
 # (DFFHQx4, DFFLQx4, the asynchronous DFFASRHQN) would block scan insertion,
 # and scan flops are swapped in during layout. No latch is wanted, and no clock
 # gate is inferred: the RTL instantiates its own ICGx4 cells.
+# The full adder FAx1 comes in one drive only, so layout repair cannot size
+# up the chains of it that products and sums are built from. At 1 GHz they
+# held the lanes' products 134 ps short after global routing, so sums and
+# products are built from gates that repair can size.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
     SDF*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
+    FAx1_ASAP7_75t_*
 }
 set_thread_count 4
 
@@ -54,7 +59,7 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort max -stages $out_dir/stages
 write_netlist $out_dir/ouidah_csi.v
 
 # REPORTS
