@@ -57,3 +57,21 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set ahb_outputs [get_ports ahb_* -filter "direction == output"]
 set_output_delay {*}$fabric -max $outside $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# CROSSINGS BETWEEN HCLK AND CLK
+# Hold is not checked between the two clocks at a scan flop's D pin in shift.
+# Proof: scan_en is held at 1 here, and every register of the netlist after
+# scan insertion is a scan flop whose SE pin is on the scan_en net, so each
+# one loads its SI pin and the value at its D pin is never stored in this
+# mode. The Liberty gives the D pin a hold arc without a condition on SE, so
+# it would otherwise be timed, and the two trees share no cell, so such a
+# path needs a delay of about the difference of their insertions (about
+# 200 ps at FF). Scan paths between the clocks end at SI pins and lockup
+# latches, and they keep their hold checks. Before scan insertion the netlist
+# has no scan flop, and the exception is left out.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*"]
+if { [llength $scan_flops] > 0 } {
+  set scan_data_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+  set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] -through $scan_data_pins
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk] -through $scan_data_pins
+}
