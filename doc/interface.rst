@@ -439,13 +439,15 @@ Both reset pins may change at any time. Each is sampled by a two-stage
 synchronizer in its own domain, and every flop resets synchronously, so both
 clocks must run while either reset is low. A domain's reset takes effect two
 or three edges of its clock after its pin falls, and ends at the second
-rising edge after its pin rises, or at the third when the pin rises within
-the setup and hold window of the first. The first cycle after a reset is the
-cycle that starts at that edge. With ``hresetn`` released just after an
-``hclk`` edge, as AHB-Lite requires, an address phase sampled at the third
-rising edge of ``hclk`` after ``hresetn`` rises, or later, is served. The
-master must not start a transfer earlier, because the slave ignores it with
-``ahb_hreadyout`` high and ``ahb_hresp`` low.
+rising edge after its pin rises, or at the third when the change reaches the
+first stage too late for the first edge. The path from each pin is bounded by
+one period of its clock in both speed grades, so no later edge is needed.
+The first cycle after a reset is the cycle that starts at that edge. With
+``hresetn`` released just after an ``hclk`` edge, as AHB-Lite requires, an
+address phase sampled at the third rising edge of ``hclk`` after ``hresetn``
+rises, or later, is served. The master must not start a transfer earlier,
+because the slave ignores it with ``ahb_hreadyout`` high and ``ahb_hresp``
+low.
 
 Each domain sees the other's reset through a two-stage synchronizer. Each
 half of a clock crossing is held in reset while either domain is, so no
@@ -494,23 +496,137 @@ are out of reset, in whichever order they are released, and that copy holds
 the reset values. Both resets must be asserted at power-up.
 
 Each reset pin must stay low for at least 8 cycles of ``clk`` and 8 cycles
-of ``hclk``, 20 ns at the nominal clocks. This is the length that the
-testbench applies in its run ``test=minreset``. The synchronizers need less:
+of ``hclk``. The ``hclk`` term decides in both speed grades, so this is 20 ns.
+It is the length that the testbench applies in its run ``test=minreset``.
+The synchronizers need less, and we derive that here for both grades.
 
-- The internal reset of a domain lasts at least one cycle less than its pin
-  is low.
-- The ``hclk`` halves of the crossings clear at most three ``hclk``
-  periods (7.5 ns), plus the flop delays, after the internal core reset
-  rises. The core's halves must not sample them again before that, so the
-  internal core reset must last 6 ``clk`` cycles (their first sample then
-  comes 8.2 ns after it rose), and ``rst_n`` must be low for 7 ``clk``
-  cycles (8.2 ns).
-- The ``clk`` halves clear at most three ``clk`` periods (3.5 ns), plus the
-  flop delays, after the internal fabric reset rises, so that reset must
-  last one ``hclk`` cycle (first sample 5.0 ns after it rose), and
-  ``hresetn`` must be low for 2 ``hclk`` cycles (5.0 ns).
-- The clock gates add no cycle, because the reset is ORed into each gate's
-  enable and the latch passes it in the same cycle.
+The internal reset of a domain lasts at least one cycle less than its pin is
+low. Only the edges at the two ends of the pulse can meet a change inside the
+setup and hold window of the first stage, and both changes take the same path
+from the pin. The clock gates add no cycle, because the reset is ORed into
+each gate's enable and the latch passes it in the same cycle.
+
+A reset of one domain clears that domain's halves of the crossings at its
+first edge, but the other domain's halves only after the other synchronizer
+has taken it. The domain in reset must therefore hold its own halves until
+the cleared outputs of the other halves have reached them. Otherwise a
+request or answer from before the reset is taken as new when the reset ends.
+For a core reset these outputs are the request of the grid-table write and
+the answer of the configuration copy (``hclk`` flops). For a fabric reset they
+are the answer of the grid-table write, the request of the configuration
+copy and the framing-error toggle (``clk`` flops).
+
+Let R be the edge at which the internal reset rises, T the period of its
+clock, To the period of the other clock and N the length of the internal
+reset in cycles:
+
+- The reset reaches the other domain's synchronizer within the crossing
+  bound into that domain.
+- Its first stage takes the reset at the next edge, less than To later. The
+  second stage follows one To later, and the other halves are cleared at the
+  edge after that, so before 3 To plus the bound have passed since R.
+- The cleared outputs reach the synchronizers of the own halves within the
+  crossing bound back into the own domain.
+- The own halves are held at the N edges after R and sample again at
+  R + (N + 1) T, which must not come earlier than the cleared outputs.
+
+The two bounds are the ``set_max_delay`` values between the clocks in the
+functional constraints of each grade: one period of the capturing clock,
+that is 1.176 ns into ``clk`` and 2.5 ns into ``hclk`` at 850 MHz, and 1.0 ns
+in both directions at 1 GHz. Sign-off checks every path between the clocks
+against them, from the clock pin of the launching flop to the data pin of the
+capturing one with its setup time, so they cover the clock-to-output, gate
+and wire delays of both crossings. We use the bounds rather than the delays
+of the present layout, because the bounds hold for any layout that passes
+sign-off. Edges are counted at each flop's clock pin, so the margin must also
+cover the skew among the flops of one clock, which is below 0.1 ns (Clocks
+and resets in :doc:`integration`), and the clock jitter that the constraints
+allow for (35 ps on ``clk`` and 75 ps on ``hclk``).
+
+The configuration change flag and the busy level are not cleared by the
+other domain's reset and need not be. Each is a level that the receiving
+side reads again after its own reset.
+
+.. list-table:: ``rst_n``, core reset
+   :header-rows: 1
+
+   * -
+     - 850 MHz
+     - 1 GHz
+   * - Bound into ``hclk``, 3 ``hclk`` periods, bound into ``clk``
+     - 2.5 + 7.5 + 1.176 = 11.176 ns
+     - 1.0 + 7.5 + 1.0 = 9.5 ns
+   * - Internal reset N
+     - 9 ``clk`` cycles
+     - 9 ``clk`` cycles
+   * - ``clk`` halves sample again, (N + 1) T
+     - 11.76 ns
+     - 10.0 ns
+   * - Margin
+     - 0.584 ns
+     - 0.5 ns
+   * - Minimum ``rst_n`` low
+     - 10 ``clk`` cycles, 11.76 ns
+     - 10 ``clk`` cycles, 10.0 ns
+
+.. list-table:: ``hresetn``, fabric reset
+   :header-rows: 1
+
+   * -
+     - 850 MHz
+     - 1 GHz
+   * - Bound into ``clk``, 3 ``clk`` periods, bound into ``hclk``
+     - 1.176 + 3.528 + 2.5 = 7.204 ns
+     - 1.0 + 3.0 + 1.0 = 5.0 ns
+   * - Internal reset N
+     - 2 ``hclk`` cycles
+     - 2 ``hclk`` cycles
+   * - ``hclk`` halves sample again, (N + 1) T
+     - 7.5 ns
+     - 7.5 ns
+   * - Margin
+     - 0.296 ns
+     - 2.5 ns
+   * - Minimum ``hresetn`` low
+     - 3 ``hclk`` cycles, 7.5 ns
+     - 3 ``hclk`` cycles, 7.5 ns
+
+At 1 GHz an internal fabric reset of one cycle would bring the ``hclk`` halves
+back exactly 5.0 ns after R, with nothing left for skew, so we count two.
+Both minimums are also long enough for the other domain to take the reset
+at all: the internal core reset spans more than three ``hclk`` periods, and
+the internal fabric reset more than four ``clk`` periods.
+
+Under the 20 ns rule the margin is wide in both grades. Note that it comes
+from the ``hclk`` term: 8 ``clk`` cycles alone would be short for ``rst_n``,
+which needs 10.
+
+.. list-table:: Margin of the 20 ns rule
+   :header-rows: 1
+
+   * -
+     - 850 MHz
+     - 1 GHz
+   * - ``rst_n``: internal reset, own halves sample again
+     - 16 ``clk`` cycles, 19.99 ns
+     - 19 ``clk`` cycles, 20.0 ns
+   * - ``rst_n``: margin over 11.176 or 9.5 ns
+     - 8.816 ns, 7 cycles
+     - 10.5 ns, 10 cycles
+   * - ``hresetn``: internal reset, own halves sample again
+     - 7 ``hclk`` cycles, 20.0 ns
+     - 7 ``hclk`` cycles, 20.0 ns
+   * - ``hresetn``: margin over 7.204 or 5.0 ns
+     - 12.796 ns, 5 cycles
+     - 15.0 ns, 5 cycles
+
+The testbench shows the 20 ns rule only. Its run ``test=minreset`` applies
+pulses of exactly 20 ns, at a random phase, starting in each ``clk`` cycle of
+a grid-table write and of a configuration copy, for a core, a fabric and a
+joint reset. It runs in RTL simulation without delays, and the sign-off
+bench check of the 1 GHz grade runs it at the 1 GHz period. It applies neither the minimums above nor any
+crossing delay, so the margins in the tables rest on this derivation and on
+the crossing bounds that sign-off checks.
 
 Requests that meet
 ------------------
