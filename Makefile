@@ -1,5 +1,8 @@
 DESIGN := ouidah_csi
+# One layout, closed at 1 GHz, is signed off at both speed grades.
+GRADES := ouidah_csi ouidah_csi_1ghz
 CONFIG := signoff/$(DESIGN).toml
+CONFIG_1GHZ := signoff/$(DESIGN)_1ghz.toml
 BUILD := build/f1
 PYTHON ?= python3
 MUTANT_JOBS ?= 4
@@ -18,7 +21,7 @@ CELL_MODELS := $(BUILD)/models/cells.v
 # SYNTHESIS OUTPUT
 SYNTH_DIR := build/synth$(LANES_SUFFIX)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-FUNC_SDC := constraints/$(DESIGN)_func.sdc
+FUNC_SDC := constraints/$(DESIGN)_1ghz_func.sdc
 
 .PHONY: test model-test bench signoff-quick coverage-mutants gating-check lint synth early checks utilization
 
@@ -33,7 +36,8 @@ bench: $(CELL_MODELS)
 	  $(if $(LANES),--lanes $(LANES))
 
 signoff-quick:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN).quick
+	signoff run $(CONFIG_1GHZ) --only lock,design,bench --out build/signoff/$(DESIGN)_1ghz.quick
 
 # Every bench run with the core branch clock gate working and held open:
 # equal outputs, and no unit's clock gate enabled behind the stopped branch
@@ -56,7 +60,8 @@ $(CELL_MODELS): scripts/cell_models.py rtl/ocsi_icg.sv
 synth: $(SYNTH_NETLIST)
 
 early: $(SYNTH_NETLIST)
-	signoff run $(CONFIG) --early $(SYNTH_NETLIST)
+	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff/$(DESIGN).early
+	signoff run $(CONFIG_1GHZ) --early $(SYNTH_NETLIST) --out build/signoff/$(DESIGN)_1ghz.early
 
 # PROJECT CHECKS
 checks: $(SYNTH_NETLIST)
@@ -82,6 +87,7 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
 early-place: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/$(DESIGN).early_place
+	signoff run $(CONFIG_1GHZ) --early $(PLACED_DEF) --out build/signoff/$(DESIGN)_1ghz.early_place
 
 # SIGN-OFF
 # The whole run judges the routed design; the project's own scripts cover
@@ -95,26 +101,30 @@ WORKLOADS := full partial idle
 
 signoff: final views scan-flush xcheck final-checks
 	signoff run $(CONFIG) --out build/signoff/$(DESIGN)
+	signoff run $(CONFIG_1GHZ) --out build/signoff/$(DESIGN)_1ghz
 	$(MAKE) -j 3 power-ratio
 
 signoff-record: final views
 	signoff run $(CONFIG) --record --out build/signoff/$(DESIGN)
+	signoff run $(CONFIG_1GHZ) --record --out build/signoff/$(DESIGN)_1ghz
 
 final-checks: final
 	$(PYTHON) scripts/vt_share.py $(FINAL_NETLIST)
 	$(PYTHON) scripts/clock_gating.py $(FINAL_NETLIST)
 
-# One rule a workload, so that make -j runs them side by side
+# One rule a grade and workload, so that make -j runs them side by side.
+# Each grade's power is taken at its own clock.
 .DELETE_ON_ERROR:
-POWER_REPORTS := $(foreach workload,$(WORKLOADS),$(POWER_DIR)/$(workload)/report.json)
+POWER_REPORTS := $(foreach grade,$(GRADES),$(foreach workload,$(WORKLOADS),$(POWER_DIR)/$(grade)/$(workload)/report.json))
 
 power-reports: $(POWER_REPORTS)
 
 $(POWER_DIR)/%/report.json: $(FLOW_RESULTS)/6_final.gds
-	signoff run $(CONFIG) --only power -D workload=test=$* --out $(POWER_DIR)/$*
+	signoff run signoff/$(word 1,$(subst /, ,$*)).toml --only power -D workload=test=$(word 2,$(subst /, ,$*)) --out $(POWER_DIR)/$*
 
 power-ratio: power-reports
-	$(PYTHON) scripts/power_ratio.py $(foreach workload,$(WORKLOADS),--$(workload) $(POWER_DIR)/$(workload)/report.json)
+	$(foreach grade,$(GRADES),$(PYTHON) scripts/power_ratio.py \
+	  $(foreach workload,$(WORKLOADS),--$(workload) $(POWER_DIR)/$(grade)/$(workload)/report.json) &&) true
 
 # Cells by kind at synthesis, placement, global route and the final layout,
 # and what the synthesized netlist's inverters sit between
@@ -135,7 +145,7 @@ excerpts:
 
 # Clock power by tree level, from each power run's activity and parasitics
 CLOCK_POWER_DIR := build/clock_power
-CLOCK_POWER_TABLES := $(foreach workload,$(WORKLOADS),$(CLOCK_POWER_DIR)/$(workload)/clock_power.txt)
+CLOCK_POWER_TABLES := $(foreach grade,$(GRADES),$(foreach workload,$(WORKLOADS),$(CLOCK_POWER_DIR)/$(grade)/$(workload)/clock_power.txt))
 
 .PHONY: clock-power
 

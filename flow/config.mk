@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = ouidah_csi
 export PLATFORM        = asap7
 
 export SYNTH_NETLIST_FILES ?= build/synth/ouidah_csi.v
-export SDC_FILE            ?= constraints/ouidah_csi_func.sdc
+export SDC_FILE            ?= constraints/ouidah_csi_1ghz_func.sdc
 
 # LIBRARIES
 # Both corners are loaded, so that placement repairs setup at the slow
@@ -78,7 +78,13 @@ export TNS_END_PERCENT        = 100
 export PRE_CTS_TCL            = flow/cts_prepare.tcl
 export POST_CTS_TCL           = flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
+# The tree is built of LVT buffers from a BUFx24 root. At 1 GHz the RVT
+# tree took 410 to 430 ps to reach the registers at SS, against 348 to
+# 385 ps for LVT, and every picosecond that two registers do not share
+# carries the 5% derate on both sides.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L
 export FLOW_TIMING_SDC        = $(SDC_FILE)
 export FLOW_SHIFT_SDC        ?= constraints/ouidah_csi_shift.sdc
 export SCAN_ENABLE_PORT       = scan_en

@@ -8,7 +8,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= build/flow
 FLOW_THREADS ?= 8
 FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/ouidah_csi.v)
-FLOW_SDC     ?= $(or $(FUNC_SDC),constraints/ouidah_csi_func.sdc)
+FLOW_SDC     ?= $(or $(FUNC_SDC),constraints/ouidah_csi_1ghz_func.sdc)
 FLOW_SHIFT_SDC ?= $(or $(SHIFT_SDC),constraints/ouidah_csi_shift.sdc)
 FLOW_VIEWER  ?= openroad
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/ouidah_csi/base
@@ -62,12 +62,15 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check \
 	  LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb
 
-# The check must fail on a damaged copy of the placed design
+# The check must fail on a damaged copy of the placed design, and on the
+# placed design held to the outline of release 1.0
 check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=flow/damage_layout.tcl RUN_LOG_NAME_STEM=3_damage \
 	  LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb DAMAGED_ODB=$(FLOW_WORK)/3_place_damaged.odb
 	! $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_damaged \
 	  LAYOUT_ODB=$(FLOW_WORK)/3_place_damaged.odb
+	! $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_outline \
+	  LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb DIE_AREA="0 0 250.830 158.490"
 
 # Clock report of a saved stage: CLOCK_REPORT_STAGE and its parasitics
 define clock_report

@@ -12,6 +12,7 @@ VIEWS_DIR     ?= build/views
 VIEWS_THREADS ?= 4
 VIEWS_DESIGN  := ouidah_csi
 VIEWS_FUNC_SDC  := constraints/ouidah_csi_func.sdc
+VIEWS_1GHZ_SDC  := constraints/ouidah_csi_1ghz_func.sdc
 VIEWS_SHIFT_SDC := constraints/ouidah_csi_shift.sdc
 VIEWS_MODEL_SDC := constraints/ouidah_csi_views.sdc
 
@@ -35,7 +36,7 @@ views_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODEL_CORNERS := ss ff
-VIEWS = $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN),.gds .lef .v .sdc _shift.sdc \
+VIEWS = $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN),.gds .lef .v .sdc _1ghz.sdc _shift.sdc \
   $(foreach corner,$(VIEWS_MODEL_CORNERS),_$(corner).lib) $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef))
 
 # The final step writes the database, netlist and DEF ahead of the GDS, so
@@ -125,11 +126,13 @@ $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_MODEL_DIR)/$(VIEWS_DESIGN)_%.lib $(V
 # Each mode's constraints with the reference pins of the routed design, at
 # the corners of the timing models
 $(VIEWS_DIR)/$(VIEWS_DESIGN).sdc: VIEWS_MODE_SDC = $(VIEWS_FUNC_SDC)
+$(VIEWS_DIR)/$(VIEWS_DESIGN)_1ghz.sdc: VIEWS_MODE_SDC = $(VIEWS_1GHZ_SDC)
 $(VIEWS_DIR)/$(VIEWS_DESIGN)_shift.sdc: VIEWS_MODE_SDC = $(VIEWS_SHIFT_SDC)
 
-$(VIEWS_DIR)/$(VIEWS_DESIGN).sdc $(VIEWS_DIR)/$(VIEWS_DESIGN)_shift.sdc: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_FINAL) \
+$(VIEWS_DIR)/$(VIEWS_DESIGN).sdc $(VIEWS_DIR)/$(VIEWS_DESIGN)_1ghz.sdc $(VIEWS_DIR)/$(VIEWS_DESIGN)_shift.sdc: \
+  $(VIEWS_RESULTS)/6_final.odb $(VIEWS_FINAL) \
   $(foreach corner,$(VIEWS_MODEL_CORNERS),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).spef) \
-  $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) flow/write_views.tcl
+  $(VIEWS_FUNC_SDC) $(VIEWS_1GHZ_SDC) $(VIEWS_SHIFT_SDC) flow/write_views.tcl
 	$(call views_run,VIEWS_STEP=constraints VIEWS_ODB=$< VIEWS_CORNERS='$(VIEWS_MODEL_CORNERS)' \
 	  $(foreach corner,$(VIEWS_MODEL_CORNERS),VIEWS_LIBERTY_FILES_$(corner)='$(strip $(call views_libs,$(call views_upper,$(corner))))' \
 	    VIEWS_SPEF_$(corner)=$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).spef) \

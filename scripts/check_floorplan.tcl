@@ -36,7 +36,23 @@ set core_height [expr { $core_uy - $core_ly }]
 set core_area [expr { $core_width * $core_height }]
 
 # OUTLINE
-# Starting utilization from the synthesized netlist, as the outline was sized
+# The die and core are frozen at release 1.1's outline (DIE_AREA and
+# CORE_AREA), so that both speed grades drop into the same place. The
+# netlist's starting utilization is recorded in that outline, not used to
+# size it.
+proc frozen_box { name values box } {
+  set got [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set same [expr { [llength $values] == 4 }]
+  foreach want $values have $got {
+    if { $want == "" || $have == "" || abs($want - $have) > 0.0005 } {
+      set same 0
+    }
+  }
+  uplevel [list result $same $name [format "%s um (frozen %s um)" [join $got " "] [join $values " "]]]
+}
+frozen_box die $::env(DIE_AREA) $die
+frozen_box core $::env(CORE_AREA) $core
+
 set netlist [open $::env(RESULTS_DIR)/1_2_yosys.v]
 set synth_cells 0.0
 set synth_macros 0.0
@@ -57,10 +73,9 @@ while { [gets $netlist line] >= 0 } {
 }
 close $netlist
 set utilization [expr { 100.0 * ($synth_cells + $synth_macros) / $core_area }]
-set target $::env(FLOORPLAN_UTILIZATION)
-result [expr { $synth_count > 0 && abs($utilization - $target) <= 0.5 }] utilization \
-  [format "%.2f %% from %.1f um2 of cells and %.1f um2 of macros in %d instances, core %.1f um2 (target %s %%)" \
-    $utilization $synth_cells $synth_macros $synth_count $core_area $target]
+result [expr { $synth_count > 0 }] utilization \
+  [format "%.2f %% in the frozen core from %.1f um2 of cells and %.1f um2 of macros in %d instances, core %.1f um2 (sized at %s %%)" \
+    $utilization $synth_cells $synth_macros $synth_count $core_area $::env(FLOORPLAN_UTILIZATION)]
 
 # The die, margins included, carries the aspect ratio
 set die_width [expr { [um [$die xMax]] - [um [$die xMin]] }]
