@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Write the start view of the frozen pins and outline from a final DEF.
 
-The view keeps the DEF's header, die area, rows, tracks and pins, and leaves
-out components, vias, nets and special nets, so that it holds exactly what the
-sign-off frozen check compares for pins, pin order and outline. The result
-names the DEF that it was written from.
+The view keeps the DEF's header, die area, rows, tracks, pins and the SRAM
+macros among the components, and leaves out the other components, vias, nets
+and special nets. The frozen check compares pins, pin order and outline, and
+it reads the start view as a netlist, which needs at least one cell. The
+result names the DEF that it was written from.
 
     python3 scripts/frozen_start.py FINAL.def --release 1.1 --commit SHA -o OUT.def
 
@@ -16,18 +17,38 @@ import re
 import sys
 
 # Sections that the view leaves out, from their first line to their END line
-DROPPED = ("COMPONENTS", "VIAS", "NETS", "SPECIALNETS", "BLOCKAGES", "REGIONS",
+DROPPED = ("VIAS", "NETS", "SPECIALNETS", "BLOCKAGES", "REGIONS",
            "GROUPS", "FILLS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS")
 
 
+# Component masters that the view keeps
+KEPT_MASTERS = ("fakeram_256x128",)
+
+
 def start_view(lines):
-    """Return the kept lines and counts of die areas, rows and pins."""
+    """Return the kept lines and counts of die areas, rows, pins and macros."""
     kept = []
-    counts = {"DIEAREA": 0, "ROW": 0, "PINS": 0}
+    counts = {"DIEAREA": 0, "ROW": 0, "PINS": 0, "MACROS": 0}
     skipping = None
     in_pins = False
+    components = None
     for line in lines:
         word = line.split()[0] if line.split() else ""
+        if components is not None:
+            if word == "END" and line.split()[1:2] == ["COMPONENTS"]:
+                kept.append(f"COMPONENTS {len(components)} ;\n")
+                kept.extend(components)
+                kept.append(line)
+                counts["MACROS"] = len(components)
+                components = None
+            elif word == "-" and len(line.split()) > 2 and line.split()[2] in KEPT_MASTERS:
+                components.append(line)
+            elif word == "-" or word == "+":
+                pass
+            continue
+        if word == "COMPONENTS":
+            components = []
+            continue
         if skipping:
             if word == "END" and line.split()[1:2] == [skipping]:
                 skipping = None
@@ -46,8 +67,8 @@ def start_view(lines):
         elif in_pins and word == "-":
             counts["PINS"] += 1
         kept.append(line)
-    if skipping:
-        raise ValueError(f"section {skipping} has no END line")
+    if skipping or components is not None:
+        raise ValueError(f"section {skipping or 'COMPONENTS'} has no END line")
     return kept, counts
 
 
@@ -74,11 +95,11 @@ def main():
     header = [
         f"# Start view of the frozen pins and outline: release {args.release} (commit {args.commit}).\n",
         "# Written by scripts/frozen_start.py from that release's final DEF; do not edit.\n",
-        f"# {counts['ROW']} rows and {counts['PINS']} pins.\n",
+        f"# {counts['ROW']} rows, {counts['PINS']} pins and {counts['MACROS']} SRAM macros.\n",
     ]
     with open(args.output, "w") as handle:
         handle.writelines(header + kept)
-    print(f"frozen_start: {args.output}: {counts['ROW']} rows, {counts['PINS']} pins")
+    print(f"frozen_start: {args.output}: {counts['ROW']} rows, {counts['PINS']} pins, {counts['MACROS']} macros")
 
 
 if __name__ == "__main__":
