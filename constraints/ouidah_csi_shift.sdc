@@ -71,7 +71,10 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # has no scan flop, and the exception is left out.
 set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*"]
 if { [llength $scan_flops] > 0 } {
-  set scan_data_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
-  set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] -through $scan_data_pins
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk] -through $scan_data_pins
+  foreach { launch capture } { hclk clk clk hclk } {
+    set capture_registers [all_registers -clock $capture -cells]
+    set capture_pins [get_pins -quiet -of_objects $capture_registers -filter "lib_pin_name == D"]
+    set capture_flops [get_cells -quiet -of_objects $capture_pins -filter "ref_name =~ SDF*"]
+    set_false_path -hold -from [get_clocks $launch] -to [get_pins -of_objects $capture_flops -filter "lib_pin_name == D"]
+  }
 }
