@@ -79,8 +79,7 @@ set_false_path -hold -from [get_ports hresetn]
 # The clocks are asynchronous. Every path between them ends at a synchronizer
 # or at a holding register that a synchronized request loads, so it is bounded
 # by one core period in both directions instead of timed to an edge, and it
-# has no hold relation. A word held across a handshake is sampled within two
-# core cycles, so the bound is the core period into hclk as well.
+# has no hold relation.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]

@@ -60,15 +60,17 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # CROSSINGS BETWEEN HCLK AND CLK
 # Hold is not checked between the two clocks at a scan flop's D pin in shift.
-# Proof: scan_en is held at 1 here, and every register of the netlist after
-# scan insertion is a scan flop whose SE pin is on the scan_en net, so each
-# one loads its SI pin and the value at its D pin is never stored in this
-# mode. The Liberty gives the D pin a hold arc without a condition on SE, so
-# it would otherwise be timed, and the two trees share no cell, so such a
-# path needs a delay of about the difference of their insertions (about
-# 200 ps at FF). Scan paths between the clocks end at SI pins and lockup
-# latches, and they keep their hold checks. Before scan insertion the netlist
-# has no scan flop, and the exception is left out.
+# Proof: scan_en is held at 1 here, and every flop of the netlist after scan
+# insertion is a scan flop whose SE pin is on the scan_en net, so each one
+# loads its SI pin and the value at its D pin is never stored in this mode.
+# The Liberty gives the D pin a hold arc without a condition on SE, so it
+# would otherwise be timed, and because the two trees share no cell such a
+# path carries the whole difference of their insertions with both derates
+# (about 80 ps at FF in release 1.1). Scan paths between the clocks end at SI
+# pins and lockup latches, and clock gates, lockup latches and SRAM pins keep
+# every check. Capture is not this mode: the integration notes give its
+# clocking. Before scan insertion the netlist has no scan flop, and the
+# exception is left out.
 set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*"]
 if { [llength $scan_flops] > 0 } {
   foreach { launch capture } { hclk clk clk hclk } {
