@@ -132,22 +132,48 @@ Clock tree
    :header-rows: 1
 
    * - Clock
+     - Grade
      - Period
      - Tree
    * - ``clk``
+     - ``ouidah_csi``
      - 1.176 ns
-     - from the south pin to the core branch gate and the ungated
-       registers and gates of the intake, grid, fabric interface and
-       sequencer; below the branch gate over the whole core to 279 clock
-       gates; the SRAM clock pins hang on the register tree and are clocked
-       early by a planned amount
+     - from the south pin through the root buffer to the core branch gate
+       and the ungated registers and gates of the intake, grid, fabric
+       interface and sequencer; below the branch gate over the whole core
+       to 263 clock gates; the SRAM clock pins hang on the register tree
+       and are clocked early by a planned amount
+   * - ``clk``
+     - ``ouidah_csi_1ghz``
+     - 1.000 ns
+     - the same tree
    * - ``hclk``
+     - both
      - 2.5 ns
      - a small tree in the north-east corner
 
+One tree serves both grades. The flow builds it with the 1 GHz constraints,
+and the 850 MHz grade uses the same layout. The tree starts at the ``clk``
+pin in the middle of the south edge. The tree builder places the root
+buffer, a ``BUFx24`` LVT, 63 um north and 10 um east of the pin, 15 um south
+of the core's centre. The branch gate stands beside it on the root buffer's
+output, with one ``BUFx8`` that starts the ungated part. Below the branch
+gate a second ``BUFx24`` drives the tree of the units' gates, and each gate
+stands among its own registers, 4.5 um from their centre on average and 48.6
+um at most (release-06). Every buffer that the tree builder puts in is LVT,
+from ``BUFx8`` to ``BUFx24``. The 299 clock gates (``ICGx4``) and the seven
+SRAM clock buffers that the flow adds afterwards are RVT.
+
+Of the 1,486 clock buffers of release-06, 134 drive a single load, against
+192 of 1,580 in release-05 (counted on the final netlists: the
+``clkbuf_*`` instances and the loads on their output nets). These are the
+delays with which the tree builder balances the nearer branches against the
+farther ones.
+
 The figures below are from the clock report of the final database with
-extracted parasitics (``make final``, run release-05, release 1.1).
-Times are means over the rising-edge registers unless a range is given.
+extracted parasitics (``make final``, run release-06). They hold for both
+grades, since the layout is the same. Times are means over the rising-edge
+registers unless a range is given.
 
 .. list-table::
    :header-rows: 1
@@ -160,32 +186,34 @@ Times are means over the rising-edge registers unless a range is given.
      - At the gate outputs (ps)
    * - ``clk``
      - SS
-     - 354.3 to 395.5, mean 376.4
-     - 41.2
-     - 272.7
-     - 304.2
+     - 314.4 to 350.2, mean 334.3
+     - 35.9
+     - 243.3
+     - 276.8
    * - ``clk``
      - FF
-     - 183.9 to 215.6, mean 199.9
-     - 31.8
-     - 146.7
-     - 162.6
+     - 185.7 to 206.7, mean 196.7
+     - 21.1
+     - 143.8
+     - 161.2
    * - ``hclk``
      - SS
-     - 254.6 to 262.9, mean 256.9
-     - 8.3
-     - 186.2
-     - 219.7
+     - 224.4 to 236.8, mean 228.1
+     - 12.4
+     - 164.3
+     - 198.2
    * - ``hclk``
      - FF
-     - 143.1 to 150.0, mean 147.5
-     - 6.9
-     - 109.5
-     - 126.1
+     - 139.4 to 151.4, mean 143.4
+     - 12.0
+     - 107.0
+     - 124.4
 
-The mean insertion of ``clk`` at SS rose from 354.0 ps in release 1.0
-(release-04) to 376.4 ps, by the branch gate's delay. The branch gate's
-clock pin is 25.7 ps from the port at SS.
+The mean insertion of ``clk`` at SS fell from 376.4 ps in release 1.1
+(release-05) to 334.3 ps, because the tree is now built of LVT buffers
+(speed-01). The branch gate's clock pin is 57.7 ps from the port at SS,
+behind the root buffer. In release-05 it sat on the port's own net, 25.7 ps
+from the port.
 
 The four-lane design of scan-02 had a mean insertion of 399.2 ps at SS
 and 219.0 ps at FF, with a fifth and sixth level above most gates (see
@@ -194,17 +222,18 @@ and 219.0 ps at FF, with a fifth and sixth level above most gates (see
 Levels
 ~~~~~~
 
-Every clock gate sits in its registers, 4.2 um from their centre on average
-and 76.7 um at most (release-05). The registers of one gate are not
-together, though. Placement puts each register where its data paths want
-it, so the 55.4 registers of an average gate spread over 90.1 um of half
-perimeter (275.1 um at most). That spread, not the count, sets the levels
-below a gate: the tree builder gives most gates one or two levels of
-buffers, and more where the registers stand far apart. The levels above the
-gates carry the clock from the south pin through the branch gate to 298
-gates and the ungated registers across the core. The report counts levels
-from the nearest gate above a register, so the branch gate counts only for
-the registers behind no gate of their own.
+The registers of one gate are not together. Placement puts each register
+where its data paths want it, so the 55.4 registers of an average gate
+spread over 86.9 um of half perimeter (343.5 um at most, release-06). That
+spread, not the count, sets the levels below a gate: the tree builder gives
+most gates one or two levels of buffers, and more where the registers stand
+far apart. The levels above the gates carry the clock from the south pin
+through the root buffer and the branch gate to 298 gates and the ungated
+registers across the core. The report counts levels from the nearest gate
+above a register. A gate above that one counts as a level, so for the
+units' registers the levels above the gate include the root buffer and the
+branch gate, and the branch gate is the gate itself only for the registers
+behind no gate of their own.
 
 .. list-table::
    :header-rows: 1
@@ -212,47 +241,55 @@ the registers behind no gate of their own.
    * - Buffer levels, ``clk`` and ``hclk``
      - Registers
    * - 6 above the gate, 2 below
-     - 7,511
+     - 7,645
    * - 5 above the gate, 2 below
-     - 2,478
-   * - 7 above the gate, 1 below
-     - 1,941
+     - 3,336
    * - 6 above the gate, 1 below
-     - 1,937
-   * - 7 above the gate, 2 below
-     - 1,061
-   * - behind the branch gate alone, 7 to 9 levels
+     - 2,534
+   * - 7 above the gate, 1 below
+     - 1,787
+   * - 5 above the gate, 3 below
+     - 369
+   * - behind the branch gate alone, 1 above and 7 below
      - 204
-   * - ungated, 7 or 8 levels
+   * - ungated, 6 to 10 levels
      - 101
    * - others
-     - 1,378
+     - 635
 
 The levels above the gates are not stable from run to run. Run scan-01,
-whose chains differed from scan-02 in one flop's place, reached the gates
-of 88% of the registers in 3 or 4 levels, with 225 ps at SS at the gate
-inputs, and had a mean insertion of 348 ps. In scan-02, 6,383 registers sit
-behind a fifth or sixth level above their gate, and the insertion is
-399 ps. The extra level above the gates is one that nothing
-needs, since the gates and registers stand in the same places, but we did
-not find a setting that removes it. Other settings of the tree builder
-(smaller and larger sink clusters, tighter and looser skew limits, wide
-wires on every level, larger root and tree buffers, a looser slew target, a
-shorter buffer distance, copies of the clock gates) came within 3 ps of the
-same insertion or added up to 52 ps, at placement estimates on placements
-of the same netlist that were not kept as runs. The flow keeps its
-settings. Fixing the number of levels above the gates would need the flow
-to build that part of the tree itself.
+whose chains differed from scan-02 in one flop's place, reached the gates of
+88% of the registers in 3 or 4 levels, with 225 ps at SS at the gate inputs,
+and had a mean insertion of 348 ps. In scan-02, 6,383 registers sit behind a
+fifth or sixth level above their gate, and the insertion is 399 ps. The
+extra level above the gates is one that nothing needs, since the gates and
+registers stand in the same places, but we did not find a setting that
+removes it. Other settings of the tree builder (smaller and larger sink
+clusters, tighter and looser skew limits, wide wires on every level, larger
+root and tree buffers, a looser slew target, a shorter buffer distance,
+copies of the clock gates) came within 3 ps of the same insertion or added
+up to 52 ps, at placement estimates on placements of the same netlist that
+were not kept as runs. Those trials used RVT buffers. The LVT buffers of the
+present tree took 45 to 80 ps off the insertion on the same placement
+(speed-01) by making each level faster, and the number of levels still
+varies with the layout. In release-06, 15,838 registers sit behind 5 to 7
+levels above their gate, the root buffer and the branch gate included, and
+277 behind 3 or 4. Fixing the number of levels above the gates would need
+the flow to build that part of the tree itself.
 
-``hclk`` alone needs few levels for its 311 registers. In scan shift both
-clocks come from one tester clock and the paths between them have hold
-checks. In release 1.0 the tree builder delayed ``hclk`` to 15.6 ps before
-``clk`` at FF. With the branch gate's delay on ``clk`` it now ends 52.4 ps
-early at FF (147.5 against 199.9 ps), and the repair after global routing
-pays for that with delay on the paths from ``hclk`` to ``clk`` registers:
-304 of the 1,436 hold cells of release-05 (650 of 1,655 in release 1.0).
-Delaying ``hclk`` at its root by 20 ps on a trial layout did not lower the
-count (recovery-01).
+``hclk`` alone needs few levels for its 311 registers, and it arrives
+earlier than ``clk``: 53.3 ps at FF in release-06 (143.4 against 196.7 ps),
+52.4 ps in release-05. In scan shift both clocks come from one tester clock.
+Up to release 1.1 the shift constraints checked hold between the two clocks
+at every flop's data pin, and the repair after global routing paid for the
+early ``hclk`` with hold buffers on the paths from ``hclk`` to ``clk``
+registers (650 of 1,655 in release 1.0). In shift a scan flop takes its scan
+input and never stores its data pin, so the shift constraints now leave hold
+between the clocks at a scan flop's data pin unchecked (the proof stands in
+the shift constraints). The global-route database of release-05, timed again
+with these constraints, has 304 of its 1,436 hold buffers on endpoints that
+no mode times. Release-06 has 1,137 hold buffers at global routing, and
+none of them is needed by shift mode alone (``flow/report_hold.tcl``).
 
 Branch gate
 ~~~~~~~~~~~
@@ -267,18 +304,19 @@ SRAMs, the operand select, the three lanes, beam power and selection, the
 register file, the eigen engine, the angle unit, the quantizer and the
 report buffer.
 
-The gate is enabled in every sequencer state but IDLE, and while the core
-reset is asserted, because every register behind it has a synchronous reset.
-After a reset and after each report the sequencer takes the configuration
-copy (COPY) before it waits in IDLE, so the branch runs for at least the
-copy's handshake and its pipelines reach their rest values before it stops.
-It stays stopped from then until the next occasion's first beat. In scan shift the
-test enable (``scan_en``) holds it open, as it does the units' own gates.
-The intake, the grid table, the fabric interface, the reset synchronizers
-and the sequencer stay on ``clk``, because they answer the ports in any
-cycle. This ungated part holds every register that changes between
-occasions: the configuration copy and the table-in-use flag (sequencer),
-the framing flag (intake) and the grid table.
+The gate is enabled in every sequencer state but IDLE, for four cycles after
+the sequencer enters IDLE, and while the core reset is asserted, because
+every register behind it has a synchronous reset. After a reset and after
+each report the sequencer takes the configuration copy (COPY) before it
+waits in IDLE, so the branch runs for at least the copy's handshake and its
+pipelines reach their rest values before it stops. It stays stopped from
+then until the next occasion's first beat. In scan shift the test enable
+(``scan_en``) holds it open, as it does the units' own gates. The intake,
+the grid table, the fabric interface, the reset synchronizers and the
+sequencer stay on ``clk``, because they answer the ports in any cycle. This
+ungated part holds every register that changes between occasions: the
+configuration copy and the table-in-use flag (sequencer), the framing flag
+(intake) and the grid table.
 
 The state enters INTAKE on the edge that takes the first beat, from the same
 condition that the intake uses, and the branch runs from the next edge on.
@@ -310,13 +348,33 @@ The paths that cross from the ungated part into the branch (intake to
 operand select, sequencer to the units) have the gate's delay on the
 capture side only.
 
-The enable path runs from the sequencer's state register and the core
-reset, at the register insertion, to the gate, whose clock pin the tree
-builder puts 25.7 ps from the port at SS (release-05). The worst such path
-starts at 412.9 ps (the reset synchronizer's last stage), so it has the
-period less 387 ps of clock difference and 35 ps of uncertainty, about
-750 ps, for a clock-to-output delay and a few gates. It passes sign-off's
-setup check with the rest of the design.
+The enable path runs from the sequencer's state and idle registers and the
+core reset, at the register insertion, to the gate, whose clock pin is
+57.7 ps from the port at SS (release-06). The clock report's worst setup
+skew onto the gate starts at 350.2 ps (``u_seq.idle_settle[3]``). Less the
+8.1 ps of tree that both ends share, that is 284.4 ps of clock difference,
+and with 35 ps of uncertainty 319.4 ps. The rest of the period is left for
+a clock-to-output delay and a few gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Period
+     - Left for the enable path
+     - Setup slack at the gate, SS, sign-off
+   * - ``ouidah_csi``
+     - 1,176 ps
+     - 856.6 ps
+     - +370.1 ps
+   * - ``ouidah_csi_1ghz``
+     - 1,000 ps
+     - 680.6 ps
+     - +194.1 ps
+
+The slacks are from sign-off's timing of the release-06 layout at each
+grade. The worst enable path starts at the state register
+(``u_seq.state[2]``).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -329,8 +387,8 @@ pins off the tree builder and then hangs each on the register tree through
 its own buffer, at the tap that arrives 45 ps before the registers' mean at
 FF. The bank SRAMs hang on the tree below the branch gate, so their clocks
 stop with it, and the grid SRAM on the ungated part. The seven SRAM clock
-pins arrive 32.9 to 51.8 ps before the registers' mean at FF and 63.5 to
-96.9 ps before it at SS (release-05). The largest clock-pin slew is 47.5 ps
+pins arrive 31.6 to 43.3 ps before the registers' mean at FF and 49.5 to
+70.6 ps before it at SS (release-06). The largest clock-pin slew is 47.4 ps
 at SS, at a register.
 
 Scan

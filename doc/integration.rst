@@ -2,10 +2,16 @@ Integration notes
 =================
 
 Ouidah-CSI is delivered as one hard macro, ``ouidah_csi``, 247.968 x 154.980
-um. ``make views`` writes its views into ``build/views/`` from the final
-database, and ``make views-readback`` reads them back as the chip does. The
-figures below come from the release 1.1 database of run release-05 (commit
-4382986, three lanes), its sign-off run and the read-back run views-03.
+um, in two speed grades on one layout: ``ouidah_csi`` with ``clk`` at
+850 MHz and ``ouidah_csi_1ghz`` with ``clk`` at 1 GHz (see the Speed grades
+section of :doc:`plan`). ``make views`` writes its views into
+``build/views/`` from the final database, and ``make views-readback`` reads
+them back as the chip does. The clock and timing figures below come from
+run release-06 (a clean clone of commit 5c7d4f9) and its sign-off timing at both
+grades. The timing models were last written and read back for release 1.1
+(run release-05, read-back run views-03), and their figures, like those of
+the supply, are release-05's. The models of release-06 have not been
+written or read back.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +28,9 @@ figures below come from the release 1.1 database of run release-05 (commit
      - outline, signal pins, M8 and M9 supply pins, obstructions
    * - timing models
      - ``ouidah_csi_ss.lib``, ``ouidah_csi_ff.lib``
-     - functional mode at SS (0.63 V, 100 C) and FF
+     - functional mode at SS (0.63 V, 100 C) and FF, for both grades: they
+       hold the block's arcs and checks, and the chip's constraints set the
+       period
    * - netlist
      - ``ouidah_csi.v``
      - the final netlist, without tap and fill cells
@@ -30,8 +38,9 @@ figures below come from the release 1.1 database of run release-05 (commit
      - ``ouidah_csi_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - the sign-off extraction, one file for each sign-off corner
    * - constraints
-     - ``ouidah_csi.sdc``, ``ouidah_csi_shift.sdc``
-     - functional and scan-shift modes, for the netlist
+     - ``ouidah_csi.sdc``, ``ouidah_csi_1ghz.sdc``, ``ouidah_csi_shift.sdc``
+     - functional mode at 850 MHz, functional mode at 1 GHz, and scan shift,
+       for the netlist
 
 Pins
 ----
@@ -97,8 +106,9 @@ block's share, which must then be analysed again.
 Clocks and resets
 -----------------
 
-- ``clk`` (850 MHz) and ``hclk`` (400 MHz) are independent. The block makes
-  no assumption about their phase.
+- ``clk`` (850 MHz in ``ouidah_csi``, 1 GHz in ``ouidah_csi_1ghz``) and
+  ``hclk`` (400 MHz in both) are independent. The block makes no assumption
+  about their phase.
 - ``rst_n`` and ``hresetn`` may be asserted asynchronously and must both be
   asserted at power-up. Each must stay low for at least 8 cycles of ``clk``
   and 8 cycles of ``hclk`` (20 ns). What each does to the other domain is
@@ -106,8 +116,19 @@ Clocks and resets
 - In scan shift ``clk`` and ``hclk`` must be driven in phase from one tester
   clock at up to 100 MHz, with ``scan_en`` high and both resets high.
 
+The block is signed off in two modes, functional and scan shift. Capture
+timing is not signed off here. In shift every flop takes its scan input, so
+the shift constraints do not check hold between the two clocks at a scan
+flop's data pin. A capture cycle takes the data pins instead. If one tester
+clock pulsed ``clk`` and ``hclk`` together in a capture cycle, the paths
+from ``hclk`` registers to ``clk`` registers, and back, would have no hold
+check in any mode, since functional mode treats the clocks as asynchronous.
+The test program must therefore pulse only one of the two clocks in each
+capture cycle, or mask the captures of the registers that these crossings
+reach.
+
 The insertion delay and skew at sign-off, with a ``BUFx4`` driving each
-clock pin (release-05):
+clock pin (release-06), are the same at both grades:
 
 .. list-table::
    :header-rows: 1
@@ -116,31 +137,35 @@ clock pin (release-05):
      - Mean arrival at SS
      - Mean arrival at FF
    * - ``clk``
-     - 376.1 ps
-     - 200.3 ps
+     - 334.2 ps
+     - 197.1 ps
    * - ``hclk``
-     - 258.2 ps
-     - 148.7 ps
+     - 229.5 ps
+     - 144.7 ps
 
-The registers on port paths lie within 20.0 ps of their clock's mean
-arrival, and the skew over all registers of ``clk`` is 40.4 ps. The timing
-models give the insertion range over every sink, clock gates included and
-without derates, for an ideal edge at the pin: 240 to 384 ps at SS and 134
-to 215 ps at FF for ``clk``, 222 to 274 ps and 128 to 153 ps for ``hclk``.
-The ``clk`` range is wide because it holds the clock gates and the SRAM
-clock pins, which are clocked ahead of the registers by design (33 to 52 ps
-ahead of their mean at FF). A chip that balances its tree against the
-block should aim at the mean arrival, not at either end of the range.
+The registers on port paths lie within 13.7 ps of their clock's mean
+arrival at SS, and the skew over all registers of ``clk`` is 35.3 ps
+(release-06). The timing models of release-05 give the insertion range over
+every sink, clock gates included and without derates, for an ideal edge at
+the pin: 240 to 384 ps at SS and 134 to 215 ps at FF for ``clk``, 222 to
+274 ps and 128 to 153 ps for ``hclk``. The ``clk`` range is wide because it
+holds the clock gates and the SRAM clock pins, which are clocked ahead of
+the registers by design (33 to 52 ps ahead of their mean at FF in
+release-05, 32 to 43 ps in release-06). A chip that balances its tree
+against the block should aim at the mean arrival, not at either end of the
+range.
 
 Near its root the tree of ``clk`` passes through the core branch gate
 (see the Branch gate section of :doc:`floorplan`), which stops the clock of
-the core's units between CSI-RS occasions. Its clock pin is 25.7 ps from
-the port at SS in the clock report of release-05, so it is the one clock
-gate that the models' range above does not cover. We have not traced why
-the model writer leaves it out. The six bank SRAMs hang on the tree below
-the branch gate, so their clocks stop with it between occasions, and the
-grid SRAM stays on the ungated part. The SRAMs' power in the idle workload
-is therefore 31.2 mW, below the full-load figure in `SRAM`_.
+the core's units between CSI-RS occasions. Its clock pin is 57.7 ps from
+the port at SS in the clock report of release-06, behind the root buffer
+(25.7 ps in release-05). It is the one clock gate that the range of the
+release-05 models above does not cover, and we have not traced why the
+model writer leaves it out. The six bank SRAMs hang on the tree below the
+branch gate, so their clocks stop with it between occasions, and the grid
+SRAM stays on the ungated part. The SRAMs' power in the idle workload is
+therefore 31.2 mW (release-05, 850 MHz), below the full-load figure in
+`SRAM`_.
 
 Keep-outs and routing above the block
 -------------------------------------
@@ -166,18 +191,21 @@ registers:
    * - Ports
      - Outside the block
    * - ``est_*``
-     - 470 ps of the 1.176 ns core period
+     - 470 ps of the core period (1.176 or 1.000 ns)
    * - ``rpt_*``
      - 530 ps of the core period
    * - ``ahb_*``
      - 1.25 ns of the 2.5 ns fabric period
    * - ``scan_in``, ``scan_out``
-     - 40% of the core period
+     - 40% of the core period, 470.4 ps at 850 MHz and 400 ps at 1 GHz
 
-In scan shift every port has 4 ns of the 10 ns tester period. The estimate
-stream's neighbour is the channel estimator, placed against the west edge.
-The report stream crosses the modem to the encoder, and its budget assumes a
-registered input at the encoder.
+In scan shift every port has 4 ns of the 10 ns tester period. A path between
+the clocks, or from ``rst_n`` or ``hresetn``, is bounded instead of timed to
+an edge. At 850 MHz the bound is one period of the capturing clock (1.176 ns
+into ``clk``, 2.5 ns into ``hclk`` and from ``hresetn``), and at 1 GHz it is
+1.000 ns in both directions. The estimate stream's neighbour is the channel
+estimator, placed against the west edge. The report stream crosses the modem
+to the encoder, and its budget assumes a registered input at the encoder.
 
 The SDC files are written from the routed database and source nothing. Each
 counts its budgets from one register clock pin per clock, the one whose
@@ -241,9 +269,13 @@ constraints without the driving cell. The chip adds its own drivers.
   differences.
 - Path exceptions with ``-to`` or ``-through`` are left out of the models, so
   a port check can be tighter than the block's constraints. Every port is
-  checked against its own clock, except ``scan_in[15]``, whose chain starts
-  among the ``hclk`` registers. Its arcs are against ``hclk``, where the
-  block's constraints bound it only by the 2.5 ns crossing limit.
+  checked against its own clock, except a scan input whose chain starts
+  among the ``hclk`` registers (``scan_in[15]`` in release-05, and
+  ``scan_in[4]``, ``scan_in[13]`` and ``scan_in[15]`` in release-06). Its
+  arcs are against ``hclk``, where the block's constraints bound it only by
+  the crossing bound into ``hclk``: 2.5 ns at 850 MHz and 1.000 ns at
+  1 GHz. At 1 GHz this is the tightest of the bounded paths, with +99.7 ps
+  at SS from ``scan_in[4]`` (release-06).
 - Ports without arcs: the eight ``ahb_hrdata`` bits that read 0 (one tie
   cell, joined to the other seven bits by ``assign`` statements in the
   netlist), the inputs that the slave does not read (``ahb_haddr[1:0]``,

@@ -407,30 +407,91 @@ was last written to slices 0 to 2.
   is from an occasion's first accepted beat until the beam selection has
   copied the chosen beams' coefficients out of the table. A write that is
   decided in the cycle in which a first beat is accepted is refused.
-- The length of a slice-3 write that reaches the core follows from the phase
-  of the two clocks. Let t0 be the rising edge of ``hclk`` that samples its
-  address phase. The request is launched at t0 + Thclk, the core samples it
-  at the first rising edge of ``clk`` after the launch (c), and the core's
-  answer leaves at c + 3 Tclk. With h the first rising edge of ``hclk`` after
-  c + 3 Tclk, the write ends with OKAY at h + 3 Thclk when the core wrote the
-  word, and with ERROR at h + 4 Thclk when it refused it. Counted from t0,
-  that is (h - t0) / Thclk + 3 ``hclk`` cycles for OKAY and one more for
-  ERROR.
-- With ``clk`` at 850 MHz and ``hclk`` at 400 MHz, c + 3 Tclk falls 3.53 to
-  4.70 ns after the launch, so h is always the third ``hclk`` edge after t0.
-  Every slice-3 write that the core writes therefore takes exactly 6 ``hclk``
-  cycles, and every one that it refuses takes 7, for any phase of the clocks.
-  The answer leaves at least 0.29 ns, less the flop delays, before the next
-  ``hclk`` edge, so a late synchronizer adds no cycle. The request
-  synchronizer can only resolve late when c falls just after the launch, and
-  the answer then leaves as in the latest case above.
-- The crossing is idle again at most two ``hclk`` cycles after a slice-3
-  write ends. A slice-3 write whose address phase is sampled earlier is
-  launched at the end of the first cycle in which the crossing is idle
-  instead of at t0 + Thclk, and takes correspondingly longer.
 - A refused write changes nothing in the table and sets STATUS.GRID_ERR.
 - A slice-3 write while the core is in reset, as the fabric side sees it,
   gets ERROR at once and sets STATUS.GRID_ERR.
+
+The length of a slice-3 write that reaches the core follows from the phase
+of the two clocks and from two crossing delays. The request delay dr runs
+from the clock pin of the request flop (``hclk``) to the data pin of the
+first stage of the core's request synchronizer, with its setup time. The
+answer delay da runs in the same way from the answer flop (``clk``) to the
+first stage of the fabric side's answer synchronizer.
+
+- Let t0 be the rising edge of ``hclk`` that samples the address phase. The
+  request is launched at t0 + Thclk, and the core samples it at the first
+  rising edge of ``clk`` at least dr after the launch (c). The core's answer
+  leaves at c + 3 Tclk. With h the first rising edge of ``hclk`` at least da
+  after c + 3 Tclk, the write ends with OKAY at h + 3 Thclk when the core
+  wrote the word, and with ERROR at h + 4 Thclk when it refused it. Counted
+  from t0, that is (h - t0) / Thclk + 3 ``hclk`` cycles for OKAY and one
+  more for ERROR.
+- c falls less than dr + Tclk after the launch, so the answer reaches the
+  fabric side less than dr + da + 4 Tclk after it. h is then the third
+  ``hclk`` edge after t0, 2 Thclk after the launch, whenever dr + da stays
+  below the margin 2 Thclk - 4 Tclk. Every slice-3 write that the core
+  writes then takes exactly 6 ``hclk`` cycles, and every one that it refuses
+  takes 7, for any phase of the clocks.
+- A synchronizer that resolves late acts as a later edge. The request
+  synchronizer can only do so when c falls just after the request arrives,
+  and the answer then leaves as in the latest case above, so the margin
+  covers it. The margin must also cover the skew between the flops of one
+  clock and the clocks' jitter.
+- The crossing bounds of the functional constraints allow more than the
+  margin. A layout that only meets the bounds may end a write on a later
+  ``hclk`` edge: one at 1 GHz, and up to two at 850 MHz, where the bounds
+  allow 3.38 ns beyond the margin of 0.296 ns.
+
+.. list-table:: Length of a slice-3 write, ``hclk`` at 400 MHz
+   :header-rows: 1
+
+   * -
+     - 850 MHz
+     - 1 GHz
+   * - Answer leaves after the launch, dr = 0
+     - 3.528 to 4.704 ns
+     - 3.0 to 4.0 ns
+   * - Margin for dr + da, 2 Thclk - 4 Tclk
+     - 0.296 ns
+     - 1.0 ns
+   * - Lengths within the margin, OKAY and ERROR
+     - 6 and 7 cycles
+     - 6 and 7 cycles
+   * - dr + da allowed by the crossing bounds
+     - 1.176 + 2.5 = 3.676 ns
+     - 1.0 + 1.0 = 2.0 ns
+   * - Lengths under the bounds, OKAY and ERROR
+     - 6 to 8 and 7 to 9 cycles
+     - 6 or 7 and 7 or 8 cycles
+   * - dr + da of release-06 at SS
+     - 0.208 + 0.202 = 0.410 ns
+     - 0.208 + 0.202 = 0.410 ns
+   * - Lengths of release-06 at SS, OKAY and ERROR
+     - 6 or 7 and 7 or 8 cycles
+     - 6 and 7 cycles
+
+The release-06 delays are sign-off's at SS, the bound less the slack of the
+paths from ``u_ahb.u_grid_handshake.request`` and
+``u_ahb.u_grid_handshake.answer`` to the first stages of the synchronizers.
+They are the same at both grades, since the layout is one. At 1 GHz they
+leave 0.59 ns of the margin for skew and jitter, and the clock pins of the
+handshake's flops lie within 3.3 ps of each other in each clock. At
+850 MHz they exceed the margin by 0.114 ns at SS. A write whose request
+reaches the core's synchronizer less than 0.114 ns after a ``clk`` edge,
+about one phase in ten, then ends one ``hclk`` cycle later than the table's
+6 and 7. At TT the sum is 0.267 ns and at FF 0.193 ns, within the margin,
+though at TT with only 29 ps left for skew and jitter.
+
+The testbench runs the RTL without delays (dr = da = 0) and checks the
+length of every timed commit against its clock phase. It sees 6 cycles for
+OKAY and 7 for ERROR at both periods.
+
+The crossing is idle again at most two ``hclk`` cycles after a slice-3 write
+ends, while dr + da stays below 2 Thclk - 3 Tclk (1.472 ns at 850 MHz,
+2.0 ns at 1 GHz), which release-06 meets at both grades. A slice-3 write
+whose address phase is sampled earlier is launched at the end of the first
+cycle in which the crossing is idle instead of at t0 + Thclk, and takes
+correspondingly longer.
 
 Resets
 ------
@@ -618,7 +679,7 @@ which needs 10.
      - 7 ``hclk`` cycles, 20.0 ns
    * - ``hresetn``: margin over 7.204 or 5.0 ns
      - 12.796 ns, 5 cycles
-     - 15.0 ns, 5 cycles
+     - 15.0 ns, 6 cycles
 
 The testbench shows the 20 ns rule only. Its run ``test=minreset`` applies
 pulses of exactly 20 ns, at a random phase, starting in each ``clk`` cycle of
