@@ -357,3 +357,181 @@ did not fail.
        stitched in layout, so it is equal in both builds.
      - n/a
      - no change
+
+Mutant survivors
+----------------
+
+The sign-off mutant draw of the RTL of releases 1.1 and 1.2 (commit
+4382986) leaves two survivors in the draw over all modules and three in the
+control draw. We worked each one from the RTL. None can change a port for a
+configuration within the ranges of the plan, so the bench has no test for
+them. Each mutant was also applied to a copy of the RTL and passed the
+twelve bench runs and one run of every layout, L and rank. A copy that held
+each mutant's register beside the clean one, with an assertion that the two
+agree wherever the value is read, passed the same runs, and failed once each
+assertion was moved off its read point. These copies and the sweep of
+configurations were scratch builds and are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Mutant
+     - Why no test catches it
+   * - ``u_opsel.g_lane[1].next_last`` stuck at 1
+     - The last flag only sets when a lane loads its result register and
+       pulses ``result_valid``. Products and sums do not use it, so lane 1
+       also loads each partial sum, but in every cycle with the clean
+       ``result_valid`` high both registers were loaded from the same sum.
+       Intake terms carry last at 1 already. The eigen engine writes a lane
+       result only with ``result_valid`` high (assertion ``a_lane_result``),
+       and the beam selection takes y, p[b,0] and the group powers in the
+       result cycle. Only the compare reads later, lane 1 two cycles after
+       the result of a pass's last P term. The next pass loads for 3 or 6
+       cycles, so its first partial sum reaches lane 1 four cycles after
+       that result, and after the last pass the drain adds 16 cycles.
+   * - Bit 0 of ``beam`` inverted at ``int'(beam) - lanes`` in
+       ``u_regfile.index_map``
+     - The mutated subtraction is the copy for matrix index 4. ``beam_row``
+       takes that arm only for beam 3, and ``beam = 4 - L`` in two bits is
+       3 only for L = 1. L must be 2 to 4, and other values give an
+       undefined report, so no valid configuration reaches it. At L = 1 the
+       block gives no report at all, with or without the mutant.
+   * - ``odd_history[1]`` stuck at 0 in ``pair_clash``
+     - At three lanes ``odd_late`` holds only with ``held_lanes`` at 2,
+       which needs entries issued in both of the two cycles before. An even
+       entry can issue only with ``odd_pending`` low, so the entry one cycle
+       back was an odd entry and the one two cycles back its even entry.
+       ``odd_history[1]`` is therefore 0 in every cycle in which it decides
+       an issue.
+   * - ``state == S_REF`` inverted in ``threshold_load``
+     - The threshold is read in ``S_LEVEL``, right after ``S_THRESH`` loads
+       it, and in ``S_COEF`` from count 9. The mutant loads it at count 6
+       of ``S_COEF`` instead of ``S_REF``. ``top`` changes only in
+       ``S_POWER`` and at count 5 of ``S_REF``, so that load writes the
+       same value before the first read. The other extra loads are
+       overwritten before a read or repeat the value held.
+   * - ``copy_word_end`` stuck at 1 for ``sel_q1``
+     - ``sel_q1`` then takes the ``best_group`` bits at every copy read, not
+       only at the second word of each chosen beam. ``best_group`` changes
+       only during the grid scan, which ends before the drain, so every
+       load writes the same value. The quantizer reads ``sel_q1`` only for
+       the header beat, after the wideband sweeps. At 8 ports the flag is
+       1 anyway.
+
+1 GHz timing plan review
+------------------------
+
+The 1 GHz grade of release 1.2 changed the timing plan, though not the
+RTL, so it was reviewed from the requirements, the plan and the timing plan
+alone. The timing plan was that of the plan's Speed grades section:
+synthesis at top effort with ``FAx1`` barred, an LVT clock tree, the 1 GHz
+constraints, a hold exception in scan shift, the frozen outline and the
+reset lengths of both grades. The review worked the first and last cycle of
+each CORDIC pass, a rotation update that reads an entry its predecessor
+writes, saturation at the extremes of each width, a core reset and a fabric
+reset in mid-occasion at the new lengths, the branch gate's first cycle of
+an occasion, scan shift through the constraints' new exception, the
+crossings at a bound of 1.0 ns, the SRAM clocks and read path, and the power
+workloads at 1 GHz. It confirmed that the RTL is that of commit 4382986, so
+the angle unit, the rotation updates and the saturation points are those
+that the 850 MHz grade signs off, and that every path of the 1 GHz
+constraints is timed by the 850 MHz ones too. The branch gate's enable has
+about 680 ps at 1 GHz (754 ps at 850 MHz). The reset derivation holds with
+0.29 ns to spare for ``rst_n`` at 1 GHz after skew and jitter. It found the
+faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-31
+     - A capture cycle with both clocks pulsed from one tester clock has
+       paths from ``hclk`` registers to ``clk`` registers (``mem_wdata``,
+       the request synchronizer's first stage) that need about 70 ps of
+       hold at FF. Functional mode treats them as asynchronous and the
+       shift exception leaves them out, so no mode times them.
+     - high
+     - The block is signed off in func and shift only. The integration
+       notes now require the test program to pulse one clock per capture
+       cycle, or to mask captures at the crossing registers; capture
+       timing is not signed off here.
+     - none in sign-off; a requirement on the test program
+     - open, stated in the integration notes and the README
+   * - DR-32
+     - The floorplan check no longer compares the starting utilization
+       with 54%; the 1 GHz netlist starts at 57.2% in the frozen core.
+     - none
+     - None needed: the outline stays release 1.1's, and the netlist's
+       utilization in it is recorded, not used to resize it. The check
+       holds the die and core to the frozen values and fails on the
+       outline of release 1.0.
+     - ``make check-floorplan``, ``make check-floorplan-bad``
+     - recorded (57.2%, release-06)
+   * - DR-33
+     - A build from a checkout that holds uncommitted RTL does not build
+       the frozen RTL.
+     - medium
+     - The release is built from a clean clone, and its record gives
+       ``git diff 4382986`` of ``rtl/`` as empty.
+     - release-06
+     - passed
+   * - DR-34
+     - The interface gave a slice-3 grid write exactly 6 ``hclk`` cycles
+       (7 for ERROR) at 850 MHz for any phase. That holds only while the
+       request's and the answer's crossing delays together stay below
+       0.296 ns at 850 MHz (1.0 ns at 1 GHz). In release-06 they take
+       0.208 and 0.202 ns at SS, 0.410 ns together, so at 850 MHz and SS
+       about one phase in ten ends one ``hclk`` cycle later.
+     - medium
+     - The interface gives both grades with the condition: at 1 GHz 6 and
+       7 cycles; at 850 MHz 6 or 7 (7 or 8 for ERROR) at SS with the
+       release-06 delays, and up to two cycles more for a layout that
+       only meets the bounds.
+     - sign-off timing of the handshake paths (release-06); the bench,
+       without delays, sees 6 and 7 at both periods
+     - stated; the 850 MHz length was wrong in release 1.1 too
+   * - DR-35
+     - "The same function cycle for cycle" does not hold in core cycles
+       where a request crosses to ``hclk``: the configuration copy, grid
+       decisions and BUSY follow the ratio of the clocks.
+     - low
+     - The plan's Speed grades section says so.
+     - bench at both periods (all 12 runs pass)
+     - stated
+   * - DR-36
+     - The floorplan and integration notes gave release 1.1's clock
+       figures and the 850 MHz bounds only.
+     - low
+     - Updated from release-06 for both grades.
+     - documents
+     - done
+   * - DR-37
+     - The shift exception's comment put the hold delay that those paths
+       need at about 200 ps and said that every register is a scan flop.
+     - low
+     - Corrected: about 80 ps at FF, and flops; clock gates, lockup
+       latches and SRAM pins keep every check.
+     - n/a
+     - done (5c7d4f9)
+   * - DR-38
+     - The 1 GHz limits count 4.7 mW for each active SRAM, where 4 mW
+       scaled to 1 GHz is 4.706 mW.
+     - low
+     - None in the project: the figure is the specification's. The drop
+       is 0.30% against 2%, so the rounding changes no verdict.
+     - sign-off ir check
+     - listed
+   * - DR-39
+     - The reset table gave the ``hresetn`` margin of the 20 ns rule at
+       1 GHz as 5 ``hclk`` cycles; 15.0 ns is 6.
+     - low
+     - Corrected.
+     - n/a
+     - done

@@ -11,7 +11,8 @@ amplitudes and phases. The report leaves on a 64-bit valid/ready stream.
 
 The block is one level, ``ouidah_csi``, hardened as an ASAP7 macro with a
 die of 247.968 x 154.980 um and a core of 243.648 x 150.660 um. The core
-clock ``clk`` runs at 850 MHz (1.176 ns) and the fabric clock ``hclk`` at
+clock ``clk`` runs at 850 MHz (1.176 ns), or at 1 GHz in the block's second
+speed grade (see `Speed grades`_), and the fabric clock ``hclk`` at
 400 MHz, asynchronous to it. Ports, registers and formats are in
 :doc:`interface`. The width of every internal signal is derived in
 :doc:`widths`, and the floorplan and clocking are in :doc:`floorplan`. The
@@ -718,6 +719,68 @@ within that 1.5%. A partial-load occasion holds the block for 31,859 cycles
 of the same period, counted the same way. At four lanes the full-load
 occasion is shorter, since both the intake (136 cycles a PRB) and the
 latency (60,340 cycles) are.
+
+Speed grades
+------------
+
+One layout serves two speed grades, each signed off at a level of its own.
+The function is the same cycle for cycle in the core clock, so latency,
+throughput and the power workloads are the same in core cycles, and time in
+the workloads' window shrinks with the clock (102,000 cycles are 102 us at
+1 GHz). Where a request crosses between ``hclk`` and ``clk`` (the
+configuration copy, grid-table writes, BUSY and the framing error), its
+length in core cycles follows the ratio of the clocks, as it does for any
+phase of them; :doc:`interface` gives those lengths for both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ouidah_csi``
+     - ``ouidah_csi_1ghz``
+   * - ``clk`` in functional mode
+     - 1.176 ns (850 MHz)
+     - 1.000 ns (1 GHz)
+   * - ``clk`` uncertainty, setup and hold
+     - 35 ps and 8 ps
+     - 35 ps and 8 ps
+   * - Bound on a crossing or an asynchronous input
+     - one period of the capturing clock (1.176 ns into ``clk``, 2.5 ns into
+       ``hclk`` and from ``hresetn``)
+     - one core period, 1.000 ns, in both directions
+   * - Active SRAM for the IR-drop analysis
+     - 4.0 mW
+     - 4.7 mW
+   * - Die, at most
+     - 39,755 um2 (the outline at RTL freeze)
+     - 38,431 um2 (release 1.1's outline)
+
+Everything else is common: ``hclk`` at 400 MHz, the port budgets in
+picoseconds (estimate stream 470 ps, report stream 530 ps, AHB-Lite
+1.25 ns), scan shift at 100 MHz on both clock ports, 16 chains, at most 25%
+SLVT cells, at least 90% of the flops behind clock gates, a static drop of
+at most 2% per rail, idle and partial power at most 15% and 55% of full
+load at TT, and signals on M1 to M7. Both configurations hold the die, the
+core and every pin's shape, edge and order to the final layout of release
+1.1 (the frozen check, from a start view that ``scripts/frozen_start.py``
+writes from that layout).
+
+The layout is closed at 1 GHz. Synthesis and layout read the 1 GHz
+functional constraints (``constraints/ouidah_csi_1ghz_func.sdc``), and the
+850 MHz constraints are used by its sign-off and its views only. The
+changes that took the released RTL from 131 ps short of 1 GHz after global
+routing (trial g1) to a final layout that meets it (run release-06) are:
+
+- Synthesis at its top effort, with the kit's full adder ``FAx1`` barred.
+  It has one drive only, so repair could not size up the chains of it that
+  the lanes' products were built from (134 ps short at global routing,
+  trial s_max). Synthesis now gives 68,838 cells against 60,997.
+- A clock tree of LVT buffers from a ``BUFx24`` root (:doc:`floorplan`,
+  Clock tree). Its mean insertion at SS fell from 376 ps (release-05) to
+  334 ps (release-06), and so did the derated share of each path's clock that its
+  two ends do not share.
+
+The RTL is that of release 1.1: no register moved and no cycle was added.
 
 Configuration copy
 ------------------

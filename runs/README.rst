@@ -179,6 +179,76 @@ area without taps.
      - 0
      - 74,038
      - 12,197
+   * - g1
+     - 4382986 (RTL), 0094189 (flow)
+     - global route at 1 GHz, release 1.1 settings
+     - -131.6
+     - -16,470
+     - n/a
+     - n/a
+     - n/a
+     - 70,345
+     - n/a
+   * - s_max
+     - 4382986 (RTL)
+     - global route at 1 GHz, synthesis at top effort
+     - -134.0
+     - -15,837
+     - n/a
+     - n/a
+     - n/a
+     - 70,109
+     - n/a
+   * - c_lvt
+     - 4382986 (RTL)
+     - global route at 1 GHz, s_max's placement, LVT clock tree
+     - -88.4
+     - -9,817
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - c_slvt
+     - 4382986 (RTL)
+     - global route at 1 GHz, s_max's placement, SLVT clock tree
+     - -97.5
+     - -16,576
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - s_nofa
+     - 4382986 (RTL)
+     - global route at 1 GHz, top effort, FAx1 barred
+     - -4.3
+     - -12
+     - n/a
+     - n/a
+     - n/a
+     - 77,789
+     - n/a
+   * - c_nofa_lvt
+     - 4382986 (RTL)
+     - global route at 1 GHz, s_nofa's placement, LVT clock tree
+     - -17.4
+     - -127
+     - n/a
+     - n/a
+     - n/a
+     - 77,374
+     - n/a
+   * - b2
+     - 727d6d4
+     - GDS at 1 GHz; sign-off slack, electrical and clocks checks at both grades
+     - +5.6 (1 GHz, sign-off)
+     - 0
+     - +9.0
+     - 0
+     - n/a
+     - 77,374
+     - n/a
 
 Records
 -------
@@ -202,3 +272,4 @@ Records
    power-03
    views-03
    release-1.1
+   speed-01
