@@ -135,13 +135,15 @@ cell-kinds: $(FLOW_RESULTS)/6_final.gds
 	  --inverters $(SYNTH_NETLIST) > build/cell_kinds.txt
 	cat build/cell_kinds.txt
 
-# Excerpts of a release's sign-off run and clock report, for runs/excerpts
+# Excerpts of a release's sign-off runs and clock report, for runs/excerpts,
+# one folder a grade
 .PHONY: excerpts
 
 excerpts:
-	$(if $(RUN),,$(error RUN names no run, for example RUN=release-05))
-	$(PYTHON) scripts/signoff_excerpts.py build/signoff/$(DESIGN) --run $(RUN) \
-	  --clock-report $(FLOW_WORK)/reports/asap7/ouidah_csi/base/6_final_clock.rpt
+	$(if $(RUN),,$(error RUN names no run, for example RUN=release-06))
+	$(foreach grade,$(GRADES),mkdir -p runs/excerpts/$(grade) && \
+	  $(PYTHON) scripts/signoff_excerpts.py build/signoff/$(grade) --run $(RUN) --out-dir runs/excerpts/$(grade) \
+	  --clock-report $(FLOW_WORK)/reports/asap7/ouidah_csi/base/6_final_clock.rpt &&) true
 
 # Clock power by tree level, from each power run's activity and parasitics
 CLOCK_POWER_DIR := build/clock_power

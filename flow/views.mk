@@ -179,7 +179,7 @@ views_readback_abstract = READBACK_STEP=abstract READBACK_LEF_FILES='$(VIEWS_LEF
   READBACK_WRAPPER=$(VIEWS_READBACK_DIR)/$(VIEWS_DESIGN)_wrapper.v READBACK_COMPARISON=$(VIEWS_READBACK_DIR)/outputs_$(1).tsv \
   READBACK_EDGE_DETAIL=$(VIEWS_EDGE_DETAIL) READBACK_BLOCKED_LAYERS='$(VIEWS_BLOCKED_LAYERS)'
 
-.PHONY: views-readback views-readback-bad
+.PHONY: views-readback views-readback-1ghz views-readback-bad
 
 views-readback: $(VIEWS) flow/read_back_views.tcl flow/read_back_gds.py
 	mkdir -p $(VIEWS_READBACK_DIR)
@@ -197,6 +197,11 @@ views-readback: $(VIEWS) flow/read_back_views.tcl flow/read_back_gds.py
 	cat $(VIEWS_READBACK_DIR)/gds.log
 	grep -E '^(worst slack|model|outputs|abstract|timing model|supply pin|signal pins|obstruction)' \
 	  $(addprefix $(VIEWS_READBACK_DIR)/,$(addsuffix .log,netlist_ss netlist_ff netlist_shift_ss netlist_shift_ff abstract_ss abstract_ff))
+
+# The same read-back with the 1 GHz grade's constraints
+views-readback-1ghz: $(VIEWS) flow/read_back_views.tcl flow/read_back_gds.py
+	$(MAKE) --no-print-directory views-readback VIEWS_READBACK_DIR=$(VIEWS_READBACK_DIR)/1ghz \
+	  VIEWS_READBACK_SDC=$(VIEWS_DIR)/$(VIEWS_DESIGN)_1ghz.sdc
 
 # The read-back must fail on constraints whose core reference pin the netlist
 # lacks, on an abstract without the rpt_valid pin, and on an FF model whose

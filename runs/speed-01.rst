@@ -113,7 +113,20 @@ setup at SS, on ``u_angle.group[4] -> u_angle.z[14]``, and +9.0 ps of hold
 at FF. The clean build of the release, release-06, gave a final DEF equal
 to b2's, byte for byte.
 
-Not tried: an RTL change. A restructuring of the estimate-stream input
-logic (intake and grid table, every term without the late inputs formed
-from registers first) was trialled beside this record and is not part of
-release 1.2, since the layout met 1 GHz without it.
+An RTL change was trialled and is not part of release 1.2, since the
+layout met 1 GHz without it. It restructured the paths from the
+estimate-stream inputs in the intake, the grid table and the sequencer:
+every term that does not depend on the inputs formed from registers first,
+a registered one-hot of the slot that the next beat writes, and the grid
+table's refusal of a write that meets a first beat registered and applied
+one cycle later at the SRAM's enables (17 more flops, 69,178 cells at
+synthesis). At global route those endpoints gained 60 to 440 ps and the
+trial had no failing endpoint, though most of the drop from 35 failing
+endpoints came from the placement moving with the netlist; an earlier form
+of it ended with 150. Three of its changes rest on facts that span two
+units (a first beat always goes into slot 0, slot 0 is not read between a
+stray beat and the next first beat, the SRAM ignores its address and data
+while disabled), which the equivalence checker cannot prove one unit at a
+time, and no bench run decides a grid write in the cycle of a first beat.
+Those gaps, and the review that moving the refusal would need, are why it
+was left out.
