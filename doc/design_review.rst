@@ -525,7 +525,8 @@ faults below.
        scaled to 1 GHz is 4.706 mW.
      - low
      - None in the project: the figure is the specification's. The drop
-       is 0.30% against 2%, so the rounding changes no verdict.
+       is 0.44% against 2% at 1 GHz (release-06), so the rounding changes
+       no verdict.
      - sign-off ir check
      - listed
    * - DR-39
