@@ -6,12 +6,12 @@ um, in two speed grades on one layout: ``ouidah_csi`` with ``clk`` at
 850 MHz and ``ouidah_csi_1ghz`` with ``clk`` at 1 GHz (see the Speed grades
 section of :doc:`plan`). ``make views`` writes its views into
 ``build/views/`` from the final database, and ``make views-readback`` reads
-them back as the chip does. The clock and timing figures below come from
-run release-06 (a clean clone of commit 5c7d4f9) and its sign-off timing at both
-grades. The timing models were last written and read back for release 1.1
-(run release-05, read-back run views-03), and their figures, like those of
-the supply, are release-05's. The models of release-06 have not been
-written or read back.
+them back as the chip does, with the 850 MHz constraints
+(``make views-readback-1ghz`` with the 1 GHz ones). The figures below come
+from run release-06 (a clean clone of commit 5c7d4f9, release 1.2): its
+views, their read-back at both grades, and its sign-off and power runs at
+both grades. Where a figure differs between the grades, both are given.
+The few figures of earlier runs name their run.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,8 @@ written or read back.
 Pins
 ----
 
-Every signal pin is a 0.024 x 0.084 um shape at the die edge.
+Every signal pin is a 0.024 x 0.084 um shape at the die edge. The counts
+below are those that the read-back of release-06 found in the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -95,13 +96,40 @@ abstract gives both layers as supply pins.
      - 14
      - 14
 
-The static drop inside the block is 0.304% on VDD (2.13 mV) and 0.275% on
-VSS (1.93 mV) at the full-load workload (release-05), with every M9 strap
-held at the supply. Both rails are worst at one clock buffer in the channel
-between the SRAMs of banks 0 and 1. The specification allows 2% per rail, so
-the chip's own drop up to the straps must stay within 1.69% on VDD and 1.72%
-on VSS. A chip grid that reaches only some of the straps raises the
-block's share, which must then be analysed again.
+The static drop inside the block at the full-load workload, with every M9
+strap held at the supply, comes from the sign-off IR check of each grade
+(release-06). At both grades both rails are worst at one clock buffer
+(``clkbuf_leaf_1__017531_``) in the channel between the SRAMs of banks 0
+and 1. The specification allows 2% per rail, so the chip's own drop up to
+the straps must stay within the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Rail
+     - Drop in the block
+     - Chip's share, at most
+   * - 850 MHz
+     - VDD
+     - 0.378% (2.65 mV)
+     - 1.62%
+   * - 850 MHz
+     - VSS
+     - 0.354% (2.48 mV)
+     - 1.64%
+   * - 1 GHz
+     - VDD
+     - 0.444% (3.11 mV)
+     - 1.55%
+   * - 1 GHz
+     - VSS
+     - 0.416% (2.91 mV)
+     - 1.58%
+
+A chip that runs the block at 1 GHz must keep to the 1 GHz rows. A chip
+grid that reaches only some of the straps raises the block's share, which
+must then be analysed again.
 
 Clocks and resets
 -----------------
@@ -145,27 +173,30 @@ clock pin (release-06), are the same at both grades:
 
 The registers on port paths lie within 13.7 ps of their clock's mean
 arrival at SS, and the skew over all registers of ``clk`` is 35.3 ps
-(release-06). The timing models of release-05 give the insertion range over
-every sink, clock gates included and without derates, for an ideal edge at
-the pin: 240 to 384 ps at SS and 134 to 215 ps at FF for ``clk``, 222 to
-274 ps and 128 to 153 ps for ``hclk``. The ``clk`` range is wide because it
-holds the clock gates and the SRAM clock pins, which are clocked ahead of
-the registers by design (33 to 52 ps ahead of their mean at FF in
-release-05, 32 to 43 ps in release-06). A chip that balances its tree
-against the block should aim at the mean arrival, not at either end of the
-range.
+(release-06). The timing models of release-06, which serve both grades,
+give the insertion range over the sinks, most clock gates included and
+without derates, for an ideal edge at the pin: 229 to 346 ps at SS and 140 to
+209 ps at FF for ``clk``, 194 to 248 ps and 124 to 159 ps for ``hclk``
+(release-05: 240 to 384, 134 to 215, 222 to 274 and 128 to 153 ps). The
+``clk`` range is wide because it holds the clock gates and the SRAM clock
+pins, which are clocked ahead of the registers by design (33 to 52 ps
+ahead of their mean at FF in release-05, 32 to 43 ps in release-06). A chip
+that balances its tree against the block should aim at the mean arrival,
+not at either end of the range.
 
 Near its root the tree of ``clk`` passes through the core branch gate
 (see the Branch gate section of :doc:`floorplan`), which stops the clock of
 the core's units between CSI-RS occasions. Its clock pin is 57.7 ps from
 the port at SS in the clock report of release-06, behind the root buffer
-(25.7 ps in release-05). It is the one clock gate that the range of the
-release-05 models above does not cover, and we have not traced why the
-model writer leaves it out. The six bank SRAMs hang on the tree below the
-branch gate, so their clocks stop with it between occasions, and the grid
-SRAM stays on the ungated part. The SRAMs' power in the idle workload is
-therefore 31.2 mW (release-05, 850 MHz), below the full-load figure in
-`SRAM`_.
+(25.7 ps in release-05). The range of the models above does not reach it,
+in release-05 or in release-06. Nor does the ``hclk`` range reach the AHB
+commit gate (``u_ahb.u_commit_gate``, 117.6 ps from the port at SS in the
+same report). We have not traced which clock pins the model writer leaves
+out of the range. The six bank SRAMs hang on the tree below the branch
+gate, so their clocks stop with it between occasions, and the grid SRAM
+stays on the ungated part. The SRAMs' power in the idle workload is
+therefore 31.2 mW at 850 MHz and 36.5 mW at 1 GHz (release-06 power runs),
+below the full-load figures in `SRAM`_.
 
 Keep-outs and routing above the block
 -------------------------------------
@@ -209,11 +240,12 @@ to the encoder, and its budget assumes a registered input at the encoder.
 
 The SDC files are written from the routed database and source nothing. Each
 counts its budgets from one register clock pin per clock, the one whose
-arrival is nearest the registers' mean at both SS and FF. On release-05 these
-are ``u_regfile.g_row[1].g_col[4].v_q[17]$_DFF_P_/CLK`` for ``clk`` (0.12 ps
-from the mean at SS, 0.03 ps at FF) and ``u_ahb.commit_data[16]$_DFF_P_/CLK``
-for ``hclk`` (0.19 ps and 0.21 ps). The pins change with every new layout, so
-the SDC must always come from the same ``make views`` as the netlist.
+arrival is nearest the registers' mean at both SS and FF. On release-06 these
+are ``u_beam_sel.best_beam[1]$_DFF_P_/CLK`` for ``clk`` (0.14 ps from the
+mean at SS, 0.13 ps at FF) and ``u_ahb.commit_data[34]$_DFF_P_/CLK`` for
+``hclk`` (0.13 ps and 0.03 ps), in the SDC of both grades. The pins change
+with every new layout, so the SDC must always come from the same
+``make views`` as the netlist.
 
 Timing models
 -------------
@@ -223,30 +255,35 @@ constraints without the driving cell. The chip adds its own drivers.
 
 - Derates. The model writer folds the block's 5% derate (1.05 late, 0.95
   early) into the setup, hold, pulse-width and period checks, but not into
-  the clock-to-output and clock-tree arcs. Written with every derate at 1.0,
-  the SS model had the same clock-to-output tables. The chip must therefore
-  apply 1.05 late and 0.95 early to the block's cell arcs, as a design-wide
-  ``set_timing_derate -cell_delay`` does.
+  the clock-to-output and clock-tree arcs. Written with every derate at 1.0
+  in views-01, the SS model had the same clock-to-output tables. The chip
+  must therefore apply 1.05 late and 0.95 early to the block's cell arcs, as
+  a design-wide ``set_timing_derate -cell_delay`` does.
 - Output margins. The chip's timer loads the driver of each clock pin with
   the pin's capacitance as one lumped load, while in the flat netlist the
   resistance of the clock net hides part of that load from the driver. The
   driver's delay reads a few picoseconds longer at the chip, and every
   clocked output of the model arrives that much later than in the netlist on
-  both edges. This is safe for setup and unsafe for hold. In views-03, before
-  the margins below, the early arrival of ``scan_out[9]`` was 3.58 ps later
-  than in the netlist in the SS model and 3.06 ps later in the FF model. The
-  derates are not the cause, because the model and the netlist both scale by
-  exactly 0.95 early.
+  both edges. This is safe for setup and unsafe for hold. In release-06,
+  before the margins below, the worst early arrival was 2.22 ps later than
+  in the netlist in the SS model (``scan_out[9]``) and 2.38 ps later in the
+  FF model (``rpt_data[7]``), taken without the derates. The derates are
+  not the cause, because the model and the netlist both scale by exactly
+  0.95 early.
 - ``make views`` therefore reads each written model back against the flat
   netlist under the delivered SDC, with the derates, and moves the early
   output arcs of the delivered model earlier by the worst excess found at
   that corner, rounded up to the next 0.1 ps. The late output arcs are moved
   later in the same way when any output arrives earlier in the model than in
   the netlist. The amounts of each corner stand in the library's ``comment``
-  attribute. With the derates applied as above, every output of both models
-  arrives no later on its early edge and no earlier on its late edge than in
-  the flat netlist, and ``make views-readback`` fails on any output where
-  this does not hold.
+  attribute. In release-06 the early arcs moved 2.3 ps at SS and 2.4 ps at
+  FF, and the late arcs did not move. With the derates applied as above,
+  every output of both models arrives no later on its early edge and no
+  earlier on its late edge than in the flat netlist, and
+  ``make views-readback`` fails on any output where this does not hold. In
+  the read-back of release-06 the least margins are 0.07 ps early and
+  0.57 ps late at SS, and 0.02 ps and 0.40 ps at FF, the same under the
+  constraints of both grades.
 - One amount covers all outputs of a corner, so most outputs carry more hold
   margin than they need.
 - The margins were measured with a ``BUFx4`` driving each clock pin, as the
@@ -259,13 +296,14 @@ constraints without the driving cell. The chip adds its own drivers.
   optimistic for setup on the inputs, and a late data pin is optimistic for
   hold.
 - Without the derates the outputs of the delivered models read up to
-  33.2 ps early for setup and 33.9 ps late for hold at SS, and 16.5 ps and
-  17.7 ps at FF (views-03, with the output margins). A chip that leaves
-  macros out of its derates must add these margins.
+  36.5 ps early for setup and 30.7 ps late for hold at SS, and 19.3 ps and
+  17.5 ps at FF (release-06, with the output margins, at both grades). A
+  chip that leaves macros out of its derates must add these margins.
 - The models come from the place-and-route tool's timer, not from
   sign-off's. In views-01 that timer read ``ahb_hrdata[0]`` 7.9 ps later than
-  sign-off at SS, and in views-03 the flat netlist under the delivered SDC
-  read setup 3.6 ps below sign-off's figure. The models inherit those
+  sign-off at SS. In release-06 the flat netlist under the delivered SDC
+  reads setup at SS 0.16 ps below sign-off's figure and hold at FF 1.0 ps
+  above it, at both grades (table below). The models inherit those
   differences.
 - Path exceptions with ``-to`` or ``-through`` are left out of the models, so
   a port check can be tighter than the block's constraints. Every port is
@@ -284,6 +322,37 @@ constraints without the driving cell. The chip adds its own drivers.
 - The models cover functional mode only. Scan-shift timing at the chip uses
   the netlist with ``ouidah_csi_shift.sdc``.
 
+The worst slacks of the flat netlist under the delivered SDC in the
+read-back of release-06, against the sign-off of release-06 at each grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Check
+     - Read-back
+     - Sign-off
+   * - 850 MHz
+     - functional setup at SS
+     - +181.42 ps
+     - +181.58 ps
+   * - 850 MHz
+     - functional hold at FF
+     - +10.00 ps
+     - +8.99 ps
+   * - 1 GHz
+     - functional setup at SS
+     - +5.42 ps
+     - +5.58 ps
+   * - 1 GHz
+     - functional hold at FF
+     - +10.00 ps
+     - +8.99 ps
+   * - both
+     - shift setup at SS, hold at FF
+     - +4761.48 ps, +10.00 ps
+     - +4761.67 ps, +8.99 ps
+
 SRAM
 ----
 
@@ -293,8 +362,9 @@ Liberty view only. The following figures rest on that and are estimates:
 - Every SRAM delay at SS and FF is the typical view with 10% derates (0.90
   early, 1.10 late). The slack of the paths into and out of the SRAMs and
   the 55 ps of hold that their inputs need rest on it.
-- The SRAMs' power of 44.8 mW at full load includes the 4 mW that the
-  specification adds for each SRAM, and the static drop above counts that
-  power.
+- The SRAMs' power at full load is 44.8 mW at 850 MHz, which includes the
+  4 mW that the specification adds for each SRAM, and 52.5 mW at 1 GHz,
+  which counts 4.7 mW for each (release-06 power runs). The static drop
+  above counts that power.
 - The GDS holds each SRAM as an empty cell of the kit's name, placed as in
   the DEF. The SRAM's own layout must replace it at the chip's merge.

@@ -32,9 +32,10 @@ review DR-20 to DR-25) and for the register file's write gate (idle power,
 lanes-01), and was frozen again at commit 15c68a1, the RTL of release 1.0.
 For release 1.1 it changed for the idle clock power of power-02: a clock
 gate above the core's units (design review DR-26 to DR-30) and clock gates of
-drive 4 (recovery-01). The RTL of release 1.1 is frozen at commit 4382986.
-Any later RTL change names the report, review finding or failing test that
-calls for it.
+drive 4 (recovery-01). The RTL of release 1.1 is frozen at commit 4382986,
+and release 1.2, which adds the 1 GHz grade, keeps it unchanged. Any later
+RTL change names the report, review finding or failing test that calls for
+it.
 
 Configuration
 -------------

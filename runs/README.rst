@@ -249,6 +249,16 @@ area without taps.
      - n/a
      - 77,374
      - n/a
+   * - release-06
+     - 5c7d4f9, 608a0b8
+     - clean clone to GDS, views, recording, whole sign-off and release runs at both levels; SIGNOFF PASS (release 1.2)
+     - +181.6 (850 MHz), +5.6 (1 GHz)
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 77,374
+     - 13,364
 
 Records
 -------
@@ -273,3 +283,4 @@ Records
    views-03
    release-1.1
    speed-01
+   release-1.2
