@@ -16,12 +16,25 @@ def run():
     parser.add_argument("--model", action="append", default=[], help="model of a macro or kit cell")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--lanes", type=int, help="lane count passed to the design, else its default")
+    parser.add_argument("--run", action="append", default=[],
+                        help="plusargs of a run to make instead of the design's runs")
+    parser.add_argument("--period", action="append", default=[],
+                        help="clk period in ns for every run, else the design's first clock")
+    parser.add_argument("--swap", action="append", default=[], metavar="FILE=COPY",
+                        help="build with COPY in place of the design's FILE")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
     bench = design["bench"]
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
+    files = list(design["files"])
+    for swap in args.swap:
+        original, copy = swap.split("=", 1)
+        if original not in files:
+            print(f"FAIL: {original} is not a file of the design")
+            return False
+        files[files.index(original)] = copy
 
     # BUILD
     include = [f"-I{folder}" for folder in (design.get("inc") or []) + (bench.get("inc") or [])]
@@ -31,17 +44,20 @@ def run():
     command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", bench["top"], "--Mdir", str(build / "obj"), "-o", "bench",
                "--timescale", bench.get("timescale") or "1ns/1ps",
-               *include, *defines, *design["files"], *args.model, *bench["files"]]
+               *include, *defines, *files, *args.model, *bench["files"]]
     with open(build / "build.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode:
             print(f"FAIL: the bench does not build; see {build / 'build.log'}")
             return False
 
     # RUNS
-    period = design["clocks"][0]["period_ns"]
+    periods = args.period or [design["clocks"][0]["period_ns"]]
+    runs = [(plusargs, period) for plusargs in (args.run or bench["plusargs"]) for period in periods]
     failed = []
-    for plusargs in bench["plusargs"]:
+    for plusargs, period in runs:
         name = plusargs.replace("+", "").replace(" ", ",") or "default"
+        if args.period:
+            name += f",period_ns={period}"
         log_path = build / f"{name}.log"
         argv = [str(build / "obj" / "bench"), *shlex.split(plusargs), f"+period_ns={period}", "+verilator+quiet"]
         try:
@@ -57,7 +73,7 @@ def run():
         print(f"{'pass' if passed else 'FAIL'} {name}")
         if not passed:
             failed.append(name)
-    print(f"{len(bench['plusargs']) - len(failed)} passed, {len(failed)} failed")
+    print(f"{len(runs) - len(failed)} passed, {len(failed)} failed")
     return not failed
 
 
