@@ -529,7 +529,19 @@ module ocsi_beam_sel #(
   assign pass_load = result_second_polarization & ~context_recompute;
   assign compare_active = compare_count != 3'd0;
   assign compare_lane = 2'(3'(LANES) - compare_count);
+  // compare_count runs from LANES down to 1 while compare_active, so every power that the
+  // best registers take comes from a lane below LANES. At three lanes an idle count of 0 gives
+  // lane 3, past the end, in cycles in which nothing uses compare_power.
   assign compare_power = beam_power[compare_lane];
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst) begin
+      a_compare_lane_range: assert (!compare_active || int'(compare_lane) < LANES)
+        else $error("beam power compared from lane %0d of %0d", compare_lane, LANES);
+    end
+  end
+`endif
   assign compare_flat = flat_index(context_pass, 0) + {6'd0, compare_lane};
   assign compare_valid = compare_flat < grid_count;
   assign compare_beam = beam_index(cfg.layout, flat_group(compare_flat, ports16), flat_member(compare_flat, ports16));

@@ -636,7 +636,18 @@ module ocsi_cov_banks #(
     read_conj <= access_conj;
   end
 
+  // read_bank stays below BANKS in every cycle whose read is used: each source's bank is a
+  // count modulo BANKS, and a_one_access keeps the access select to one source a cycle.
   assign read_word = bank_rdata[read_bank];
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst) begin
+      a_read_bank_range: assert (!read_pending || int'(read_bank) < BANKS)
+        else $error("bank read data selected from bank %0d of %0d", read_bank, BANKS);
+    end
+  end
+`endif
 
   ocsi_icg u_read_gate (
     .clk         (clk),

@@ -336,6 +336,8 @@ module ocsi_eigen #(
       rd_col_d = c_term;
       rd_raw_d = 1'b1;
     end else if (upd_active) begin
+      // upd_group starts at 0 and wraps to 0 after last_group, at most GROUPS - 1, and beams,
+      // which sets last_group, loads only at eig_start while no update runs.
       rd_en_d = group_lanes[upd_group];
       rd_sel_v_d = upd_sel_v;
       rd_group_d = upd_group;
@@ -346,6 +348,15 @@ module ocsi_eigen #(
       rd_col_d = (piv_k == 3'd0) ? piv_p : piv_q;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst) begin
+      a_upd_group_range: assert (int'(upd_group) < GROUPS)
+        else $error("rotation update reads the lanes of group %0d of %0d", upd_group, GROUPS);
+    end
+  end
+`endif
 
   assign rf_active = state != ST_IDLE;
 
@@ -509,6 +520,7 @@ module ocsi_eigen #(
         a_d = {{6{cov_rd_data[35]}}, cov_rd_data[35:18], {6{cov_rd_data[17]}}, cov_rd_data[17:0]};
         b_d = {coef_im, coef_re};
       end else begin
+        // s1_blane is 0 or a row number modulo LANES, so it names a lane below LANES.
         a_d = s1_bcast ? rf_rd_data[s1_blane] : rf_rd_data[l];
         b_d = s1_jac ? jac_b : {neg18(coef_im), coef_re};
       end
@@ -532,6 +544,18 @@ module ocsi_eigen #(
   logic [47:0] piv_word;
 
   assign piv_word = rf_rd_data[s1_blane];
+
+  // s1_blane has no reset, so it is checked in the cycles that use it.
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst) begin
+      if ((s1_cap != 2'd0) || (s1_bcast && (|s1_lanes))) begin
+        a_blane_range: assert (int'(s1_blane) < LANES)
+          else $error("broadcast or pivot read from lane %0d of %0d", s1_blane, LANES);
+      end
+    end
+  end
+`endif
 
   ocsi_icg u_icg_dp (.clk(clk), .enable(s1_cap == 2'd1), .test_enable(scan_en), .gated_clk(dp_clk));
   ocsi_icg u_icg_z (.clk(clk), .enable(s1_cap == 2'd2), .test_enable(scan_en), .gated_clk(z_clk));

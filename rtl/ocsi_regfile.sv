@@ -238,11 +238,24 @@ module ocsi_regfile #(
 
   ocsi_icg u_icg_qnt (.clk(clk), .enable(~eig_active), .test_enable(scan_en), .gated_clk(qnt_clk));
 
+  // qnt_lane is a row number modulo LANES, and qnt_lane_q resets to 0 and loads only
+  // qnt_lane, so both select a lane below LANES.
   always_ff @(posedge qnt_clk) begin
     qnt_own_q <= qnt_own_d;
     qnt_mirror_q <= mirror_word[qnt_lane];
   end
 
   assign qnt_data = qnt_own_q ? row_data[qnt_lane_q] : conj24(qnt_mirror_q);
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst) begin
+      a_qnt_lane_range: assert (int'(qnt_lane) < LANES)
+        else $error("quantizer mirror read from lane %0d of %0d", qnt_lane, LANES);
+      a_qnt_lane_q_range: assert (int'(qnt_lane_q) < LANES)
+        else $error("quantizer row read from lane %0d of %0d", qnt_lane_q, LANES);
+    end
+  end
+`endif
 
 endmodule

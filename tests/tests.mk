@@ -60,3 +60,41 @@ $(XCHECK_BUILD)/bad/ocsi_pack.sv: rtl/ocsi_pack.sv
 	! cmp -s $< $@
 
 include tools/tests_tools.mk
+
+# BENCH RUNS OUTSIDE THE LOCKED SET
+# Made by scripts/run_bench.py from the bench's own build in a folder of
+# their own; the locked runs are those of design.json.
+COMMA      := ,
+BENCH_JOBS ?= 4
+
+# READ INDEX ASSERTIONS
+# Synthesis warns (SV-276) of six reads that can pass the end of an array; an
+# assertion beside each checks its index in every bench run. Each must fire on
+# a copy whose index is forced past the end, at the default three lanes. The
+# copies come from the sed scripts in tests/cases/range_bad, whose faults are
+# off unless a run gives a fault's plusarg, so one build serves six runs.
+RANGE_BAD := $(BUILD)/range_bad
+RANGE_BAD_MODULES := ocsi_cov_banks ocsi_beam_sel ocsi_regfile ocsi_eigen
+RANGE_FAULTS := fault_read_bank fault_compare_lane fault_qnt_lane fault_qnt_lane_q fault_upd_group fault_blane
+RANGE_MESSAGES := 'a_read_bank_range: bank read data selected from bank 6 of 6' \
+  'a_compare_lane_range: beam power compared from lane 3 of 3' \
+  'a_qnt_lane_range: quantizer mirror read from lane 3 of 3' \
+  'a_qnt_lane_q_range: quantizer row read from lane 3 of 3' \
+  'a_upd_group_range: rotation update reads the lanes of group 3 of 3' \
+  'a_blane_range: broadcast or pivot read from lane 3 of 3'
+
+$(RANGE_BAD)/%.sv: rtl/%.sv tests/cases/range_bad/%.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/range_bad/$*.sed $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq $$(grep -c '^s' tests/cases/range_bad/$*.sed)
+
+.PHONY: range-asserts-bad
+
+range-asserts-bad: $(CELL_MODELS) $(addprefix $(RANGE_BAD)/,$(addsuffix .sv,$(RANGE_BAD_MODULES)))
+	! $(PYTHON) scripts/run_bench.py --build $(RANGE_BAD) --jobs $(BENCH_JOBS) \
+	  $(foreach fault,$(RANGE_FAULTS),--run '+test=l2_8x1 +$(fault)') \
+	  $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS)) \
+	  $(foreach module,$(RANGE_BAD_MODULES),--swap rtl/$(module).sv=$(RANGE_BAD)/$(module).sv)
+	set -- $(RANGE_MESSAGES); for fault in $(RANGE_FAULTS); do \
+	  grep -m 1 "Assertion failed in .*$$1" $(RANGE_BAD)/test=l2_8x1$(COMMA)$$fault.log \
+	    || { echo "$$fault: no assertion $$1"; exit 1; }; shift; done
