@@ -26,7 +26,7 @@ FUNC_SDC := constraints/$(DESIGN)_1ghz_func.sdc
 .PHONY: test model-test bench signoff-quick coverage-mutants gating-check lint synth early checks utilization
 
 # TESTS
-test: model-test bench signoff-quick
+test: model-test bench gridmeet signoff-quick
 
 model-test:
 	$(PYTHON) -m pytest -q tests model/tests

@@ -98,3 +98,43 @@ range-asserts-bad: $(CELL_MODELS) $(addprefix $(RANGE_BAD)/,$(addsuffix .sv,$(RA
 	set -- $(RANGE_MESSAGES); for fault in $(RANGE_FAULTS); do \
 	  grep -m 1 "Assertion failed in .*$$1" $(RANGE_BAD)/test=l2_8x1$(COMMA)$$fault.log \
 	    || { echo "$$fault: no assertion $$1"; exit 1; }; shift; done
+
+# GRID WRITE AGAINST A FIRST BEAT
+# The run test=gridmeet is not one of the locked runs. It is made at the clk
+# period of each grade, and counts the phases that its case places.
+GRIDMEET_BUILD   := $(BUILD)/gridmeet
+GRIDMEET_PERIODS := $(foreach file,design.json design_1ghz.json,$(shell $(PYTHON) -c \
+  'import json; print(json.load(open("$(file)"))["clocks"][0]["period_ns"])'))
+GRIDMEET_LOGS    = $(foreach period,$(GRIDMEET_PERIODS),$(1)/test=gridmeet$(2),period_ns=$(period).log)
+
+define gridmeet_bench
+$(PYTHON) scripts/run_bench.py --build $(1) --jobs $(BENCH_JOBS) $(addprefix --period ,$(GRIDMEET_PERIODS)) \
+	  $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS))
+endef
+
+.PHONY: gridmeet gridmeet-bad
+
+gridmeet: $(CELL_MODELS) tests/cases/gridmeet.hex
+	$(call gridmeet_bench,$(GRIDMEET_BUILD)) --run '+test=gridmeet'
+	grep -E '^(test|PHASE|[0-9]+ phases|BENCH)' $(call GRIDMEET_LOGS,$(GRIDMEET_BUILD))
+
+# Copy of the grid table that takes a write decided in the cycle of a first beat
+$(GRIDMEET_BUILD)/bad/ocsi_grid.sv: rtl/ocsi_grid.sv
+	mkdir -p $(@D)
+	sed 's/decide \&\& !table_in_use \&\& !first_beat_accept;/decide \&\& !table_in_use;/' $< > $@
+	! cmp -s $< $@
+
+# The run must fail on that copy at offset 0 at both periods, and on the
+# RTL itself when every first beat comes one edge late, by the phase check.
+gridmeet-bad: $(CELL_MODELS) $(GRIDMEET_BUILD)/bad/ocsi_grid.sv
+	! $(call gridmeet_bench,$(GRIDMEET_BUILD)/bad) --run '+test=gridmeet +verilator+error+limit+100' \
+	  --swap rtl/ocsi_grid.sv=$(GRIDMEET_BUILD)/bad/ocsi_grid.sv
+	for log in $(call GRIDMEET_LOGS,$(GRIDMEET_BUILD)/bad,$(COMMA)verilatorerrorlimit100); do \
+	  grep -q 'BENCH FAIL grid write with the first beat at offset 0: OKAY, the interface gives ERROR' $$log || exit 1; \
+	  grep -q 'BENCH FAIL occasion .* report beat' $$log || exit 1; \
+	  grep -m 3 'BENCH FAIL' $$log; done
+	! $(call gridmeet_bench,$(GRIDMEET_BUILD)) --run '+test=gridmeet +beat_delay=1 +verilator+error+limit+100'
+	for log in $(call GRIDMEET_LOGS,$(GRIDMEET_BUILD),$(COMMA)beat_delay=1$(COMMA)verilatorerrorlimit100); do \
+	  grep -q 'BENCH FAIL occasion 0: first beat at offset -2 lead 0, the case places offset -3 lead 0' $$log \
+	    || exit 1; \
+	  grep -m 2 'BENCH FAIL occasion' $$log; done
