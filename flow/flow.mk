@@ -30,7 +30,7 @@ define flow_def
 endef
 
 .PHONY: floorplan place place-picture check-floorplan check-floorplan-bad place-report \
-  cts cts-report grt route final route-picture readme-picture
+  cts cts-report grt route final route-picture readme-picture hold-groups hold-groups-bad
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -88,6 +88,21 @@ cts-report: $(FLOW_RESULTS)/4_cts.odb
 	$(call clock_report,4_cts,placement)
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+# Hold cells of a saved stage grouped by the path that each one fixes
+# (HOLD_REPORT_PARASITICS: placement, global_routing, or spef for a stage
+# with its own SPEF)
+HOLD_REPORT_STAGE ?= 6_final
+HOLD_REPORT_PARASITICS ?= spef
+
+hold-groups:
+	$(ORFS) run RUN_SCRIPT=flow/report_hold_groups.tcl RUN_LOG_NAME_STEM=$(HOLD_REPORT_STAGE)_hold_groups \
+	  HOLD_REPORT_STAGE=$(HOLD_REPORT_STAGE) HOLD_REPORT_PARASITICS=$(HOLD_REPORT_PARASITICS)
+
+# The report's arrival parser must fail on a report line of another form
+hold-groups-bad:
+	tclsh tests/hold/parse_arrival.tcl tests/cases/hold/arrival_good.txt
+	! tclsh tests/hold/parse_arrival.tcl tests/cases/hold/arrival_bad.txt
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(GRT_SCRIPTS)
 	$(ORFS) do-5_1_grt
