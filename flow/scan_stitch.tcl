@@ -358,8 +358,9 @@ for { set index 0 } { $index < [llength $keyed] } { incr index } {
 }
 
 # A late flop whose hop is still longer than SCAN_HOP_LIMIT goes in front
-# of the nearest flop of its domain. Its output load costs more than the
-# hold delay that a hop between two gates may need.
+# of the nearest flop of its clock group. A move to a flop of another group
+# would put two hops across the tree's branches, each of which carries the
+# skew between two gates into its hold check.
 foreach inst $flops {
   lassign [$inst getLocation] flop_x($inst) flop_y($inst)
 }
@@ -380,9 +381,9 @@ foreach inst $flops {
   }
   set nearest ""
   set nearest_distance $hop
-  foreach other $flops {
+  foreach other [dict get $groups $group($inst)] {
     set distance [expr { abs($flop_x($other) - $flop_x($inst)) + abs($flop_y($other) - $flop_y($inst)) }]
-    if { $distance < $nearest_distance && $other != $inst && $domain($other) == $domain($inst) } {
+    if { $distance < $nearest_distance && $other != $inst } {
       set nearest $other
       set nearest_distance $distance
     }
