@@ -100,13 +100,22 @@ export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_
 # The repair after global routing covers hold in scan shift too.
 export PRE_GLOBAL_ROUTE_TCL   = flow/shift_mode.tcl
 export POST_GLOBAL_ROUTE_TCL  = flow/port_repair.tcl
+# The repair of this stage runs in flow/port_repair.tcl, where hold repair
+# pads only the ends under GRT_HOLD_MARGIN (ps, fast corner, global-route
+# estimate). The flow's metrics of this stage are taken before it.
+export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_HOLD_MARGIN        = 12
 # Buffer for an input port whose buffer a repair took out
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
 # Hold slack (ps, fast corner, global-route estimate) that input ports keep
 # after the repair, and the setup slack (ps) that padding leaves them at least
 export PORT_HOLD_MARGIN       = 20
 export SCAN_INPUT_PORTS       = scan_in*
-export SCAN_INPUT_HOLD_MARGIN = 80
+# The scan inputs' margin covers the estimate: in release-06 the routed
+# slack of a scan input's path came out between 22 ps under and 4 ps over
+# this stage's estimate, and a margin of 80 ps left 58 to 95 ps after
+# routing.
+export SCAN_INPUT_HOLD_MARGIN = 40
 export PORT_SETUP_RESERVE     = 100
 export PORT_HOLD_CELL         = HB1xp67_ASAP7_75t_R
 

@@ -1,3 +1,28 @@
+# TIMING REPAIR AFTER GLOBAL ROUTING
+# The flow's own repair of this stage is left out (SKIP_INCREMENTAL_REPAIR)
+# and runs here, because its hold repair goes on padding ends that already
+# keep the margin: in release-06 it brought the worst end to the margin with
+# 300 cells and then added 394 more. Here setup is repaired first, then hold
+# only at the ends under GRT_HOLD_MARGIN, with the delay cells free as after
+# the clock tree. GRT_HOLD_MARGIN stands above HOLD_SLACK_MARGIN by what the
+# placement and routing after the repair took from such ends in the trials,
+# up to 3.7 ps.
+if { $::env(SKIP_INCREMENTAL_REPAIR) } {
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -hold_missed_only -verbose
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # PORT BUFFERS AFTER REPAIR
 # The repairs during placement can take a port buffer out and leave the port
 # on a gate. An input whose net reaches a gate gets a buffer back here, after
@@ -5,6 +30,7 @@
 # routed. A repair's inverter at the port serves as its buffer.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+
 set restored {}
 set unbuffered_outputs {}
 
@@ -140,3 +166,5 @@ if { [llength $short] > 0 } {
 if { [llength $unbuffered_outputs] > 0 } {
   utl::warn FLW 971 "Outputs without a buffer of their own: [join $unbuffered_outputs { }]"
 }
+report_worst_slack -max
+report_worst_slack -min

@@ -130,7 +130,7 @@ set groups {
   "within a unit, other clock group" "within a unit, same clock group" "untimed"
 }
 foreach group $groups {
-  foreach field {cells area shift skew_caused spare skew need slack} {
+  foreach field {cells area func shift equal skew_caused spare skew need slack} {
     dict set totals $group $field 0
   }
 }
@@ -241,7 +241,8 @@ foreach inst $hold_cells {
     dict incr group_pairs "$start_group -> $end_group"
   }
 
-  foreach { field value } [list cells 1 area $area shift [expr { $mode == "shift" }] skew_caused $skew_caused \
+  foreach { field value } [list cells 1 area $area func [expr { $mode == "func" }] shift [expr { $mode == "shift" }] \
+                             equal [expr { $mode == "equal" }] skew_caused $skew_caused \
                              spare [expr { $need <= 0 }] \
                              skew $skew need $need slack $slack] {
     dict set totals $group $field [expr { [dict get $totals $group $field] + $value }]
@@ -290,7 +291,7 @@ line "Times in ps. Need: delay that the path lacks without its hold cells for th
 line "Skew: capture clock arrival with the common-path credit, less the launch arrival."
 line "Skew caused: the path would keep the margin without hold cells at zero skew."
 line ""
-line [format "%-34s %6s %9s %6s %8s %6s %8s %8s %8s" group cells "area um2" shift "by skew" spare skew need slack]
+line [format "%-34s %6s %9s %5s %5s %5s %8s %6s %7s %7s %7s" group cells "area um2" func shift equal "by skew" spare skew need slack]
 set all_cells 0
 set all_area 0.0
 foreach group $groups {
@@ -304,14 +305,15 @@ foreach group $groups {
     line [format "%-34s %6d %9.2f" $group $cells [dict get $totals $group area]]
     continue
   }
-  line [format "%-34s %6d %9.2f %6d %8d %6d %8.1f %8.1f %8.1f" $group $cells [dict get $totals $group area] \
-    [dict get $totals $group shift] [dict get $totals $group skew_caused] [dict get $totals $group spare] \
+  line [format "%-34s %6d %9.2f %5d %5d %5d %8d %6d %7.1f %7.1f %7.1f" $group $cells [dict get $totals $group area] \
+    [dict get $totals $group func] [dict get $totals $group shift] [dict get $totals $group equal] \
+    [dict get $totals $group skew_caused] [dict get $totals $group spare] \
     [expr { [dict get $totals $group skew] / $cells }] [expr { [dict get $totals $group need] / $cells }] \
     [expr { [dict get $totals $group slack] / $cells }]]
 }
 line [format "%-34s %6d %9.2f" total $all_cells $all_area]
-line "(shift: cells whose tighter mode is shift; spare: cells on a path that keeps the margin without its"
-line "hold cells; skew, need and slack are means over the group's cells)"
+line "(func, shift, equal: the mode with the tighter hold slack at the cell, equal within 1 ps; spare: cells"
+line "on a path that keeps the margin without its hold cells; skew, need and slack are means over the group)"
 
 line ""
 line "crossings between units, most cells first"
