@@ -1,12 +1,12 @@
 # TIMING REPAIR AFTER GLOBAL ROUTING
 # The flow's own repair of this stage is left out (SKIP_INCREMENTAL_REPAIR)
 # and runs here, because its hold repair goes on padding ends that already
-# keep the margin: in release-06 it brought the worst end to the margin with
-# 300 cells and then added 394 more. Here setup is repaired first, then hold
-# only at the ends under GRT_HOLD_MARGIN, with the delay cells free as after
-# the clock tree. GRT_HOLD_MARGIN stands above HOLD_SLACK_MARGIN by what the
-# placement and routing after the repair took from such ends in the trials,
-# up to 3.7 ps.
+# keep the margin: in release-06 the worst end stood within 0.2 ps of the
+# margin after 305 cells, and the repair went on to 702. Here setup is
+# repaired first, then hold only at the ends under GRT_HOLD_MARGIN, with the
+# delay cells free as after the clock tree. GRT_HOLD_MARGIN stands above
+# HOLD_SLACK_MARGIN by what the placement and routing after the repair took
+# from such ends in the trials, up to 3.7 ps.
 if { $::env(SKIP_INCREMENTAL_REPAIR) } {
   repair_design_helper
   global_route -start_incremental

@@ -200,8 +200,9 @@ foreach inst $hold_cells {
   }
 
   # Delay of the hold cells on the path, and the delay that the path
-  # lacks without them for the flow's margin. Effective skew is the
-  # capture arrival with the common-path credit, less the launch arrival.
+  # lacks without them for the flow's margin. Effective skew is the late
+  # capture arrival with the common-path credit, less the early launch
+  # arrival, derates included.
   set hold_delay 0.0
   set previous ""
   foreach point $points {
@@ -288,7 +289,7 @@ foreach scene [dict keys $scene_mode] {
 line ""
 line "[llength $hold_cells] hold cells"
 line "Times in ps. Need: delay that the path lacks without its hold cells for the $margin ps margin."
-line "Skew: capture clock arrival with the common-path credit, less the launch arrival."
+line "Skew: late capture clock arrival with the common-path credit, less the early launch arrival, derates included."
 line "Skew caused: the path would keep the margin without hold cells at zero skew."
 line ""
 line [format "%-34s %6s %9s %5s %5s %5s %8s %6s %7s %7s %7s" group cells "area um2" func shift equal "by skew" spare skew need slack]
