@@ -528,16 +528,15 @@ module ocsi_beam_sel #(
 
   assign pass_load = result_second_polarization & ~context_recompute;
   assign compare_active = compare_count != 3'd0;
-  assign compare_lane = 2'(3'(LANES) - compare_count);
-  // compare_count runs from LANES down to 1 while compare_active, so every power that the
-  // best registers take comes from a lane below LANES. At three lanes an idle count of 0 gives
-  // lane 3, past the end, in cycles in which nothing uses compare_power.
+  // An idle count of 0 would give lane 3 at three lanes, past the end of
+  // beam_power (synthesis warning SV-276), so the idle lane is 0.
+  assign compare_lane = compare_active ? 2'(3'(LANES) - compare_count) : 2'd0;
   assign compare_power = beam_power[compare_lane];
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (!rst) begin
-      a_compare_lane_range: assert (!compare_active || int'(compare_lane) < LANES)
+      a_compare_lane_range: assert (int'(compare_lane) < LANES)
         else $error("beam power compared from lane %0d of %0d", compare_lane, LANES);
     end
   end

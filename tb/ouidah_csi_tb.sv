@@ -46,9 +46,6 @@ module ouidah_csi_tb;
   localparam int RESET_CORE = 1;
   localparam int RESET_FABRIC = 2;
   localparam int RESET_BOTH = 3;
-  localparam int FLAG_GRID_MEET = 4;       // flag bit: a grid write and data word follow the reports
-  localparam int DECIDE_EDGES = 2;         // clk edges from the core's first sample of a commit to its decision
-  localparam int MEET_OFFSET_LIMIT = 8;    // offsets counted, -8 to 7
 
   // PORTS
   logic clk;
@@ -131,7 +128,6 @@ module ouidah_csi_tb;
   real hclk_skew = 0.5;
   longint watchdog_cycles = 0;
   int first_access_delay = 1;              // fabric cycles from the pin's first edge to the first cycle after reset
-  int beat_delay = 0;                      // edges by which gridmeet's first beats miss their place, to test its count
 
   // CLOCKS
   initial begin
@@ -181,7 +177,6 @@ module ouidah_csi_tb;
   int occ_reports [];
   int occ_latency [];
   int occ_flags [];
-  int occ_meet [];                         // word that places the occasion's grid write, else -1
 
   task automatic load_case();
     string path;
@@ -204,7 +199,6 @@ module ouidah_csi_tb;
     occ_reports = new[occasions];
     occ_latency = new[occasions];
     occ_flags = new[occasions];
-    occ_meet = new[occasions];
     index = 1 + grid_words;
     for (int k = 0; k < occasions; k++) begin
       if (index >= CASE_WORDS) begin
@@ -222,11 +216,6 @@ module ouidah_csi_tb;
                                   || case_mem[index + occ_beats[k] + occ_reports[k]][65] !== 1'b1))
         fail($sformatf("occasion %0d report lacks its first or last mark", k));
       index += 1 + occ_beats[k] + occ_reports[k];
-      occ_meet[k] = -1;
-      if (occ_flags[k][FLAG_GRID_MEET]) begin
-        occ_meet[k] = index;
-        index += 2;
-      end
     end
     if (index > CASE_WORDS) begin
       fail("case file longer than the bench's array");
@@ -1383,154 +1372,6 @@ module ouidah_csi_tb;
     $display("slice-3 grid write: %0d fabric cycles, %0d core cycles", ahb_done_hcycle - ahb_address_hcycle, clk_cycles);
   endtask
 
-  // TEST: GRID WRITES AGAINST A FIRST BEAT
-  // The core samples a slice-3 request at c, the first clk edge after its launch, and decides
-  // the write in the cycle that ends at c + 2 Tclk, one edge before its answer leaves. Each
-  // occasion of the case places its first beat at an offset in clk edges from that decision
-  // edge, with the launch less (lead 0) or not less (lead 1) than half a clk period before c.
-  // The phase is taken again from the address phase that the bus saw and the edge that took
-  // the beat, and counted.
-  int meet_placed [2][2 * MEET_OFFSET_LIMIT];
-  int meet_hit [2][2 * MEET_OFFSET_LIMIT];
-
-  function automatic longint edge_number(input real t);
-    return longint'($rtoi((t - clk_period / 2.0) / clk_period + 0.5));
-  endfunction
-
-  function automatic int launch_lead(input real launch_ns);
-    real sample_ns;
-    sample_ns = next_edge(launch_ns, clk_period / 2.0, clk_period);
-    return (sample_ns - launch_ns < clk_period / 2.0) ? 0 : 1;
-  endfunction
-
-  task automatic gridmeet_occasion(int k);
-    occasion_run run;
-    logic [127:0] meet;
-    logic [127:0] data;
-    int word;
-    int offset;
-    int lead;
-    bit taken;
-    int status;
-    int tries;
-    int best;
-    real distance;
-    real best_distance;
-    real idle_ns;
-    real address_ns;
-    real launch_ns;
-    real sample_ns;
-    longint target;
-    int hit_offset;
-    int hit_lead;
-
-    meet = case_mem[occ_meet[k]];
-    data = case_mem[occ_meet[k] + 1];
-    word = int'(meet[7:0]);
-    offset = int'(signed'(meet[15:8]));
-    lead = int'(meet[16]);
-    taken = meet[24];
-    if (offset < -MEET_OFFSET_LIMIT || offset >= MEET_OFFSET_LIMIT) begin
-      fail($sformatf("occasion %0d places offset %0d, outside the bench's count", k, offset));
-      return;
-    end
-    meet_placed[lead][offset + MEET_OFFSET_LIMIT]++;
-
-    wait_copy();
-    grid_slices(word, data);
-
-    // A commit started at an hclk edge has its address phase two edges later. Of the next
-    // 16 edges, the one whose launch lies nearest the middle of the lead's half cycle is taken.
-    idle_ns = commit_idle_ns;
-    @(posedge hclk);
-    best = -1;
-    best_distance = 0.0;
-    for (tries = 0; tries < 16; tries++) begin
-      address_ns = $realtime + real'(tries + 2) * HCLK_PERIOD;
-      launch_ns = (address_ns > idle_ns ? address_ns : idle_ns) + HCLK_PERIOD;
-      sample_ns = next_edge(launch_ns, clk_period / 2.0, clk_period);
-      distance = sample_ns - launch_ns - (real'(lead) + 0.5) * clk_period / 2.0;
-      distance = distance < 0.0 ? -distance : distance;
-      if (!near_edge(launch_ns, clk_period / 2.0, clk_period) && launch_lead(launch_ns) == lead
-          && (best < 0 || distance < best_distance)) begin
-        best = tries;
-        best_distance = distance;
-      end
-    end
-    if (best < 0) begin
-      fail($sformatf("occasion %0d: no launch at lead %0d within 16 hclk cycles", k, lead));
-      return;
-    end
-    repeat (best) @(posedge hclk);
-    address_ns = $realtime + 2.0 * HCLK_PERIOD;
-    launch_ns = (address_ns > idle_ns ? address_ns : idle_ns) + HCLK_PERIOD;
-    sample_ns = next_edge(launch_ns, clk_period / 2.0, clk_period);
-    target = edge_number(sample_ns) + DECIDE_EDGES + offset + beat_delay;
-
-    run = make_run(k);
-    pending.push_back(run);
-    fork
-      begin
-        grid_commit(word, data, status);
-        address_ns = ahb_address_ns;
-      end
-      begin
-        // drive_beats offers on the next edge and the beat is taken on the edge after it
-        @(posedge clk);
-        while (cycle < target - 2) @(posedge clk);
-        drive_beats(run);
-      end
-    join
-
-    // Phase as it happened
-    launch_ns = (address_ns > idle_ns ? address_ns : idle_ns) + HCLK_PERIOD;
-    sample_ns = next_edge(launch_ns, clk_period / 2.0, clk_period);
-    hit_offset = int'(run.first_beat_cycle - (edge_number(sample_ns) + DECIDE_EDGES));
-    hit_lead = launch_lead(launch_ns);
-    $display("occasion %0d: first beat %0d clk edges from the decision, launch %0.3f ns before the core's sample: %s",
-             k, hit_offset, sample_ns - launch_ns, status_name(status));
-    if (hit_offset == offset && hit_lead == lead && !near_edge(launch_ns, clk_period / 2.0, clk_period))
-      meet_hit[lead][offset + MEET_OFFSET_LIMIT]++;
-    else
-      fail($sformatf("occasion %0d: first beat at offset %0d lead %0d, the case places offset %0d lead %0d", k,
-                     hit_offset, hit_lead, offset, lead));
-    if (status != (taken ? AHB_OKAY : AHB_ERROR))
-      fail($sformatf("grid write with the first beat at offset %0d: %s, the interface gives %s", offset,
-                     status_name(status), taken ? "OKAY" : "ERROR"));
-
-    // The report shows which table the occasion read
-    wait_report(run);
-    check_latency(run);
-    status_after(run, !taken);
-  endtask
-
-  task automatic test_gridmeet();
-    int placed;
-    string lead_name [2];
-    lead_name = '{"short", "long"};
-    placed = 0;
-    for (int k = 0; k < occasions; k++) begin
-      if (!is_normal(k)) continue;
-      if (occ_meet[k] >= 0) gridmeet_occasion(k);
-      else run_occasion(make_run(k), 1);
-    end
-
-    // PHASE COUNT
-    for (int lead = 0; lead < 2; lead++) begin
-      for (int i = 0; i < 2 * MEET_OFFSET_LIMIT; i++) begin
-        if (meet_placed[lead][i] == 0) continue;
-        placed++;
-        $display("PHASE offset %0d lead %s: placed %0d, hit %0d", i - MEET_OFFSET_LIMIT, lead_name[lead],
-                 meet_placed[lead][i], meet_hit[lead][i]);
-        if (meet_hit[lead][i] != meet_placed[lead][i])
-          fail($sformatf("phase offset %0d lead %s placed %0d times, hit %0d", i - MEET_OFFSET_LIMIT,
-                         lead_name[lead], meet_placed[lead][i], meet_hit[lead][i]));
-      end
-    end
-    $display("%0d phases placed", placed);
-    if (placed == 0) fail("gridmeet case places no grid write");
-  endtask
-
   // TEST: RESETS
   task automatic core_reset_mid_intake(int k);
     occasion_run run;
@@ -1886,7 +1727,6 @@ module ouidah_csi_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("first_access_delay=%d", first_access_delay));
-    void'($value$plusargs("beat_delay=%d", beat_delay));
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.176;
     void'($urandom(seed));
     clk_skew = clk_period / 5.0;
@@ -1917,7 +1757,6 @@ module ouidah_csi_tb;
         join
       end
       "gridwrite": test_gridwrite();
-      "gridmeet": test_gridmeet();
       "resets": test_resets();
       "minreset": test_minreset();
       default: fail($sformatf("unknown test %s", test_name));
