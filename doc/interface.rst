@@ -420,8 +420,9 @@ first stage of the fabric side's answer synchronizer.
 
 - Let t0 be the rising edge of ``hclk`` that samples the address phase. The
   request is launched at t0 + Thclk, and the core samples it at the first
-  rising edge of ``clk`` at least dr after the launch (c). The core's answer
-  leaves at c + 3 Tclk. With h the first rising edge of ``hclk`` at least da
+  rising edge of ``clk`` at least dr after the launch (c). The core decides
+  the write in the cycle that ends at c + 2 Tclk, and its answer leaves at
+  c + 3 Tclk. With h the first rising edge of ``hclk`` at least da
   after c + 3 Tclk, the write ends with OKAY at h + 3 Thclk when the core
   wrote the word, and with ERROR at h + 4 Thclk when it refused it. Counted
   from t0, that is (h - t0) / Thclk + 3 ``hclk`` cycles for OKAY and one
