@@ -29,12 +29,16 @@ def run():
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
     files = list(design["files"])
+    bench_files = list(bench["files"])
     for swap in args.swap:
         original, copy = swap.split("=", 1)
-        if original not in files:
-            print(f"FAIL: {original} is not a file of the design")
+        if original in files:
+            files[files.index(original)] = copy
+        elif original in bench_files:
+            bench_files[bench_files.index(original)] = copy
+        else:
+            print(f"FAIL: {original} is not a file of the design or its bench")
             return False
-        files[files.index(original)] = copy
 
     # BUILD
     include = [f"-I{folder}" for folder in (design.get("inc") or []) + (bench.get("inc") or [])]
@@ -44,7 +48,7 @@ def run():
     command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", bench["top"], "--Mdir", str(build / "obj"), "-o", "bench",
                "--timescale", bench.get("timescale") or "1ns/1ps",
-               *include, *defines, *files, *args.model, *bench["files"]]
+               *include, *defines, *files, *args.model, *bench_files]
     with open(build / "build.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode:
             print(f"FAIL: the bench does not build; see {build / 'build.log'}")

@@ -109,12 +109,21 @@ GRIDMEET_LOGS    = $(foreach period,$(GRIDMEET_PERIODS),$(1)/test=gridmeet$(2),p
 
 define gridmeet_bench
 $(PYTHON) scripts/run_bench.py --build $(1) --jobs $(BENCH_JOBS) $(addprefix --period ,$(GRIDMEET_PERIODS)) \
-	  $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS))
+	  $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS)) --swap tb/ouidah_csi_tb.sv=$(GRIDMEET_BENCH)
 endef
+
+# The locked bench stays as it is. The run's task, its case-format flag and
+# its phase count are a patch on a copy of it, which fails to apply if the
+# locked bench changes under it.
+GRIDMEET_BENCH := $(GRIDMEET_BUILD)/ouidah_csi_tb.sv
+
+$(GRIDMEET_BENCH): tb/ouidah_csi_tb.sv tests/gridmeet/ouidah_csi_tb.patch
+	mkdir -p $(@D)
+	patch --quiet --output=- tb/ouidah_csi_tb.sv tests/gridmeet/ouidah_csi_tb.patch > $@
 
 .PHONY: gridmeet gridmeet-bad
 
-gridmeet: $(CELL_MODELS) tests/cases/gridmeet.hex
+gridmeet: $(CELL_MODELS) $(GRIDMEET_BENCH) tests/cases/gridmeet.hex
 	$(call gridmeet_bench,$(GRIDMEET_BUILD)) --run '+test=gridmeet'
 	grep -E '^(test|PHASE|[0-9]+ phases|BENCH)' $(call GRIDMEET_LOGS,$(GRIDMEET_BUILD))
 
@@ -126,7 +135,7 @@ $(GRIDMEET_BUILD)/bad/ocsi_grid.sv: rtl/ocsi_grid.sv
 
 # The run must fail on that copy at offset 0 at both periods, and on the
 # RTL itself when every first beat comes one edge late, by the phase check.
-gridmeet-bad: $(CELL_MODELS) $(GRIDMEET_BUILD)/bad/ocsi_grid.sv
+gridmeet-bad: $(CELL_MODELS) $(GRIDMEET_BENCH) $(GRIDMEET_BUILD)/bad/ocsi_grid.sv
 	! $(call gridmeet_bench,$(GRIDMEET_BUILD)/bad) --run '+test=gridmeet +verilator+error+limit+100' \
 	  --swap rtl/ocsi_grid.sv=$(GRIDMEET_BUILD)/bad/ocsi_grid.sv
 	for log in $(call GRIDMEET_LOGS,$(GRIDMEET_BUILD)/bad,$(COMMA)verilatorerrorlimit100); do \
