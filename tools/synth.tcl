@@ -30,15 +30,10 @@ flow_source $platform/setRC.tcl
 # (DFFHQx4, DFFLQx4, the asynchronous DFFASRHQN) would block scan insertion,
 # and scan flops are swapped in during layout. No latch is wanted, and no clock
 # gate is inferred: the RTL instantiates its own ICGx4 cells.
-# The full adder FAx1 comes in one drive only, so layout repair cannot size
-# up the chains of it that products and sums are built from. At 1 GHz they
-# held the lanes' products 134 ps short after global routing, so sums and
-# products are built from gates that repair can size.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
     SDF*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
-    FAx1_ASAP7_75t_*
 }
 set_thread_count 4
 
@@ -58,6 +53,18 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
+
+# LAYOUT ALLOWANCES
+# The full adder FAx1 comes in one drive only, so layout repair cannot size
+# up the chains of it that products are built from. Chains that synthesis
+# took as met at 1 GHz ended up to 134 ps short after global routing, so its
+# delay is counted 40% longer here, and adders stay where sums have slack.
+set_timing_derate -late -cell_delay 1.4 [get_lib_cells */FAx1_ASAP7_75t_*]
+# The tree clocks each clock gate about 100 ps before its registers, and the
+# core branch gate about 250 ps before, so enables are built for that.
+set_clock_latency -100 [get_pins -hierarchical *_gate.u_cell/CLK]
+set_clock_latency -100 [get_pins -hierarchical *u_icg*.u_cell/CLK]
+set_clock_latency -250 [get_pins u_core_branch_gate.u_cell/CLK]
 
 synthesize -effort max -stages $out_dir/stages
 write_netlist $out_dir/ouidah_csi.v
