@@ -1,0 +1,225 @@
+recovery-02: power and area of the two-grade layout
+===================================================
+
+Release 1.2 closed 1 GHz with two settings that cover the whole block:
+synthesis without the full adder ``FAx1`` and a clock tree of LVT
+buffers. Both cost the 850 MHz grade, which had 181.6 ps to spare. The
+aims here were full-load standard-cell power at least 8% below release 1.2
+at each grade and at least 5% fewer routed cells, with 1 GHz kept closed.
+
+Each trial was built from the commit named in its row in a folder of its
+own, at four threads to global route (six from global route to GDS).
+Setup is the flow's own figure at global route after its repair unless a
+row says otherwise, and the failing endpoints are those of a timing report
+of the saved global-route database with global-routing parasitics. Cells
+are counted without taps, fill and SRAMs (``scripts/cell_kinds.py``).
+
+Where the cells and the power are
+---------------------------------
+
+Speed-01 left three netlists of the release 1.1 RTL: s_max (top effort,
+``FAx1`` allowed, RVT tree), s_nofa (``FAx1`` barred, RVT tree) and
+release-06 (``FAx1`` barred, LVT tree). s_max and s_nofa were taken from
+their global-route databases to GDS with the release 1.2 routing stages,
+and the sign-off power check was run on each at 1 GHz on the full-load
+workload. s_max misses 1 GHz, so its power is that of a layout that does
+not close.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s_max
+     - s_nofa
+     - release-06
+   * - cells at synthesis
+     - 61,567
+     - 68,838
+     - 68,831
+   * - of them ``FAx1``
+     - 4,489
+     - 0
+     - 0
+   * - cells at global route
+     - 70,109
+     - 77,789
+     - 77,374
+   * - clock power, 1 GHz full load (mW)
+     - 2.857
+     - 2.960
+     - 3.217
+   * - register power (mW)
+     - 4.802
+     - 4.816
+     - 4.803
+   * - logic power (mW)
+     - 8.225
+     - 9.771
+     - 9.761
+   * - standard cells in all (mW)
+     - 15.884
+     - 17.547
+     - 17.781
+
+The synthesized cells by unit, with the ``FAx1`` cells among them, are
+counted by the registers whose input cones they lie in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - s_max
+     - s_nofa
+     - Worst setup at global route, s_max / s_nofa / release-06 (ps)
+   * - lanes
+     - 14,930 (3,117 ``FAx1``)
+     - 20,032
+     - -134.1 / +2.3 / -3.8
+   * - angle unit
+     - 6,456 (365)
+     - 7,158
+     - -109.4 / +2.5 / -4.9
+   * - quantizer
+     - 5,737 (409)
+     - 6,393
+     - -81.4 / +3.7 / -4.9
+   * - covariance banks
+     - 5,183 (506)
+     - 5,911
+     - -9.7 / +6.0 / +4.1
+   * - beam selection
+     - 3,389 (68)
+     - 3,538
+     - -19.2 / +4.9 / +24.0
+   * - register file
+     - 12,657
+     - 12,665
+     - +8.3 / +4.2 / -6.5
+   * - intake
+     - 2,674
+     - 2,620
+     - -130.7 / -4.9 / -14.1
+   * - grid table
+     - 479 (1)
+     - 484
+     - -42.1 / -4.0 / -19.5
+   * - eigen engine
+     - 3,763 (14)
+     - 3,789
+     - +29.4 / +82.8 / +112.4
+
+Barring ``FAx1`` cost 7,271 cells and 1.55 mW of logic power at 1 GHz, and
+5,102 of those cells sit in the lanes. The LVT tree drew 0.26 mW more than
+the RVT tree on the same netlist. Registers draw the same in all three.
+The logic is where the power went, so synthesis was the first lever.
+
+Synthesis of the sums
+---------------------
+
+Synthesis at 1 GHz took the s_max netlist as met with 1 ps to spare; at
+global route the lanes' products missed by 134 ps. The ``FAx1`` chains
+were the part of the estimate that layout did not bear out, because the
+cell comes in one weak drive and its wires grow in placement. The
+estimate-stream input paths into the intake's clock gates were the second
+part: the tree clocks each gate 100 to 160 ps before its registers, and
+synthesis times a gate's enable as if it were clocked with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from release 1.2's synthesis
+     - Cells at synthesis (``FAx1``)
+     - WNS at global route (ps)
+     - Failing endpoints
+   * - s1
+     - ``FAx1`` allowed; path margins of 150 ps on the lanes' products,
+       120 ps on the angle product, 90 ps on the quantizer product
+     - 62,985 (4,401)
+     - -50.8
+     - 106
+   * - s2
+     - s1 with margins of 220, 170 and 130 ps
+     - 64,078 (4,128)
+     - -96.7
+     - not listed
+   * - s3
+     - s1 with margins of 180, 140 and 120 ps and 60 ps on the intake and
+       grid enables
+     - 62,944 (4,342)
+     - -101.4
+     - 384
+   * - s4
+     - ``FAx1`` allowed, its delay counted 1.4 times in synthesis
+     - 62,125 (4,204)
+     - -70.1
+     - 365
+   * - s5
+     - ``FAx1`` counted 1.7 times
+     - 64,627 (3,565)
+     - -53.1
+     - 196
+   * - s6
+     - s4, with each clock gate's clock given to synthesis 100 ps early
+       and the core branch gate's 250 ps early
+     - 61,383 (4,298)
+     - -47.9
+     - 148
+   * - s7
+     - s6 with ``FAx1`` counted 1.7 times
+     - 63,372 (3,718)
+     - -66.0
+     - 273
+
+The path margins gave no steady gain: each run moved every unit's paths,
+also those without a margin, by up to 60 ps, and the larger margins ended
+worse. Counting ``FAx1`` 1.4 times longer left the adders where sums had
+time and took them off the late products; with the gates' early clock
+given as well (s6), every unit but the intake came within 12.5 ps at
+global route. The 16 intake slot gates still missed by 49 ps, each on
+``est_prb`` to the gate's enable: the port budget counts from the
+registers' mean arrival (389 ps), the gate is clocked at 236 ps, and the
+RVT gate's enable setup takes 72 ps at SS.
+
+Layout of the s6 synthesis
+--------------------------
+
+The later trials carry s6's synthesis and the hold changes of hold-01 (the
+scan stitch inside a clock group and the repair after global routing),
+from the commit that merged them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Cells at synthesis
+     - WNS at global route (ps)
+     - Failing endpoints
+     - Cells at global route
+   * - i1
+     - s6's synthesis settings in ``tools/synth.tcl``, the idle lane of beam
+       selection fixed, hold-01's flow
+     - 61,844
+     - -48.0
+     - 20 (16 slot gates, -48.0)
+     - 69,402
+   * - i2
+     - i1's placement, the 23 clock gates whose enables come from input
+       ports swapped to their SLVT twin
+     - 61,844
+     - -48.0
+     - 20
+     - 
+   * - i3
+     - i2 with those gates kept from the repairs
+     - 61,844
+     - -4.0
+     - 6
+     - 
+
+The repair after the tree sizes every cell for slack and area, and it took
+all 23 gates back to RVT in i2, which therefore ended as i1. Kept from the
+repairs (i3), the SLVT gates took the intake from -48 to met; the six
+ends left sit in the register file's read registers (-4.0 ps) and the
+angle unit (-0.7 ps), within what detailed routing gives back.
