@@ -536,3 +536,103 @@ faults below.
      - Corrected.
      - n/a
      - done
+
+Release 1.3 review
+------------------
+
+Release 1.3 changed synthesis, the scan order, the repair after global
+routing and the threshold of the clock gates that ports enable, and one
+line of beam selection's RTL. It was reviewed from the requirements, the
+plan and the change alone. The review worked the branch gate's first cycle
+of an occasion and its last cycle before IDLE, a reset in mid-occasion at
+both lanes counts, scan shift through the moved flops and the SLVT gates,
+hold and the clock-gating hold check at FF across those gates, the SRAM
+clock pins' early clocking, and the gating check with the branch gate held
+open. It found that beam selection's ports keep every value and cycle: 12
+bench runs of the release 1.2 and the release 1.3 RTL at three and four
+lanes gave equal traces of the outputs and the core's ungated registers.
+The SLVT gates' enable hold at FF is 7 ps tighter than the RVT gates', and
+those gates are clocked about 53 ps before the registers' mean at FF, so
+inputs with a least delay of 0 keep their hold. The scan order change keeps
+every chain's end off a synchronizer's first stage, since the end swap and
+the lockup latches come after it. It found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-40
+     - Synthesis gave each clock gate's clock pin a latency of -100 ps and
+       the branch gate's -250 ps, to build enables for the gates' early
+       clock. gatesyn carries such a latency to every register and SRAM
+       behind the gate and ends its estimate of the tree, so a path from a
+       register behind the branch gate alone (``u_angle.group[4]``) to one
+       behind a unit gate (``u_angle.z[17]``) got 150 ps more than the
+       period, and enables launched behind a unit gate got no less.
+     - high
+     - Setup path margins on the gates' enable pins only (100 ps on the
+       unit gates, 275 ps on the branch gate, 175 ps on the gates that
+       ports enable in the same cycle) were trialled. They left the 16
+       intake slot gates 17.5 ps short at global routing, where release
+       1.3's synthesis met, so release 1.3 keeps its netlist, which the
+       layout and sign-off time in full, and the margins wait for a layout
+       that closes with them.
+     - trials i3, i6 and i7 (runs/recovery-02.rst), run release-07
+     - open
+   * - DR-41
+     - ``make gating-check`` names two product-stream registers that exist
+       only at three lanes, so it cannot run at four lanes, and its runner
+       has no lanes option: the check with the branch gate held open
+       covers the three-lane build only.
+     - low
+     - None in release 1.3, which is built at three lanes.
+     - gating-check at three lanes
+     - open
+   * - DR-42
+     - The comment on the global-route hold margin said that 12 ps keeps
+       the flow's 10 ps margin after the losses of later steps, up to
+       3.7 ps; an end padded to 12 ps can end at 8.3 ps.
+     - low
+     - None to the figure: an end padded to 12 ps keeps over 8 ps, and
+       sign-off's own margin is 0. The comment is to be corrected with the
+       next change of the flow.
+     - hold-01 trial c1, run release-07 (+8.3 ps hold at FF)
+     - listed
+   * - DR-43
+     - The scan inputs' 40 ps hold margin at global routing rests on one
+       layout; in release-03 ``scan_in[6]`` lost 46 ps between global
+       routing and sign-off, which would end about 6 ps short under 40.
+     - medium
+     - Kept at 40 ps: release-03's loss came from a wire load that the
+       estimate took at twice the extracted value, and runs c1 and
+       release-07 pass sign-off hold at the scan inputs. Each release's
+       sign-off hold check covers the scan inputs.
+     - sign-off slack check of each run
+     - listed
+   * - DR-44
+     - Beam selection read ``beam_power`` at lane 3 of 3 in every cycle
+       without a comparison (synthesis warning SV-276). No output used it,
+       but a simulation gave x there and a netlist any value.
+     - medium
+     - The idle compare lane is 0. The assertion beside the read now
+       holds in every cycle. SV-276 still names the read, for count values
+       4 to 7 that the counter never takes.
+     - bench runs (assertion ``a_compare_lane_range``),
+       ``make range-asserts-bad``
+     - done
+   * - DR-45
+     - The locked run ``gridwrite`` passes on a grid table without the
+       refusal of a write that meets a first beat: its sweep never places
+       a beat in the decision cycle, and it writes the table's own data.
+     - medium
+     - Run ``gridmeet`` places a first beat at offsets -3 to +2 clk edges
+       from the write's decision at two clock phases, at both grades'
+       periods, with data that changes the report.
+     - ``make gridmeet``, ``make gridmeet-bad`` (in ``make test``)
+     - done

@@ -162,16 +162,18 @@ gate a second ``BUFx24`` drives the tree of the units' gates, and each gate
 stands among its own registers, 4.5 um from their centre on average and 48.6
 um at most (release-06). Every buffer that the tree builder puts in is LVT,
 from ``BUFx8`` to ``BUFx24``. The 299 clock gates (``ICGx4``) and the seven
-SRAM clock buffers that the flow adds afterwards are RVT.
+SRAM clock buffers that the flow adds afterwards are RVT, but for the 23
+gates whose enables come from input ports in the same cycle, which take the
+SLVT twin after placement (``flow/place_repair.tcl``).
 
-Of the 1,486 clock buffers of release-06, 134 drive a single load, against
-192 of 1,580 in release-05 (counted on the final netlists: the
+Of the 1,443 clock buffers of release-07, 76 drive a single load, against
+134 of 1,486 in release-06 and 192 of 1,580 in release-05 (counted on the final netlists: the
 ``clkbuf_*`` instances and the loads on their output nets). These are the
 delays with which the tree builder balances the nearer branches against the
 farther ones.
 
 The figures below are from the clock report of the final database with
-extracted parasitics (``make final``, run release-06). They hold for both
+extracted parasitics (``make final``, run release-07). They hold for both
 grades, since the layout is the same. Times are means over the rising-edge
 registers unless a range is given.
 
@@ -186,28 +188,38 @@ registers unless a range is given.
      - At the gate outputs (ps)
    * - ``clk``
      - SS
-     - 314.4 to 350.2, mean 334.3
-     - 35.9
-     - 243.3
-     - 276.8
+     - 344.7 to 388.0, mean 364.3
+     - 43.4
+     - 270.8
+     - 303.2
    * - ``clk``
      - FF
-     - 185.7 to 206.7, mean 196.7
-     - 21.1
-     - 143.8
-     - 161.2
+     - 209.2 to 237.8, mean 221.1
+     - 28.5
+     - 166.4
+     - 183.3
    * - ``hclk``
      - SS
-     - 224.4 to 236.8, mean 228.1
-     - 12.4
-     - 164.3
-     - 198.2
+     - 209.7 to 218.2, mean 213.1
+     - 8.5
+     - 152.9
+     - 186.7
    * - ``hclk``
      - FF
-     - 139.4 to 151.4, mean 143.4
-     - 12.0
-     - 107.0
-     - 124.4
+     - 127.8 to 141.2, mean 132.5
+     - 13.4
+     - 99.5
+     - 116.7
+
+Release 1.3's tree is deeper than release 1.2's: its mean insertion at SS
+is 364.3 ps against 334.3 ps (release-06), with one level more above most
+gates, and its gates stand 11.3 um from the centre of their registers on
+average against 4.5 um. The tree builder made both trees from the same
+settings; the placement of release 1.3's netlist and scan order differs.
+A planned trunk from the core's centre was trialled on release-06's
+placement and not taken (runs/recovery-02.rst, Clock tree), so the aims of
+a mean insertion of at most 270 ps and fewer than nine cells from the port
+to any register stay open.
 
 The mean insertion of ``clk`` at SS fell from 376.4 ps in release 1.1
 (release-05) to 334.3 ps, because the tree is now built of LVT buffers
@@ -256,6 +268,11 @@ behind no gate of their own.
      - 101
    * - others
      - 635
+
+The table gives release-06. In release-07 the commonest are 8 above the
+gate and 2 below (5,851 registers), 7 and 2 (4,426), 8 and 1 (3,521) and 5
+and 3 (1,536); the deepest are 10 above and none below (25) and ungated at
+11 levels (48).
 
 The levels above the gates are not stable from run to run. Run scan-01,
 whose chains differed from scan-02 in one flop's place, reached the gates of
@@ -420,7 +437,10 @@ margin leaves. The chains are therefore ordered by clock gate:
 - A hop's wire loads the output of the flop that it leaves. A flop whose
   output starts a path with less than 100 ps of setup slack before the
   stitch is given a near successor, and if its hop is still over 5 um it
-  goes in front of its nearest flop of the same clock.
+  goes in front of its nearest flop of the same clock group. Moved next to
+  a flop of another gate, as before release 1.3, it left a hop across two
+  branches of the tree on both sides; keeping it in its group took the
+  hops between groups from 759 to 400 (runs/hold-01.rst).
 
 After the tree 86% of the 16,989 hops share a leaf buffer and 97% share a
 gate (scan-02). Where a chain's part of a domain would hold only first
@@ -431,7 +451,12 @@ cells ``HB1xp67`` to ``HB4xp67``, which give about twice the delay of a
 buffer of the same area at FF. The platform bars them with the other
 fractional-drive cells to ease congestion, and detailed routing of scan-02
 ended with no violations with 613 of them placed. The repair after global
-routing takes the platform's list again and uses buffers.
+routing runs in ``flow/port_repair.tcl`` in place of the flow's own:
+setup first, then hold only at ends under 12 ps at FF with the delay cells
+allowed, since the flow's repair kept padding ends that already met the
+margin. Scan inputs keep 40 ps of hold at global routing, which leaves
+them 42.6 to 77.3 ps at sign-off (runs/hold-01.rst). Release 1.3 has 441
+hold cells in the routed layout against 1,225 in release 1.2.
 
 .. list-table::
    :header-rows: 1

@@ -772,16 +772,32 @@ functional constraints (``constraints/ouidah_csi_1ghz_func.sdc``), and the
 changes that took the released RTL from 131 ps short of 1 GHz after global
 routing (trial g1) to a final layout that meets it (run release-06) are:
 
-- Synthesis at its top effort, with the kit's full adder ``FAx1`` barred.
-  It has one drive only, so repair could not size up the chains of it that
-  the lanes' products were built from (134 ps short at global routing,
-  trial s_max). Synthesis now gives 68,838 cells against 60,997.
+- Synthesis at its top effort. The kit's full adder ``FAx1`` has one drive
+  only, so repair cannot size up the chains of it that the lanes' products
+  are built from (134 ps short at global routing, trial s_max). Release
+  1.2 barred it, which cost 7,271 cells and 1.55 mW of logic power at
+  1 GHz. Release 1.3 allows it again with its delay counted 1.4 times in
+  synthesis, so that adders stay where sums have time and leave the late
+  products. Synthesis also gives each clock gate's clock pin a latency of
+  -100 ps and the core branch gate's -250 ps. These were meant to build the
+  enables for the gates' early clock, but synthesis carries such a latency
+  to the registers behind the gate as well (design review DR-40), so they
+  offset whole groups of paths in its estimate; the layout and sign-off do
+  not see them. Synthesis gives 61,844 cells (runs/recovery-02.rst).
 - A clock tree of LVT buffers from a ``BUFx24`` root (:doc:`floorplan`,
   Clock tree). Its mean insertion at SS fell from 376 ps (release-05) to
-  334 ps (release-06), and so did the derated share of each path's clock that its
-  two ends do not share.
+  334 ps (release-06), and so did the derated share of each path's clock
+  that its two ends do not share. An RVT tree missed by 48 to 53 ps at
+  global routing on release 1.3's placement (trials i4 and i5).
+- The 23 clock gates whose enables come from input ports in the same cycle
+  take the SLVT twin of the gate after placement. The tree clocks a gate
+  about 150 ps before the registers from whose mean the port budgets
+  count, and the SLVT gate's enable setup is about 25 ps shorter. The 16
+  intake slot gates went from 48 ps short at global routing to met.
 
-The RTL is that of release 1.1: no register moved and no cycle was added.
+The RTL is that of release 1.1 but for the idle lane of beam selection's
+power compare, which is now 0 so that the read stays inside the array
+(synthesis warning SV-276): no register moved and no cycle was added.
 
 Configuration copy
 ------------------

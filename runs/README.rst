@@ -260,6 +260,38 @@ area without taps.
      - 77,374
      - 13,364
 
+   * - c1 (hold-01)
+     - 834ffae with the hold branch's flow
+     - release-06's synthesis to GDS; sign-off slack, electrical, clocks, crossings, sdc at both levels
+     - +187.5 (850 MHz), +11.5 (1 GHz)
+     - 0
+     - +10.1
+     - n/a
+     - 0
+     - 76,083
+     - n/a
+   * - i3 (recovery-02)
+     - 88fc59b with 9cae7bd's synthesis and gate swap
+     - GDS; sign-off slack, electrical and the full-load power check at both grades
+     - +11.6 (1 GHz)
+     - 0
+     - +8.8
+     - n/a
+     - n/a
+     - 69,295
+     - n/a
+   * - release-07
+     - 7f9e110
+     - clean clone to GDS, views, sign-off slack check at 1 GHz, recording runs at both levels
+     - +1.8 (flow), +11.1 (1 GHz sign-off)
+     - 0
+     - +8.3
+     - n/a
+     - n/a
+     - 69,298
+     - n/a
+
+
 Records
 -------
 
@@ -284,3 +316,5 @@ Records
    release-1.1
    speed-01
    release-1.2
+   hold-01
+   recovery-02

@@ -210,16 +210,168 @@ from the commit that merged them.
      - 61,844
      - -48.0
      - 20
-     - 
+     - not counted
    * - i3
      - i2 with those gates kept from the repairs
      - 61,844
      - -4.0
      - 6
-     - 
+     - not counted (69,295 routed)
 
 The repair after the tree sizes every cell for slack and area, and it took
 all 23 gates back to RVT in i2, which therefore ended as i1. Kept from the
 repairs (i3), the SLVT gates took the intake from -48 to met; the six
 ends left sit in the register file's read registers (-4.0 ps) and the
 angle unit (-0.7 ps), within what detailed routing gives back.
+
+i3 went on to GDS. Sign-off's slack check at 1 GHz gave +11.6 ps of setup at
+SS (``u_angle.group[0]`` to ``u_angle.x[26]``) and +8.8 ps of hold at FF,
+and the power check on the full-load workload gave 13.250 mW of
+standard-cell power at 850 MHz and 15.537 mW at 1 GHz (clock 2.726,
+registers 4.775, logic 8.036 mW), against 15.161 and 17.781 mW in release
+1.2.
+
+Threshold of the clock buffers
+------------------------------
+
+i4 and i5 took i3's placement through the tree and global routing with RVT
+clock buffers: the platform's default list (i4) and ``BUFx8`` to ``BUFx24``
+RVT from a ``BUFx24`` root (i5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - WNS at global route (ps)
+     - Worst ends
+   * - i3
+     - LVT, ``BUFx24`` root
+     - -4.0
+     - register file read registers
+   * - i4
+     - RVT, platform list
+     - -53.3
+     - the 16 slot gates, the fabric reset synchronizer
+   * - i5
+     - RVT, ``BUFx24`` root
+     - -48.2
+     - ``u_ahb.phase``, the slot gates at -11.4
+
+An RVT tree clocks the gates later against the port budgets' reference
+and slows the fabric side's short tree, so the LVT tree stays. Its clock
+power on i3's layout was 2.726 mW at 1 GHz, below release-06's 3.217 mW,
+because the tree has fewer buffers (1,417 against 1,493 at global route).
+
+Clock tree
+----------
+
+A planned trunk was trialled from release-06's placement, at four threads
+to global route: the root buffer at the pin, the branch gate and a
+``BUFx24`` at the core's centre, the unit gates moved to the centre of
+their registers, and the tree builder run twice, below the gates and then
+from the two taps. Clock power is the clock report's estimate at SS with
+every gate open, for comparing trials only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Mean insertion / spread at SS after the tree (ps)
+     - Spread at global route (ps)
+     - WNS at global route (ps)
+     - Hold buffers
+     - Clock power estimate (mW)
+   * - t00
+     - release-06's settings again
+     - 341.5 / 35.6
+     - 46.5
+     - -17.4
+     - 1,134
+     - 5.64
+   * - t03
+     - trunk, tree builder free to pick the threshold (SLVT for 2,094 of
+       2,216 buffers)
+     - 303.3 / 43.2
+     - 78.5
+     - 0
+     - 1,041
+     - about 9.4
+   * - t04
+     - tree builder held to LVT, SLVT trunk
+     - 313.9 / 50.9
+     - 81.5
+     - 0
+     - 1,081
+     - 7.44
+   * - t05
+     - t04 with RVT leaves
+     - 322.1 / 63.4
+     - 99.6
+     - 0
+     - 1,370
+     - 6.72
+   * - t06
+     - t04 without the timing estimate between the two runs of the tree
+       builder
+     - 314.6 / 66.7
+     - 105.7
+     - -20.0
+     - 1,283
+     - 7.24
+
+The trunk took 20 to 40 ps off the insertion and met setup at global
+route, but the tree builder then used about 2,200 buffers against 1,486,
+its spread at global route rose to 78 to 106 ps (mostly in the register
+file's gate trees), registers were 9 to 13 cells from the port, and t04
+left hold at -10 ps at global route. Fixed levels below the taps made
+insertion worse (349 and 368 ps). By level, an SLVT trunk came 8 to 13 ps
+earlier for under 0.2 mW, SLVT leaves 27 to 40 ps earlier for about 2 mW
+more, and RVT leaves broke the balance. No trunk trial beat the tree
+builder's own tree on clock power or skew, so release 1.3 keeps it; the
+trunk stays open.
+
+Synthesis allowances after the design review
+--------------------------------------------
+
+The design review found that the clock-pin latencies of s6 move the
+registers behind each gate in synthesis' estimate (DR-40). i6 and i7
+replace them with setup path margins on the enable pins, from the commit of
+i3, through global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Margins on the enable pins
+     - Cells at synthesis
+     - WNS at global route (ps)
+     - Failing endpoints
+     - Cells at global route
+   * - i6
+     - 100 ps unit gates, 275 ps branch gate
+     - 62,563
+     - -21.5
+     - 18 (15 slot gates)
+     - 69,191
+   * - i7
+     - i6 and 175 ps on the gates that ports enable
+     - 62,214
+     - -17.5
+     - 16 (the slot gates)
+     - 68,836
+
+Neither reached i3's -4.0 ps at global route, so release 1.3 keeps i3's
+synthesis settings and the margins are not taken.
+
+Release build
+-------------
+
+Run release-07 is a clean clone of commit 7f9e110, built at eight threads:
+61,837 cells at synthesis, 69,298 routed without taps, fill and SRAMs
+(77,374 in release 1.2), of them 306 hold cells and 1,443 clock buffers.
+The flow's final report gives +1.8 ps of setup; sign-off's slack check at
+1 GHz gave +11.1 ps of setup at SS and +8.3 ps of hold at FF. The SLVT
+share is 17.4%. Its recording runs passed at both levels
+(runs/release-1.3.rst).

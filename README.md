@@ -21,39 +21,59 @@ covers the two grades), the interface
 
 ## Status
 
-**Signed off: SIGNOFF PASS at both levels.** Release 1.2 is commit
-608a0b8. Its build, run release-06, is a clean clone of 5c7d4f9 with an
-empty build folder, fast-forwarded to 608a0b8 without rebuilding anything.
-The commits between them add the sign-off record, documents, run records
-and two make targets that build nothing, and the commits after 608a0b8 add
-only documents and run records. At each level
-the build passed the recording run (`make signoff-record`), the whole
-sign-off run that compares the record (`make signoff`) and the release run
-(`signoff run signoff/NAME.toml --release`); see
-[runs/release-1.2.rst](runs/release-1.2.rst). Unless a row says otherwise,
-every figure below comes from that build and its sign-off runs. Release 1.1
-is commit 7fbd61a (run release-05) and release 1.0 commit 1d663b2 (run
-release-04); each builds from its own commit.
+**Signed off: release 1.2 (commit 608a0b8, run release-06), SIGNOFF PASS at
+both levels.** Release 1.1 is commit 7fbd61a (run release-05) and release
+1.0 commit 1d663b2 (run release-04); each builds from its own commit.
 
-Release 1.2 adds the 1 GHz grade on release 1.1's outline, pins and RTL.
-Since 1.1:
+**Release 1.3 in progress: commit 7f9e110, run release-07.** Its build is a
+clean clone of 7f9e110 with an empty build folder, at eight threads. Both
+levels gave SIGNOFF PASS in the recording runs (`make signoff-record`,
+29 passed each); the whole run that compares the record (`make signoff`)
+is recorded in [runs/release-1.3.rst](runs/release-1.3.rst), and the
+release runs (`signoff run signoff/NAME.toml --release`) have not been run,
+so release 1.2 stays the released version. The commits after 7f9e110 add
+only documents and run records. The release 1.3 figures below come from
+release-07's recording runs unless a row says otherwise.
 
-- A second sign-off level, `ouidah_csi_1ghz`, with its locked limits, its
-  functional constraints and a design description that gives the bench the
-  1 GHz period. Both levels hold the die, core and pins to release 1.1's
-  final layout with the sign-off frozen check.
-- The layout is closed at 1 GHz: synthesis at top effort with the full
-  adder `FAx1` barred, since layout repair cannot size it, and a clock tree
-  of LVT buffers (runs/speed-01.rst). The RTL is unchanged (commit 4382986).
-- Scan shift no longer checks hold between the two clocks at a scan flop's
-  D pin, which shift never stores (proof beside the exception); that took
-  out 304 hold cells. Capture clocking is a stated requirement on the test
-  program (doc/integration.rst, design review DR-31).
-- The reset lengths and grid-write lengths are derived for both grades with
-  the crossing bounds (doc/interface.rst); the 850 MHz grid-write length of
-  release 1.1 was one cycle short at SS.
-- A review of the timing plan (DR-31 to DR-39) and the five mutant
-  survivors, each worked from the RTL (doc/design_review.rst).
+Since 1.2, on the same outline, pins and frozen check:
+
+- Synthesis allows the full adder `FAx1` again with its delay counted 1.4
+  times, so adders stay where sums have time: 61,837 cells against 68,831
+  (runs/recovery-02.rst).
+- The 23 clock gates that input ports enable in the same cycle take the
+  SLVT twin, whose enable setup is about 25 ps shorter.
+- The scan stitch keeps a late flop inside its clock group, and the hold
+  repair after global routing pads only ends under 12 ps: 306 hold cells
+  against 1,225 (runs/hold-01.rst).
+- Beam selection's idle compare lane is 0, so that the power read stays
+  inside its array (synthesis warning SV-276); every read that the warning
+  names has its reason and an assertion beside it, which every bench run
+  checks.
+- Run `gridmeet` places an occasion's first beat against a grid write's
+  decision in 12 phases at both grades' periods (`make gridmeet`, in
+  `make test`).
+- Design review of the changes: DR-40 to DR-45 (doc/design_review.rst).
+
+| Target | Limit, 850 MHz / 1 GHz | Release 1.2, 850 MHz | Release 1.2, 1 GHz | Release 1.3 candidate, 850 MHz | Release 1.3 candidate, 1 GHz |
+|---|---|---|---|---|---|
+| core clock `clk`, setup at SS, func | 1.176 ns / 1.000 ns | +181.6 ps | +5.6 ps | +187.1 ps | +11.1 ps |
+| `clk` hold at FF, func and shift | met | +9.0 ps | +9.0 ps | +8.3 ps | +8.3 ps |
+| full-load standard-cell power at TT | aim: 8% below release 1.2 | 15.161 mW | 17.781 mW | 13.263 mW (-12.5%) | 15.552 mW (-12.5%) |
+| clock power at full load | | 2.753 mW | 3.217 mW | 2.344 mW | 2.740 mW |
+| routed cells without taps and fill | aim: at most 73,505 | 77,374 | same | 69,298 (-10.4%) | same |
+| hold cells | | 1,225 | same | 306 | same |
+| clock mean insertion / skew at SS | aim: at most 270 ps | 334.3 / 35.3 ps | same | 364.3 / 42.0 ps | same |
+| SLVT share | at most 25% | 14.2% | same | 17.4% | same |
+| static IR drop | 2% per rail | 0.38% | 0.44% | 0.26% | 0.31% |
+| latency, full load | at most 85,000 cycles | 74,490 | 74,490 | 74,490 | 74,490 |
+
+The sign-off `rtl` check passes at both levels with a note: 719 of its
+50,911 compare points (the lanes' product bits, from
+`g_lane[0].u_lane.imag_high[10]` on) rest on 20,000 random cycles and are
+not proved (718 of 50,910 in release 1.2). `make equiv` proves the placed
+netlist equal to the RTL by the project's own job.
+
+The table below gives release 1.2 against release 1.1 in full.
 
 | Target | Limit, 850 MHz / 1 GHz | Release 1.1, 850 MHz (release-05) | Release 1.2, 850 MHz | Release 1.2, 1 GHz |
 |---|---|---|---|---|
@@ -86,58 +106,54 @@ figures at both grades:
 | full-load standard-cell power, at least 5% below release 1.0 | 13.074 mW | 13.243 mW | 15.161 mW | 17.781 mW |
 | routed cells without taps and fill, at least 10% fewer than release 1.0 | 69,267 | 68,966 | 77,374 | 77,374 |
 
+The release 1.3 candidate gives 13.263 mW at 850 MHz and 69,298 cells, so
+neither aim of release 1.1 is met there either.
+
 The outline is frozen at a die of 247.968 x 154.980 um and a core of
 243.648 x 150.660 um (lanes-01), and both levels' frozen check holds it and
-every pin to release 1.1's final layout. The RTL is frozen at 4382986. A run
-of `.ci/run` with an empty HOME on a clean clone of 5c7d4f9 passed in
-31 min 36 s, beside the recording run of release-06.
+every pin to release 1.1's final layout. The RTL is that of commit 4382986
+but for beam selection's idle compare lane (commit 5ec8e3f).
 
 ## Open
 
-- Full-load standard-cell power rose with the 1 GHz netlist: 15.161 mW at
-  850 MHz against 13.243 mW in release 1.1. Synthesis without `FAx1` builds
-  sums from more cells (68,831 at synthesis against 61,131), the LVT tree
-  draws more clock power (2.75 against 2.36 mW at full load) and the SLVT
-  share rose to 14.2%. The aim of 5% below release 1.0 is further off.
-- Routed cells: 77,374 against 68,966, for the same reason; the aim of 10%
-  fewer than release 1.0 is further off.
-- Setup at 1 GHz keeps 5.6 ps at SS (`u_angle.group[4]` to
-  `u_angle.z[14]`, three CORDIC iterations in one cycle). An RTL
-  restructuring of the estimate-stream input paths was trialled and left
-  out (runs/speed-01.rst).
+- Release 1.3's release runs (`--release`) have not been run; release 1.2
+  is the released version until they pass.
+- The clock tree of release 1.3 is the tree builder's, deeper than release
+  1.2's: mean insertion at SS 364.3 ps against the aim of 270 ps, up to 11
+  cells from the port to a register against the aim of fewer than nine,
+  and 76 single-load buffers. A planned trunk from the core's centre was
+  trialled (runs/recovery-02.rst, Clock tree): it took 20 to 40 ps off the
+  insertion but used about 2,200 buffers and doubled the skew, so it was
+  not taken. The levels above the gates still vary between layouts.
+- Synthesis gives the clock gates' clock pins latencies that it carries to
+  their registers (design review DR-40). Path margins on the enable pins in
+  their place left 17.5 ps to recover at global routing and were not taken.
+- Setup at 1 GHz keeps 11.1 ps at SS and hold 8.3 ps at FF.
 - Scan capture is not signed off: with both clocks pulsed together, the
   paths between them have no hold check in any mode. The test program must
   pulse one clock per capture cycle or mask the crossing registers
   (design review DR-31).
 - At 850 MHz and SS a slice-3 grid write can take one `hclk` cycle more than
-  the bench's 6 (7 for ERROR), because the release's crossing delays
-  (0.41 ns together) exceed the 0.296 ns margin; at 1 GHz the lengths are
-  exact (doc/interface.rst).
-- No bench run decides a grid write in the cycle of an occasion's first
-  beat, so the grid table's refusal in that cycle is covered by the
-  equivalence checks only.
-- Mutants: five survivors in the two draws (two over all modules, three in
-  the control draw). Each is worked from the RTL in the design review and
-  cannot change a port for a configuration within the plan's ranges, so no
-  test was written for them.
-- No threshold-voltage recovery stage was added.
-- The narrowest margin is hold at FF: +9.0 ps, which the flow repairs to a
-  10 ps margin.
+  the bench's 6 (7 for ERROR), because the crossing delays exceed the
+  margin; at 1 GHz the lengths are exact (doc/interface.rst).
+- The locked run `gridwrite` does not decide a write in the cycle of a
+  first beat; run `gridmeet`, outside the locked set, does (DR-45).
+- `make gating-check` runs at three lanes only (DR-41).
+- Mutants: five survivors in the two draws of release 1.2's RTL, each worked
+  from the RTL in the design review; the mutant draw of release 1.3's RTL
+  is part of its sign-off runs.
 - The placed count is well above the estimate of 50,000 (see the plan's
   Size section); the design was not cut to reach it.
 - The 1 GHz limits count 4.7 mW for each active SRAM, where 4 mW scaled to
-  1 GHz is 4.706 mW; the drop is 0.44% against 2%, so this changes no
-  verdict (DR-38).
+  1 GHz is 4.706 mW; this changes no verdict (DR-38).
 - The timing models' output arcs are corrected by one amount per corner,
   measured with a `BUFx4` on each clock pin; input-pin checks and clock-tree
   arcs of the models are not compared with the netlist (integration notes).
-  The models serve both grades; the views are read back with each grade's
-  constraints.
+  The hand-off views and integration notes give release 1.2's layout; those
+  of release 1.3 are built (`make views`) but not yet read back.
 - The GDS holds an empty cell for each SRAM, because the kit ships no layout
   for `fakeram_256x128`. SRAM timing and power rest on its typical-only view
   and are estimates.
-- The clock tree's levels above the gates vary between layouts, and we did
-  not find a flow setting that fixes them (doc/floorplan.rst, Levels).
 
 ## Tools
 
@@ -150,7 +166,9 @@ pytest. `make readme-picture` also needs ImageMagick.
 ## Use
 
 ```
-make test        # model tests, the testbench in Verilator, sign-off lock, design and bench
+make test        # model tests, the testbench in Verilator, run gridmeet at both periods, sign-off lock, design and bench
+make gridmeet-bad range-asserts-bad  # the gridmeet run and the array-read assertions fail on damaged copies
+make hold-groups # hold cells of a saved stage by cause (HOLD_REPORT_STAGE, HOLD_REPORT_PARASITICS)
 make place       # synthesis, floorplan, power grid, scan, placement
 make final       # clock tree, routing, GDS
 make views       # GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner, stand-alone SDC in build/views
