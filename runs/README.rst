@@ -318,3 +318,4 @@ Records
    release-1.2
    hold-01
    recovery-02
+   release-1.3

@@ -1,0 +1,183 @@
+release-1.3: power and area recovery of the two-grade layout
+=============================================================
+
+The release 1.3 candidate is commit 7f9e110. The commits after it add the
+sign-off record, documents and run records. Against release 1.2 it
+changes synthesis (``FAx1`` allowed with its delay counted 1.4 times, and
+latencies on the clock gates' clock pins), the threshold of the 23 clock
+gates that ports enable, the scan order, the hold repair after global
+routing and one line of beam selection's RTL (runs/recovery-02.rst,
+runs/hold-01.rst). The build, run release-07, was a clean clone of 7f9e110
+beside an empty build folder on this machine (15 threads; the flow pinned
+at 8, synthesis and the views at 4). Times are wall-clock times from the
+machine's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Commit
+     - Time
+     - Result
+   * - synthesis and layout
+     - ``make final`` in the clean clone
+     - 7f9e110
+     - 5 min 8 s
+     - the flow's final report: +1.8 ps of setup at 1 GHz
+   * - slack at 1 GHz
+     - ``signoff run signoff/ouidah_csi_1ghz.toml --only slack``
+     - 7f9e110
+     - about 6 min
+     - +11.1 ps of setup at SS, +8.3 ps of hold at FF
+   * - views
+     - ``make views``
+     - 7f9e110
+     - 4 min 21 s
+     - written; not yet read back
+   * - recording runs
+     - ``make signoff-record`` (both levels, one after the other)
+     - 7f9e110
+     - 47 min 16 s
+     - SIGNOFF PASS at both levels, 29 passed each; ``runs/signoff.csv``
+       written and committed in d8d686f
+   * - whole sign-off runs and power
+     - ``make signoff``
+     - 7f9e110 with the record
+     - see below
+     - see below
+   * - release runs
+     - ``signoff run signoff/NAME.toml --release``
+     - 
+     - not run
+     - 
+
+Figures
+-------
+
+From the recording runs of release-07, against releases 1.1 (release-05)
+and 1.2 (release-06). Power is the standard cells' at TT on the full-load
+workload at each grade's clock; the SRAMs are shown apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1, 850 MHz
+     - 1.2, 850 MHz
+     - 1.2, 1 GHz
+     - 1.3, 850 MHz
+     - 1.3, 1 GHz
+   * - setup at SS, func
+     - +34.2 ps
+     - +181.6 ps
+     - +5.6 ps
+     - +187.1 ps
+     - +11.1 ps
+   * - hold at FF, func and shift
+     - +10.2 ps
+     - +9.0 ps
+     - +9.0 ps
+     - +8.3 ps
+     - +8.3 ps
+   * - shift setup at SS
+     - +4.80 ns
+     - +4.76 ns
+     - +4.76 ns
+     - +4.71 ns
+     - +4.71 ns
+   * - cells at synthesis
+     - 61,131
+     - 68,831
+     - same
+     - 61,837
+     - same
+   * - routed cells without taps and fill
+     - 68,966
+     - 77,374
+     - same
+     - 69,298
+     - same
+   * - of them hold cells
+     - 
+     - 1,225
+     - same
+     - 306
+     - same
+   * - of them clock buffers
+     - 1,580
+     - 1,486
+     - same
+     - 1,443
+     - same
+   * - standard-cell area
+     - 
+     - 13,364 um2
+     - same
+     - 12,332 um2
+     - same
+   * - full-load power: clock
+     - 2.360 mW
+     - 2.753 mW
+     - 3.217 mW
+     - 2.344 mW
+     - 2.740 mW
+   * - registers
+     - 4.111 mW
+     - 4.088 mW
+     - 4.803 mW
+     - 4.058 mW
+     - 4.768 mW
+   * - logic
+     - 6.773 mW
+     - 8.321 mW
+     - 9.761 mW
+     - 6.861 mW
+     - 8.044 mW
+   * - standard cells in all
+     - 13.243 mW
+     - 15.161 mW
+     - 17.781 mW
+     - 13.263 mW
+     - 15.552 mW
+   * - SRAMs (estimate)
+     - 44.75 mW
+     - 44.76 mW
+     - 52.46 mW
+     - 44.78 mW
+     - 52.48 mW
+   * - clock mean insertion / skew at SS
+     - 376.1 / 40.4 ps
+     - 334.2 / 35.3 ps
+     - same
+     - 363.8 / 42.0 ps
+     - same
+   * - SLVT share
+     - 9.3%
+     - 14.2%
+     - same
+     - 17.4%
+     - same
+   * - IR drop, worse rail
+     - 0.30%
+     - 0.38%
+     - 0.44%
+     - 0.26%
+     - 0.31%
+   * - wire
+     - 
+     - 725,545 um
+     - same
+     - 689,454 um
+     - same
+
+Both power and cell aims of release 1.3 are met: full-load power is 12.5%
+below release 1.2 at each grade (aims 13.95 and 16.36 mW) and the routed
+cells 10.4% fewer (aim 73,505). The clock tree aims are not met: the mean
+insertion at SS is 363.8 ps against the aim of 270 ps, and the tree is
+deeper than release 1.2's (doc/floorplan.rst, Clock tree). The partial and
+idle workloads come from the whole sign-off runs' power step.
+
+The ``rtl`` check passes at both levels with the note that 719 of its
+50,911 compare points (the lanes' product bits) rest on 20,000 random
+cycles and are not proved.

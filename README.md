@@ -62,7 +62,7 @@ Since 1.2, on the same outline, pins and frozen check:
 | clock power at full load | | 2.753 mW | 3.217 mW | 2.344 mW | 2.740 mW |
 | routed cells without taps and fill | aim: at most 73,505 | 77,374 | same | 69,298 (-10.4%) | same |
 | hold cells | | 1,225 | same | 306 | same |
-| clock mean insertion / skew at SS | aim: at most 270 ps | 334.3 / 35.3 ps | same | 364.3 / 42.0 ps | same |
+| clock mean insertion / skew at SS | aim: at most 270 ps | 334.2 / 35.3 ps | same | 363.8 / 42.0 ps | same |
 | SLVT share | at most 25% | 14.2% | same | 17.4% | same |
 | static IR drop | 2% per rail | 0.38% | 0.44% | 0.26% | 0.31% |
 | latency, full load | at most 85,000 cycles | 74,490 | 74,490 | 74,490 | 74,490 |
@@ -119,7 +119,7 @@ but for beam selection's idle compare lane (commit 5ec8e3f).
 - Release 1.3's release runs (`--release`) have not been run; release 1.2
   is the released version until they pass.
 - The clock tree of release 1.3 is the tree builder's, deeper than release
-  1.2's: mean insertion at SS 364.3 ps against the aim of 270 ps, up to 11
+  1.2's: mean insertion at SS 363.8 ps against the aim of 270 ps, up to 11
   cells from the port to a register against the aim of fewer than nine,
   and 76 single-load buffers. A planned trunk from the core's centre was
   trialled (runs/recovery-02.rst, Clock tree): it took 20 to 40 ps off the
