@@ -309,7 +309,7 @@ c1 went on through detailed routing (no violations), the final report and
 the GDS in its own folder. ``make hold-groups`` ran on its final layout with
 its SPEF, ``scripts/cell_kinds.py`` counted its cells, ``make scan-flush``
 passed its 16 chains on its placed netlist, and sign-off ran on a copy of
-the worktree with c1's files (``signoff run signoff/ouidah_csi_1ghz.toml
+a checkout with c1's files (``signoff run signoff/ouidah_csi_1ghz.toml
 --only slack``, ``signoff run signoff/ouidah_csi.toml --only
 slack,electrical,clocks,crossings,sdc`` and ``signoff run
 signoff/ouidah_csi_1ghz.toml --only electrical,clocks,crossings,sdc``, each
