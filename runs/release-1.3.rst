@@ -42,10 +42,13 @@ machine's clock.
      - SIGNOFF PASS at both levels, 29 passed each; ``runs/signoff.csv``
        written and committed in d8d686f
    * - whole sign-off runs and power
-     - ``make signoff``
+     - ``make signoff`` (scan flush, four-state check, Vt share, clock
+       gating, ``signoff run`` of each level, then the six power runs)
      - 7f9e110 with the record
-     - see below
-     - see below
+     - 63 min to the end of both levels' runs, beside a local CI run
+     - 16 chains pass; XCHECK PASS; SLVT 17.4%; SIGNOFF PASS at both
+       levels, 30 passed each, record compared. The power step follows
+       (below).
    * - release runs
      - ``signoff run signoff/NAME.toml --release``
      - 
