@@ -28,10 +28,11 @@ both levels.** Release 1.1 is commit 7fbd61a (run release-05) and release
 **Release 1.3 in progress: commit 7f9e110, run release-07.** Its build is a
 clean clone of 7f9e110 with an empty build folder, at eight threads. Both
 levels gave SIGNOFF PASS in the recording runs (`make signoff-record`,
-29 passed each); the whole run that compares the record (`make signoff`)
-is recorded in [runs/release-1.3.rst](runs/release-1.3.rst), and the
-release runs (`signoff run signoff/NAME.toml --release`) have not been run,
-so release 1.2 stays the released version. The commits after 7f9e110 add
+29 passed each) and in the whole runs that compare the record
+(`make signoff`, 30 passed each, scan flush and four-state check passing);
+see [runs/release-1.3.rst](runs/release-1.3.rst). The release runs
+(`signoff run signoff/NAME.toml --release`) have not been run, so release
+1.2 stays the released version. The commits after 7f9e110 add
 only documents and run records. The release 1.3 figures below come from
 release-07's recording runs unless a row says otherwise.
 
