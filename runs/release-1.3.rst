@@ -45,10 +45,11 @@ machine's clock.
      - ``make signoff`` (scan flush, four-state check, Vt share, clock
        gating, ``signoff run`` of each level, then the six power runs)
      - 7f9e110 with the record
-     - 63 min to the end of both levels' runs, beside a local CI run
+     - 90 min 28 s in all (63 min to the end of both levels' runs),
+       beside a local CI run
      - 16 chains pass; XCHECK PASS; SLVT 17.4%; SIGNOFF PASS at both
-       levels, 30 passed each, record compared. The power step follows
-       (below).
+       levels, 30 passed each, record compared; power ratios pass at both
+       grades
    * - release runs
      - ``signoff run signoff/NAME.toml --release``
      - 
@@ -178,8 +179,33 @@ Both power and cell aims of release 1.3 are met: full-load power is 12.5%
 below release 1.2 at each grade (aims 13.95 and 16.36 mW) and the routed
 cells 10.4% fewer (aim 73,505). The clock tree aims are not met: the mean
 insertion at SS is 363.8 ps against the aim of 270 ps, and the tree is
-deeper than release 1.2's (doc/floorplan.rst, Clock tree). The partial and
-idle workloads come from the whole sign-off runs' power step.
+deeper than release 1.2's (doc/floorplan.rst, Clock tree).
+
+The whole runs' power step (standard cells at TT, each grade's clock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - 1.2, 850 MHz
+     - 1.2, 1 GHz
+     - 1.3, 850 MHz
+     - 1.3, 1 GHz
+   * - full
+     - 15.161 mW
+     - 17.781 mW
+     - 13.262 mW
+     - 15.552 mW
+   * - partial
+     - 5.435 mW (35.8%)
+     - 6.341 mW (35.7%)
+     - 4.842 mW (36.5%)
+     - 5.648 mW (36.3%)
+   * - idle
+     - 0.772 mW (5.1%)
+     - 0.852 mW (4.8%)
+     - 0.728 mW (5.5%)
+     - 0.803 mW (5.2%)
 
 The ``rtl`` check passes at both levels with the note that 719 of its
 50,911 compare points (the lanes' product bits) rest on 20,000 random

@@ -61,6 +61,7 @@ Since 1.2, on the same outline, pins and frozen check:
 | `clk` hold at FF, func and shift | met | +9.0 ps | +9.0 ps | +8.3 ps | +8.3 ps |
 | full-load standard-cell power at TT | aim: 8% below release 1.2 | 15.161 mW | 17.781 mW | 13.263 mW (-12.5%) | 15.552 mW (-12.5%) |
 | clock power at full load | | 2.753 mW | 3.217 mW | 2.344 mW | 2.740 mW |
+| partial / idle of full load, standard cells | at most 55% / 15% | 35.8% / 5.1% | 35.7% / 4.8% | 36.5% / 5.5% | 36.3% / 5.2% |
 | routed cells without taps and fill | aim: at most 73,505 | 77,374 | same | 69,298 (-10.4%) | same |
 | hold cells | | 1,225 | same | 306 | same |
 | clock mean insertion / skew at SS | aim: at most 270 ps | 334.2 / 35.3 ps | same | 363.8 / 42.0 ps | same |
