@@ -221,6 +221,23 @@ placement and not taken (runs/recovery-02.rst, Clock tree), so the aims of
 a mean insertion of at most 270 ps and fewer than nine cells from the port
 to any register stay open.
 
+``make clock-plan`` counts these aims on the final netlist and fails on a
+layout that breaks them: the root buffer alone above the branch gate and
+above the ungated branch (``clkbuf_1_0_0_clk``), at most eight cells from
+the ``clk`` port to any register, and no clock buffer that drives one load
+unless the plan asks for a delay there. Both released trees break it (the
+check run on the netlists of the views). In release-06 the 16,300 registers
+of ``clk`` sit 7 to 10 cells from the port (124 at 10), and 113 of the 1,441
+buffers on ``clk`` drive one load. In release-07 they sit 9 to 11 cells from
+the port (1,943 at 9, 8,307 at 10, 6,050 at 11), and 61 of 1,411 buffers
+drive one load. Release-07's tree builder put a ``BUFx8``
+(``clkbuf_leaf_0_clk``) between the root buffer and both branches, which
+release-06 does not have, so every register of ``clk`` sits one cell further
+from the port; and 16 of its single-load buffers are ``BUFx24`` cells
+straight behind a unit gate, each driving one buffer. ``make
+clock-plan-bad`` shows the check failing on small netlists that break a
+plan and on a missing netlist.
+
 The mean insertion of ``clk`` at SS fell from 376.4 ps in release 1.1
 (release-05) to 334.3 ps, because the tree is now built of LVT buffers
 (speed-01). The branch gate's clock pin is 57.7 ps from the port at SS,

@@ -30,7 +30,7 @@ define flow_def
 endef
 
 .PHONY: floorplan place place-picture check-floorplan check-floorplan-bad place-report \
-  cts cts-report grt route final route-picture readme-picture hold-groups hold-groups-bad
+  cts cts-report grt route final route-picture readme-picture clock-plan clock-plan-bad hold-groups hold-groups-bad
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -132,3 +132,37 @@ $(FLOW_WORK)/ouidah_csi_routed.png: $(FLOW_RESULTS)/6_final.gds
 # Small copy of the routed picture for the README
 readme-picture: $(FLOW_WORK)/ouidah_csi_routed.png
 	convert $< -resize 700x -colors 64 doc/images/ouidah_csi_routed.png
+
+# CLOCK PLAN
+# The cells above the branch gate and above the ungated branch, the cells
+# from the clk port to every register, and the clock buffers that drive one
+# load, counted on the final netlist or on that of the stage named by
+# CLOCK_PLAN_STAGE. The limits are the aims of the Clock tree section of the
+# floorplan: the root buffer alone above both branches, fewer than nine cells
+# from the port to any register, and no single-load buffer that the plan does
+# not ask for.
+CLOCK_PLAN_STAGE ?= 6_final
+CLOCK_PLAN_NETLIST ?= $(FLOW_RESULTS)/$(CLOCK_PLAN_STAGE)_plan.v
+CLOCK_PLAN_PATHS = --path "clkbuf_0_clk u_core_branch_gate.u_cell" --path "clkbuf_0_clk clkbuf_1_0_0_clk"
+CLOCK_PLAN_LIMITS = --max-cells 8 --max-single 0
+
+$(FLOW_RESULTS)/%_plan.v: $(FLOW_RESULTS)/%.odb flow/write_netlist.tcl
+	$(ORFS) run RUN_SCRIPT=flow/write_netlist.tcl RUN_LOG_NAME_STEM=$*_plan \
+	  LAYOUT_ODB=$(FLOW_RESULTS)/$*.odb LAYOUT_NETLIST=$@
+
+clock-plan: $(CLOCK_PLAN_NETLIST) scripts/check_clock_plan.py
+	$(PYTHON) scripts/check_clock_plan.py $(CLOCK_PLAN_NETLIST) $(CLOCK_PLAN_PATHS) $(CLOCK_PLAN_LIMITS)
+
+# The check must fail on small netlists that break a plan (a buffer added
+# above a tap, two single-load buffers in series) and on a missing netlist,
+# and pass on one that keeps it.
+CLOCK_PLAN_CASE_PATHS = \
+  --path "clock_trunk_root u_core_branch_gate.u_cell clock_trunk_gate_buffer" \
+  --path "clock_trunk_root clock_trunk_ungated clock_trunk_ungated_delay* clock_trunk_ungated_buffer" \
+  --delay clock_trunk_ungated --delay "clock_trunk_ungated_delay*" --max-cells 5 --max-single 0
+
+clock-plan-bad: scripts/check_clock_plan.py
+	! $(PYTHON) scripts/check_clock_plan.py tests/cases/clock_plan/fail_trunk.v $(CLOCK_PLAN_CASE_PATHS)
+	! $(PYTHON) scripts/check_clock_plan.py tests/cases/clock_plan/fail_chain.v $(CLOCK_PLAN_CASE_PATHS)
+	! $(PYTHON) scripts/check_clock_plan.py $(FLOW_RESULTS)/missing_plan.v $(CLOCK_PLAN_PATHS) $(CLOCK_PLAN_LIMITS)
+	$(PYTHON) scripts/check_clock_plan.py tests/cases/clock_plan/pass.v $(CLOCK_PLAN_CASE_PATHS)

@@ -116,3 +116,24 @@ def test_cell_kinds_of_a_small_netlist():
 def test_cell_kinds_fails_on_a_miscounted_def():
     code, last = check("cell_kinds.py", KINDS / "miscounted.def")
     assert code == 1 and "COMPONENTS says 3" in last
+
+
+# CLOCK PLAN
+PLAN = ["--path", "clock_trunk_root u_core_branch_gate.u_cell clock_trunk_gate_buffer",
+        "--path", "clock_trunk_root clock_trunk_ungated clock_trunk_ungated_delay* clock_trunk_ungated_buffer",
+        "--max-cells", "5", "--delay", "clock_trunk_ungated", "--delay", "clock_trunk_ungated_delay*",
+        "--max-single", "0"]
+
+
+def test_clock_plan_passes_on_the_planned_trunk():
+    assert check("check_clock_plan.py", ROOT / "tests" / "cases" / "clock_plan" / "pass.v", *PLAN) == (0, "PASS")
+
+
+def test_clock_plan_fails_on_a_cell_added_to_the_trunk():
+    code, last = check("check_clock_plan.py", ROOT / "tests" / "cases" / "clock_plan" / "fail_trunk.v", *PLAN)
+    assert code == 1 and last.startswith("FAIL")
+
+
+def test_clock_plan_fails_on_a_chain_of_single_load_buffers():
+    code, last = check("check_clock_plan.py", ROOT / "tests" / "cases" / "clock_plan" / "fail_chain.v", *PLAN)
+    assert code == 1 and last.startswith("FAIL")

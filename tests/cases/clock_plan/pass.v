@@ -1,0 +1,32 @@
+// Small clock tree that keeps the plan: the trunk, five cells at most, no single-load buffer but the planned one
+module top (clk, en, d, q1, q2, q3, q4, q5);
+  input clk;
+  input en;
+  input d;
+  output q1;
+  output q2;
+  output q3;
+  output q4;
+  output q5;
+  wire n_root;
+  wire n_branch;
+  wire n_tap;
+  wire n_ungated;
+  wire n_ungated_tap;
+  wire n_gate;
+  wire n_leaf;
+  wire n_gate_2;
+  BUFx24_ASAP7_75t_L clock_trunk_root (.A(clk), .Y(n_root));
+  ICGx4_ASAP7_75t_R \u_core_branch_gate.u_cell  (.CLK(n_root), .ENA(en), .SE(1'b0), .GCLK(n_branch));
+  BUFx24_ASAP7_75t_L clock_trunk_gate_buffer (.A(n_branch), .Y(n_tap));
+  BUFx8_ASAP7_75t_L clock_trunk_ungated (.A(n_root), .Y(n_ungated));
+  BUFx24_ASAP7_75t_L clock_trunk_ungated_buffer (.A(n_ungated), .Y(n_ungated_tap));
+  ICGx4_ASAP7_75t_R \u_unit.u_gate.u_cell  (.CLK(n_tap), .ENA(en), .SE(1'b0), .GCLK(n_gate));
+  BUFx12f_ASAP7_75t_L clkbuf_leaf_0 (.A(n_gate), .Y(n_leaf));
+  ICGx4_ASAP7_75t_R \u_unit.u_gate_2.u_cell  (.CLK(n_tap), .ENA(en), .SE(1'b0), .GCLK(n_gate_2));
+  DFFHQNx1_ASAP7_75t_L r5 (.CLK(n_gate_2), .D(d), .QN(q5));
+  DFFHQNx1_ASAP7_75t_L r1 (.CLK(n_leaf), .D(d), .QN(q1));
+  DFFHQNx1_ASAP7_75t_L r2 (.CLK(n_leaf), .D(d), .QN(q2));
+  DFFHQNx1_ASAP7_75t_L r3 (.CLK(n_ungated_tap), .D(d), .QN(q3));
+  DFFHQNx1_ASAP7_75t_L r4 (.CLK(n_ungated_tap), .D(d), .QN(q4));
+endmodule

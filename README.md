@@ -183,5 +183,6 @@ make power-ratio # the sign-off power check on the full, partial and idle worklo
 make gating-check  # every bench run with the core branch gate working and held open
 make clock-power # clock power by tree level for each workload, after power-ratio
 make cell-kinds  # cells by kind at synthesis, placement, global route and the final layout
+make clock-plan  # the clock tree's aims on the final netlist: cells above the branches and to every register, single-load buffers
 make excerpts RUN=name  # worst paths and clock report of each level's sign-off run, for runs/excerpts
 ```
