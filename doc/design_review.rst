@@ -372,6 +372,10 @@ agree wherever the value is read, passed the same runs, and failed once each
 assertion was moved off its read point. These copies and the sweep of
 configurations were scratch builds and are not kept in the repository.
 
+The draws of release 1.3's RTL (run release-07, both levels) leave the same
+five survivors. Release 1.3 changes none of the lines that they mutate, so
+the reasons below were not worked again.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75

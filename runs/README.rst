@@ -281,8 +281,8 @@ area without taps.
      - 69,295
      - n/a
    * - release-07
-     - 7f9e110
-     - clean clone to GDS, views, sign-off slack check at 1 GHz, recording runs at both levels
+     - 7f9e110 (release 1.3 at 1579a18)
+     - clean clone to GDS, views and their read-back, sign-off slack check at 1 GHz, recording, whole and release runs at both levels
      - +1.8 (flow), +11.1 (1 GHz sign-off)
      - 0
      - +8.3

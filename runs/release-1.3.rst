@@ -1,16 +1,18 @@
 release-1.3: power and area recovery of the two-grade layout
 =============================================================
 
-The release 1.3 candidate is commit 7f9e110. The commits after it add the
-sign-off record, documents and run records. Against release 1.2 it
-changes synthesis (``FAx1`` allowed with its delay counted 1.4 times, and
-latencies on the clock gates' clock pins), the threshold of the 23 clock
-gates that ports enable, the scan order, the hold repair after global
-routing and one line of beam selection's RTL (runs/recovery-02.rst,
-runs/hold-01.rst). The build, run release-07, was a clean clone of 7f9e110
-beside an empty build folder on this machine (15 threads; the flow pinned
-at 8, synthesis and the views at 4). Times are wall-clock times from the
-machine's clock.
+Release 1.3 is commit 1579a18. Its design files (RTL, constraints, flow
+and sign-off configurations) are those of commit 7f9e110; the commits
+between them add the sign-off record, documents, run records, excerpts and
+the routed picture. Against release 1.2 it changes synthesis (``FAx1``
+allowed with its delay counted 1.4 times, and latencies on the clock gates'
+clock pins), the threshold of the 23 clock gates that ports enable, the
+scan order, the hold repair after global routing and one line of beam
+selection's RTL (runs/recovery-02.rst, runs/hold-01.rst). The build, run
+release-07, was a clean clone of 7f9e110 beside an empty build folder on
+this machine (15 threads; the flow pinned at 8, synthesis and the views at
+4), fast-forwarded to 1579a18 before the release runs, which rebuilt
+nothing. Times are wall-clock times from the machine's clock.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ machine's clock.
      - ``make views``
      - 7f9e110
      - 4 min 21 s
-     - written; not yet read back
+     - written
    * - recording runs
      - ``make signoff-record`` (both levels, one after the other)
      - 7f9e110
@@ -51,10 +53,26 @@ machine's clock.
        levels, 30 passed each, record compared; power ratios pass at both
        grades
    * - release runs
-     - ``signoff run signoff/NAME.toml --release``
-     - 
-     - not run
-     - 
+     - ``signoff run signoff/ouidah_csi.toml --release``, then
+       ``signoff run signoff/ouidah_csi_1ghz.toml --release``
+     - 1579a18
+     - 56 min 34 s for both (27 min 13 s and 29 min 21 s)
+     - SIGNOFF PASS at both levels, 30 passed each, record compared,
+       nothing open (``runs/excerpts/release-1.3_release.txt``)
+   * - view read-back
+     - ``make views-readback views-readback-bad views-readback-1ghz``
+     - 1579a18, on 7f9e110's views
+     - 1 min 8 s
+     - passed; the three damaged copies failed; the netlist under the
+       delivered SDC reads +185.65 ps of setup at SS at 850 MHz, +9.65 ps
+       at 1 GHz, and +8.38 ps of hold at FF at both
+   * - clock plan
+     - ``make clock-plan`` on the views' netlist
+     - b1f7fd2, on 7f9e110's views
+     - under 1 min
+     - fails, as the aims are missed: 9 to 11 cells from the ``clk`` port
+       to a register, one ``BUFx8`` between the root buffer and both
+       branches, 61 single-load buffers on ``clk``
 
 Figures
 -------
@@ -174,12 +192,38 @@ workload at each grade's clock; the SRAMs are shown apart.
      - same
      - 689,454 um
      - same
+   * - cells from the ``clk`` port to a register (``make clock-plan``)
+     - 
+     - 7 to 10
+     - same
+     - 9 to 11
+     - same
+   * - mutants caught, all / control draw
+     - 28 of 30 / 85%
+     - 28 of 30 / 85%
+     - same
+     - 28 of 30 / 85%
+     - same
 
 Both power and cell aims of release 1.3 are met: full-load power is 12.5%
 below release 1.2 at each grade (aims 13.95 and 16.36 mW) and the routed
 cells 10.4% fewer (aim 73,505). The clock tree aims are not met: the mean
 insertion at SS is 363.8 ps against the aim of 270 ps, and the tree is
 deeper than release 1.2's (doc/floorplan.rst, Clock tree).
+
+What limits the clock aims: the tree builder's tree of release-07 has one
+level more than release-06's from the port to every ``clk`` register. A
+``BUFx8`` (``clkbuf_leaf_0_clk``) stands between the root buffer and both
+the branch gate and the ungated branch, where release-06 joins them to the
+root buffer, and most units' gates sit behind four or five buffers below
+the branch gate (three to five in release-06). Sixteen ``BUFx24`` cells
+right behind a unit gate drive a single buffer. The planned trunk that was
+to fix the levels above the gates (runs/recovery-02.rst, Clock tree) took
+20 to 40 ps off the insertion, which would not reach 270 ps either, and
+cost skew and buffers, so the three attempts (synthesis of the sums, the
+clock tree, hold and repair) leave the clock aims open, and release 1.3
+goes out with release-07's tree. ``make clock-plan`` fails on both
+release-06's and release-07's final netlists.
 
 The whole runs' power step (standard cells at TT, each grade's clock):
 
@@ -210,3 +254,11 @@ The whole runs' power step (standard cells at TT, each grade's clock):
 The ``rtl`` check passes at both levels with the note that 719 of its
 50,911 compare points (the lanes' product bits) rest on 20,000 random
 cycles and are not proved.
+
+The sign-off mutant draws of release 1.3's RTL leave the same five
+survivors as those of release 1.2 (two over all modules, three in the
+control draw; doc/design_review.rst, Mutant survivors). Since release 1.2
+the RTL changes beam selection's idle compare lane and adds assertions that
+synthesis does not read (``git diff 4382986 7f9e110 -- rtl/``); none of the
+five mutated lines is among them, and the reasons in the review were not
+worked again.

@@ -21,20 +21,19 @@ covers the two grades), the interface
 
 ## Status
 
-**Signed off: release 1.2 (commit 608a0b8, run release-06), SIGNOFF PASS at
-both levels.** Release 1.1 is commit 7fbd61a (run release-05) and release
-1.0 commit 1d663b2 (run release-04); each builds from its own commit.
-
-**Release 1.3 in progress: commit 7f9e110, run release-07.** Its build is a
-clean clone of 7f9e110 with an empty build folder, at eight threads. Both
-levels gave SIGNOFF PASS in the recording runs (`make signoff-record`,
-29 passed each) and in the whole runs that compare the record
-(`make signoff`, 30 passed each, scan flush and four-state check passing);
-see [runs/release-1.3.rst](runs/release-1.3.rst). The release runs
-(`signoff run signoff/NAME.toml --release`) have not been run, so release
-1.2 stays the released version. The commits after 7f9e110 add
-only documents and run records. The release 1.3 figures below come from
-release-07's recording runs unless a row says otherwise.
+**Signed off: release 1.3 (commit 1579a18, run release-07), SIGNOFF PASS
+at both levels in the release runs (`signoff run signoff/NAME.toml
+--release`, 30 passed each, nothing open).** Its design files are those of
+commit 7f9e110; the commits between add the sign-off record, documents and
+run records. The build is a clean clone of 7f9e110 with an empty build
+folder, at eight threads, fast-forwarded to 1579a18 for the release runs.
+Both levels also gave SIGNOFF PASS in the recording runs and in the whole
+runs that compare the record (`make signoff`, scan flush and four-state
+check passing); see [runs/release-1.3.rst](runs/release-1.3.rst). The
+release 1.3 figures below come from release-07's recording runs unless a
+row says otherwise. Release 1.2 is commit 608a0b8 (run release-06), release
+1.1 commit 7fbd61a (run release-05) and release 1.0 commit 1d663b2 (run
+release-04); each builds from its own commit.
 
 Since 1.2, on the same outline, pins and frozen check:
 
@@ -55,7 +54,7 @@ Since 1.2, on the same outline, pins and frozen check:
   `make test`).
 - Design review of the changes: DR-40 to DR-45 (doc/design_review.rst).
 
-| Target | Limit, 850 MHz / 1 GHz | Release 1.2, 850 MHz | Release 1.2, 1 GHz | Release 1.3 candidate, 850 MHz | Release 1.3 candidate, 1 GHz |
+| Target | Limit, 850 MHz / 1 GHz | Release 1.2, 850 MHz | Release 1.2, 1 GHz | Release 1.3, 850 MHz | Release 1.3, 1 GHz |
 |---|---|---|---|---|---|
 | core clock `clk`, setup at SS, func | 1.176 ns / 1.000 ns | +181.6 ps | +5.6 ps | +187.1 ps | +11.1 ps |
 | `clk` hold at FF, func and shift | met | +9.0 ps | +9.0 ps | +8.3 ps | +8.3 ps |
@@ -65,6 +64,8 @@ Since 1.2, on the same outline, pins and frozen check:
 | routed cells without taps and fill | aim: at most 73,505 | 77,374 | same | 69,298 (-10.4%) | same |
 | hold cells | | 1,225 | same | 306 | same |
 | clock mean insertion / skew at SS | aim: at most 270 ps | 334.2 / 35.3 ps | same | 363.8 / 42.0 ps | same |
+| cells from the `clk` port to a register (`make clock-plan`) | aim: fewer than 9 | 7 to 10 | same | 9 to 11 | same |
+| mutants caught, all / control draw | 26 of 30 / 85% | 28 of 30 / 85% | same | 28 of 30 / 85% | same |
 | SLVT share | at most 25% | 14.2% | same | 17.4% | same |
 | static IR drop | 2% per rail | 0.38% | 0.44% | 0.26% | 0.31% |
 | latency, full load | at most 85,000 cycles | 74,490 | 74,490 | 74,490 | 74,490 |
@@ -108,7 +109,7 @@ figures at both grades:
 | full-load standard-cell power, at least 5% below release 1.0 | 13.074 mW | 13.243 mW | 15.161 mW | 17.781 mW |
 | routed cells without taps and fill, at least 10% fewer than release 1.0 | 69,267 | 68,966 | 77,374 | 77,374 |
 
-The release 1.3 candidate gives 13.263 mW at 850 MHz and 69,298 cells, so
+Release 1.3 gives 13.263 mW at 850 MHz and 69,298 cells, so
 neither aim of release 1.1 is met there either.
 
 The outline is frozen at a die of 247.968 x 154.980 um and a core of
@@ -120,15 +121,16 @@ beside the whole sign-off run of release-07.
 
 ## Open
 
-- Release 1.3's release runs (`--release`) have not been run; release 1.2
-  is the released version until they pass.
-- The clock tree of release 1.3 is the tree builder's, deeper than release
-  1.2's: mean insertion at SS 363.8 ps against the aim of 270 ps, up to 11
-  cells from the port to a register against the aim of fewer than nine,
-  and 76 single-load buffers. A planned trunk from the core's centre was
-  trialled (runs/recovery-02.rst, Clock tree): it took 20 to 40 ps off the
-  insertion but used about 2,200 buffers and doubled the skew, so it was
-  not taken. The levels above the gates still vary between layouts.
+- Release 1.3 misses its clock-tree aims. The tree is the tree builder's,
+  deeper than release 1.2's: mean insertion at SS 363.8 ps against the aim
+  of 270 ps, 9 to 11 cells from the `clk` port to a register against the
+  aim of fewer than nine, and 61 single-load buffers on `clk`
+  (`make clock-plan` fails on its final netlist, as on release 1.2's). The
+  tree builder put a `BUFx8` between the root buffer and both branches,
+  which release 1.2 does not have. A planned trunk from the core's centre
+  was trialled (runs/recovery-02.rst, Clock tree): it took 20 to 40 ps off
+  the insertion but used about 2,200 buffers and doubled the skew, so it
+  was not taken. The levels above the gates still vary between layouts.
 - Synthesis gives the clock gates' clock pins latencies that it carries to
   their registers (design review DR-40). Path margins on the enable pins in
   their place left 17.5 ps to recover at global routing and were not taken.
@@ -143,9 +145,9 @@ beside the whole sign-off run of release-07.
 - The locked run `gridwrite` does not decide a write in the cycle of a
   first beat; run `gridmeet`, outside the locked set, does (DR-45).
 - `make gating-check` runs at three lanes only (DR-41).
-- Mutants: five survivors in the two draws of release 1.2's RTL, each worked
-  from the RTL in the design review; the mutant draw of release 1.3's RTL
-  is part of its sign-off runs.
+- Mutants: the same five survivors in the two draws of release 1.2's and
+  release 1.3's RTL, each worked from release 1.2's RTL in the design
+  review; none of the lines they mutate changed in release 1.3.
 - The placed count is well above the estimate of 50,000 (see the plan's
   Size section); the design was not cut to reach it.
 - The 1 GHz limits count 4.7 mW for each active SRAM, where 4 mW scaled to
@@ -153,8 +155,8 @@ beside the whole sign-off run of release-07.
 - The timing models' output arcs are corrected by one amount per corner,
   measured with a `BUFx4` on each clock pin; input-pin checks and clock-tree
   arcs of the models are not compared with the netlist (integration notes).
-  The hand-off views and integration notes give release 1.2's layout; those
-  of release 1.3 are built (`make views`) but not yet read back.
+  The hand-off views of release 1.3 were rebuilt and read back at both
+  grades (runs/release-1.3.rst).
 - The GDS holds an empty cell for each SRAM, because the kit ships no layout
   for `fakeram_256x128`. SRAM timing and power rest on its typical-only view
   and are estimates.
