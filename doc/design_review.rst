@@ -604,10 +604,11 @@ the lockup latches come after it. It found the faults below.
        3.7 ps; an end padded to 12 ps can end at 8.3 ps.
      - low
      - None to the figure: an end padded to 12 ps keeps over 8 ps, and
-       sign-off's own margin is 0. The comment is to be corrected with the
-       next change of the flow.
+       sign-off's own margin is 0. The comment now says that a padded end
+       can finish under the flow's margin, after release 1.3 (its build
+       keeps the old comment).
      - hold-01 trial c1, run release-07 (+8.3 ps hold at FF)
-     - listed
+     - done
    * - DR-43
      - The scan inputs' 40 ps hold margin at global routing rests on one
        layout; in release-03 ``scan_in[6]`` lost 46 ps between global

@@ -4,9 +4,10 @@
 # keep the margin: in release-06 the worst end stood within 0.2 ps of the
 # margin after 305 cells, and the repair went on to 702. Here setup is
 # repaired first, then hold only at the ends under GRT_HOLD_MARGIN, with the
-# delay cells free as after the clock tree. GRT_HOLD_MARGIN stands above
-# HOLD_SLACK_MARGIN by what the placement and routing after the repair took
-# from such ends in the trials, up to 3.7 ps.
+# delay cells free as after the clock tree. Placement and routing after the
+# repair took up to 3.7 ps from such ends in the trials, more than the 2 ps
+# by which GRT_HOLD_MARGIN stands above HOLD_SLACK_MARGIN: a padded end can
+# finish under the flow's margin (8.3 ps in release-07), not under zero.
 if { $::env(SKIP_INCREMENTAL_REPAIR) } {
   repair_design_helper
   global_route -start_incremental
