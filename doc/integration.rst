@@ -9,12 +9,14 @@ section of :doc:`plan`). ``make views`` writes its views into
 them back as the chip does, with the 850 MHz constraints
 (``make views-readback-1ghz`` with the 1 GHz ones). The figures below come
 from run release-07 (a clean clone of commit 7f9e110, release 1.3): its
-views, their read-back at both grades, its recording sign-off runs
-(``make signoff-record``) and its power runs at both grades. The views were
-read back at the checkout of commit 1579a18, whose design files equal
-7f9e110's. Where a figure differs between the grades, both are given.
-Figures of earlier runs name their run, and a changed figure gives
-release-06's (release 1.2) beside it where the comparison helps.
+views, their read-back at both grades, its release sign-off runs at both
+grades (``signoff run ... --release``, SIGNOFF PASS at both levels), whose
+figures equal those of its recording runs, and its power runs at both
+grades. The views were read back at the checkout of commit 1579a18, whose
+design files equal 7f9e110's. Where a figure differs between the grades,
+both are given. Figures of earlier runs name their run, and a changed
+figure gives release-06's (release 1.2) beside it where the comparison
+helps.
 
 .. list-table::
    :header-rows: 1
@@ -332,13 +334,12 @@ constraints without the driving cell. The chip adds its own drivers.
   ``scan_in[6]``, ``scan_in[14]`` and ``scan_in[15]`` in release-07). Its
   arcs are against ``hclk``, where the block's constraints bound it only by
   the crossing bound into ``hclk``: 2.5 ns at 850 MHz and 1.000 ns at
-  1 GHz. At 1 GHz this is the tightest of the bounded paths: +63.5 ps at SS
-  from ``scan_in[6]`` in the read-back of release-07, whose sign-off figure
-  for this path we did not take (release-06: +99.7 ps at sign-off and
-  +103.3 ps in the read-back, from ``scan_in[4]``). The input delay counts
-  from the reference register's clock arrival, 414.4 ps at SS in
-  release-07 against 378.9 ps in release-06, and that later arrival
-  accounts for most of the lower slack.
+  1 GHz. At 1 GHz this is the tightest of the bounded paths, with +63.9 ps
+  at SS from ``scan_in[6]`` (release-07; release-06: +99.7 ps from
+  ``scan_in[4]``). The input delay counts from the reference register's
+  clock arrival, which the read-back puts at 414.4 ps at SS in release-07
+  against 378.9 ps in release-06, and that later arrival accounts for most
+  of the lower slack.
 - Ports without arcs: the eight ``ahb_hrdata`` bits that read 0 (one tie
   cell, joined to the other seven bits by ``assign`` statements in the
   netlist), the inputs that the slave does not read (``ahb_haddr[1:0]``,
