@@ -262,3 +262,27 @@ the RTL changes beam selection's idle compare lane and adds assertions that
 synthesis does not read (``git diff 4382986 7f9e110 -- rtl/``); none of the
 five mutated lines is among them, and the reasons in the review were not
 worked again.
+
+Weaknesses against release 1.2
+------------------------------
+
+Found in release-07's sign-off runs and the read-back of its views
+(doc/integration.rst gives the figures):
+
+- The deeper ``clk`` tree moves the block's clock later: the mean arrival
+  at SS is 363.8 ps against 334.2 ps, the registers on port paths lie
+  within 18.6 ps of it against 13.7 ps, and the timing models' ``clk``
+  insertion range moved about 60 ps later.
+- The tightest bounded path at 1 GHz, from a scan input whose chain starts
+  among the ``hclk`` registers into ``hclk``, keeps +63.9 ps at SS
+  (``scan_in[6]``) against +99.7 ps in release-06 (``scan_in[4]``). The
+  ``clk`` reference register's later arrival takes most of the difference.
+- For the first time an output arrived earlier on its late edge in the
+  written model than in the netlist (``est_ready`` at SS, 0.06 ps), which
+  is unsafe for setup. The late arcs of the delivered SS model moved 0.1 ps
+  to cover it, and the read-back's least margins are 0.04 ps at SS on both
+  edges.
+- Hold at FF is +8.3 ps against +9.0 ps.
+- The ``hclk`` budgets of the delivered SDC count from a reset
+  synchronizer's first stage (``u_ahb.u_core_reset_sync.stage_1``), the
+  register nearest the mean arrival; only its clock pin is used.
