@@ -263,6 +263,177 @@ synthesis does not read (``git diff 4382986 7f9e110 -- rtl/``); none of the
 five mutated lines is among them, and the reasons in the review were not
 worked again.
 
+Every target
+------------
+
+The README's targets at both grades, against releases 1.1 (release-05) and
+1.2 (release-06). Release 1.3's figures are those of release-07's release
+runs (their timing reports in ``build/signoff/NAME/timing``), which equal
+its recording runs', and of ``make signoff``'s own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.1, 850 MHz
+     - 1.2, 850 MHz
+     - 1.2, 1 GHz
+     - 1.3, 850 MHz
+     - 1.3, 1 GHz
+   * - ``clk`` setup at SS, func
+     - 1.176 ns / 1.000 ns
+     - +34.2 ps
+     - +181.6 ps
+     - +5.6 ps
+     - +187.1 ps
+     - +11.1 ps (``u_angle.y[5]`` to ``u_angle.mag[10]``)
+   * - ``clk`` hold at FF, func and shift
+     - met
+     - +10.2 ps
+     - +9.0 ps
+     - +9.0 ps
+     - +8.3 ps
+     - +8.3 ps
+   * - ``hclk`` setup at SS, hold at FF
+     - 2.5 ns
+     - +721.8 ps, +15.4 ps
+     - +631.5 ps, +11.8 ps
+     - +631.5 ps, +11.8 ps
+     - +714.4 ps, +13.1 ps
+     - +714.4 ps, +13.1 ps
+   * - worst bounded crossing or asynchronous path
+     - one capturing period / 1.000 ns
+     - met
+     - +815.4 ps
+     - +99.7 ps
+     - +818.8 ps
+     - +63.9 ps (``scan_in[6]`` to ``u_ahb.commit_data[107]``)
+   * - scan shift setup at SS
+     - 10 ns
+     - +4.80 ns
+     - +4.76 ns
+     - +4.76 ns
+     - +4.71 ns
+     - +4.71 ns
+   * - latency at full load
+     - at most 85,000 cycles
+     - 74,490 cycles
+     - 74,490 cycles
+     - 74,490 cycles
+     - 74,490 cycles
+     - 74,490 cycles
+   * - intake, cycles per PRB x lanes
+     - at most 546
+     - 546
+     - 546
+     - 546
+     - 546
+     - 546
+   * - die
+     - at most 39,755 / 38,431 um2
+     - 38,430 um2
+     - 38,430 um2, frozen
+     - same
+     - 38,430 um2, frozen
+     - same
+   * - standard-cell area, utilization of the core
+     -
+     - 12,197 um2, 60.4%
+     - 13,364 um2, 63.6%
+     - same
+     - 12,332 um2, 60.8%
+     - same
+   * - idle / full, partial / full
+     - at most 15%, 55%
+     - 4.0%, 35.2%
+     - 5.1%, 35.8%
+     - 4.8%, 35.7%
+     - 5.5%, 36.5%
+     - 5.2%, 36.3%
+   * - flops behind clock gates
+     - at least 90%
+     - 99.4%
+     - 99.4%
+     - 99.4%
+     - 99.4%
+     - 99.4%
+   * - DRC, router violations
+     - none
+     - 0, 0
+     - 0, 0
+     - same
+     - 0, 0
+     - same
+   * - scan flush, four-state check
+     - pass
+     - pass
+     - 16 chains; XCHECK PASS
+     - same
+     - 16 chains; XCHECK PASS
+     - same
+
+Cells by kind (``make cell-kinds`` in release-07's build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.2, synthesis
+     - Release 1.2, routed
+     - Release 1.3, synthesis
+     - Release 1.3, routed
+   * - flops
+     - 16,611
+     - 16,611
+     - 16,611
+     - 16,611
+   * - clock gates
+     - 299
+     - 299
+     - 299
+     - 299
+   * - lockup latches
+     - 0
+     - 3
+     - 0
+     - 3
+   * - inverters
+     - 7,574
+     - 9,799
+     - 9,314
+     - 11,428
+   * - buffers
+     - 254
+     - 5,433
+     - 184
+     - 4,521
+   * - delay cells
+     - 0
+     - 341
+     - 0
+     - 331
+   * - other logic
+     - 44,091
+     - 44,883
+     - 35,427
+     - 36,100
+   * - of the buffers, inverters and delay cells: clock tree, hold, repair
+     -
+     - 1,493, 1,225, 5,443
+     -
+     - 1,450, 306, 5,587
+   * - all without physical cells and SRAMs
+     - 68,831
+     - 77,374
+     - 61,837
+     - 69,298
+
+The logic fell by 8,664 cells at synthesis with ``FAx1`` allowed, while the
+inverters rose by 1,740; 1,450 inverters of release 1.3's netlist stand
+between two full adders, whose outputs the kit gives inverted. Hold cells fell from 1,225 to 306
+(runs/hold-01.rst).
+
 Weaknesses against release 1.2
 ------------------------------
 
