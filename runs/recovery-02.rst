@@ -332,6 +332,72 @@ more, and RVT leaves broke the balance. No trunk trial beat the tree
 builder's own tree on clock power or skew, so release 1.3 keeps it; the
 trunk stays open.
 
+After the release, trial t08 took out the one buffer that release-07's tree
+builder put between the root buffer and both branches
+(``clkbuf_leaf_0_clk``, a ``BUFx8``; release-06 has none there). It started
+from release-07's placement and ran the flow's cts and global-route stages
+at eight threads with these lines at the head of ``flow/cts_repair.tcl``,
+which main does not carry:
+
+.. code-block:: tcl
+
+   set block [ord::get_db_block]
+   set root [$block findInst clkbuf_0_clk]
+   set root_net [[$root findITerm Y] getNet]
+   set root_loads {}
+   foreach iterm [$root_net getITerms] {
+     if { [$iterm isInputSignal] } {
+       lappend root_loads $iterm
+     }
+   }
+   if { [llength $root_loads] == 1 } {
+     set single [[lindex $root_loads 0] getInst]
+     set below [[$single findITerm Y] getNet]
+     foreach iterm [$below getITerms] {
+       if { [$iterm isInputSignal] } {
+         $iterm disconnect
+         $iterm connect $root_net
+       }
+     }
+     odb::dbInst_destroy $single
+     odb::dbNet_destroy $below
+   }
+
+Against release-07's own stages, by the clock report at global route
+(``flow/report_clock.tcl``) and the flow's slack after its repair at 1 GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - release-07
+     - t08
+   * - ``clk`` mean insertion / spread at SS
+     - 392.0 / 37.8 ps
+     - 373.0 / 42.7 ps
+   * - ``clk`` mean insertion / spread at FF
+     - 240.6 / 31.5 ps
+     - 232.0 / 36.5 ps
+   * - levels above the gate, commonest
+     - 8 and 7
+     - 7 and 6
+   * - setup WNS / TNS
+     - -9.8 / -98.6 ps
+     - -14.5 / -179.0 ps
+   * - failing ends
+     - 16 intake slot gates, one register-file read register
+     - the 16 intake slot gates
+   * - hold buffers, tree and global route
+     - 231
+     - 247
+
+The level goes, and the insertion falls by 19 ps at SS. Had it fallen from
+global route to sign-off as release-07's did (392.0 to 363.8 ps), it would
+end near 345 ps, far above the aim of 270 ps. The spread
+grew by 5 ps, and the 16 intake slot gates, whose enables come from input
+ports in the same cycle, lost 4.7 ps at a margin that release-07 closes by
+only 11.1 ps at sign-off. t08 was therefore not routed or taken.
+
 Synthesis allowances after the design review
 --------------------------------------------
 

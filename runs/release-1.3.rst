@@ -223,7 +223,10 @@ to fix the levels above the gates (runs/recovery-02.rst, Clock tree) took
 cost skew and buffers, so the three attempts (synthesis of the sums, the
 clock tree, hold and repair) leave the clock aims open, and release 1.3
 goes out with release-07's tree. ``make clock-plan`` fails on both
-release-06's and release-07's final netlists.
+release-06's and release-07's final netlists. A later trial (t08,
+runs/recovery-02.rst, Clock tree) took the extra ``BUFx8`` out after the
+tree: 19 ps less insertion at global route, but 5 ps more spread and 4.7 ps
+less setup at the intake slot gates, so it was not taken.
 
 The whole runs' power step (standard cells at TT, each grade's clock):
 

@@ -127,7 +127,9 @@ beside the whole sign-off run of release-07.
   aim of fewer than nine, and 61 single-load buffers on `clk`
   (`make clock-plan` fails on its final netlist, as on release 1.2's). The
   tree builder put a `BUFx8` between the root buffer and both branches,
-  which release 1.2 does not have. A planned trunk from the core's centre
+  which release 1.2 does not have; taking it out after the tree (trial
+  t08) saved 19 ps of insertion at global route but cost 4.7 ps of 1 GHz
+  setup at the intake slot gates. A planned trunk from the core's centre
   was trialled (runs/recovery-02.rst, Clock tree): it took 20 to 40 ps off
   the insertion but used about 2,200 buffers and doubled the skew, so it
   was not taken. The levels above the gates still vary between layouts.
