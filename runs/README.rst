@@ -290,6 +290,16 @@ area without taps.
      - n/a
      - 69,298
      - n/a
+   * - t08 (recovery-02)
+     - 7f9e110 with the lines given in recovery-02, from release-07's placement
+     - global route at 1 GHz
+     - -14.5
+     - -179
+     - +12.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 
 Records
