@@ -116,8 +116,7 @@ The outline is frozen at a die of 247.968 x 154.980 um and a core of
 243.648 x 150.660 um (lanes-01), and both levels' frozen check holds it and
 every pin to release 1.1's final layout. The RTL is that of commit 4382986
 but for beam selection's idle compare lane (commit 5ec8e3f). A run of `.ci/run`
-with an empty HOME on a clean clone of 37e2346 passed in 34 min 36 s,
-beside the whole sign-off run of release-07.
+with an empty HOME on a clean clone of 5fdfafe passed in 27 min 2 s.
 
 ## Open
 
