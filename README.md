@@ -27,6 +27,10 @@ at both levels in the release runs (`signoff run signoff/NAME.toml
 commit 7f9e110; the commits between add the sign-off record, documents and
 run records. The build is a clean clone of 7f9e110 with an empty build
 folder, at eight threads, fast-forwarded to 1579a18 for the release runs.
+The commits after 1579a18 add the release records, the integration notes'
+release 1.3 figures, `make clock-plan` and trial t08's record, and correct
+one comment in `flow/port_repair.tcl`; none changes how the layout is built
+or the RTL.
 Both levels also gave SIGNOFF PASS in the recording runs and in the whole
 runs that compare the record (`make signoff`, scan flush and four-state
 check passing); see [runs/release-1.3.rst](runs/release-1.3.rst). The
