@@ -300,6 +300,26 @@ area without taps.
      - n/a
      - n/a
      - n/a
+   * - t09 (recovery-02)
+     - 7f9e110, branch gate moved to the core's centre before the tree, from release-07's placement
+     - global route at 1 GHz
+     - -9.9
+     - n/a
+     - +11.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - t11 (recovery-02)
+     - as t09 with the gate FIRM
+     - global route at 1 GHz
+     - -40.5
+     - n/a
+     - +12.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 
 Records

@@ -398,6 +398,26 @@ grew by 5 ps, and the 16 intake slot gates, whose enables come from input
 ports in the same cycle, lost 4.7 ps at a margin that release-07 closes by
 only 11.1 ps at sign-off. t08 was therefore not routed or taken.
 
+In release-07 the root buffer stands at the ``clk`` pin on the south edge,
+and the branch gate with the extra ``BUFx8`` beside it 55 um west of the
+core's centre; in release-06 the root buffer and the branch gate stood
+together about 10 um east and 15 um south of the centre. Two more trials from release-07's
+placement, with the same stages, moved the branch gate to the core's
+centre before the tree (a few lines in ``flow/cts_prepare.tcl``: the core
+area's midpoint, then ``detailed_placement``):
+
+- t09, the gate left PLACED: the tree builder put it back where the placer
+  had it, and the tree came out nearly as release-07's (391.5 / 40.1 ps at
+  SS, setup -9.9 ps at global route).
+- t11, the gate FIRM at the centre: the root buffer went to the centre and
+  drove the branch gate and the ungated branch itself, so the extra level
+  went, but the mean insertion stayed at 392.2 ps, the spread rose to
+  64.4 ps and setup at global route fell to -40.5 ps.
+
+Where the branch gate stands does not set the insertion: the tree builder
+balances the gated branches against the ungated ones and delays whichever
+arrives early.
+
 Synthesis allowances after the design review
 --------------------------------------------
 
