@@ -406,8 +406,8 @@ placement, with the same stages, moved the branch gate to the core's
 centre before the tree (a few lines in ``flow/cts_prepare.tcl``: the core
 area's midpoint, then ``detailed_placement``):
 
-- t09, the gate left PLACED: the tree builder put it back where the placer
-  had it, and the tree came out nearly as release-07's (391.5 / 40.1 ps at
+- t09, the gate left PLACED: after the tree step it stood again where the
+  placer had put it, and the tree came out nearly as release-07's (391.5 / 40.1 ps at
   SS, setup -9.9 ps at global route).
 - t11, the gate FIRM at the centre: the root buffer went to the centre and
   drove the branch gate and the ungated branch itself, so the extra level
@@ -415,8 +415,8 @@ area's midpoint, then ``detailed_placement``):
   64.4 ps and setup at global route fell to -40.5 ps.
 
 Where the branch gate stands does not set the insertion: the tree builder
-balances the gated branches against the ungated ones and delays whichever
-arrives early.
+balances the branches behind gates against the rest of the tree (its own
+help says so), and the trials show the mean unchanged within 1 ps.
 
 Synthesis allowances after the design review
 --------------------------------------------
