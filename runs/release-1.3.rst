@@ -226,7 +226,9 @@ goes out with release-07's tree. ``make clock-plan`` fails on both
 release-06's and release-07's final netlists. A later trial (t08,
 runs/recovery-02.rst, Clock tree) took the extra ``BUFx8`` out after the
 tree: 19 ps less insertion at global route, but 5 ps more spread and 4.7 ps
-less setup at the intake slot gates, so it was not taken.
+less setup at the intake slot gates, so it was not taken. With the branch
+gate held at the core's centre (t11) the extra level went too, but the
+mean insertion stayed at 392 ps at global route.
 
 The whole runs' power step (standard cells at TT, each grade's clock):
 

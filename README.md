@@ -132,7 +132,8 @@ with an empty HOME on a clean clone of 5fdfafe passed in 27 min 2 s.
   tree builder put a `BUFx8` between the root buffer and both branches,
   which release 1.2 does not have; taking it out after the tree (trial
   t08) saved 19 ps of insertion at global route but cost 4.7 ps of 1 GHz
-  setup at the intake slot gates. A planned trunk from the core's centre
+  setup at the intake slot gates, and the branch gate held at the core's
+  centre (t11) left the insertion unchanged. A planned trunk from the core's centre
   was trialled (runs/recovery-02.rst, Clock tree): it took 20 to 40 ps off
   the insertion but used about 2,200 buffers and doubled the skew, so it
   was not taken. The levels above the gates still vary between layouts.
