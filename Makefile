@@ -23,7 +23,7 @@ SYNTH_DIR := build/synth$(LANES_SUFFIX)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FUNC_SDC := constraints/$(DESIGN)_1ghz_func.sdc
 
-.PHONY: test model-test bench signoff-quick coverage-mutants gating-check lint synth early checks utilization
+.PHONY: test model-test bench signoff-quick coverage-mutants gating-check gating-check-registers gating-check-bad lint synth early checks utilization
 
 # TESTS
 test: model-test bench gridmeet signoff-quick
@@ -41,9 +41,43 @@ signoff-quick:
 
 # Every bench run with the core branch clock gate working and held open:
 # equal outputs, and no unit's clock gate enabled behind the stopped branch
+GATING_RUN = $(PYTHON) scripts/gating_check.py $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS)) --jobs $(GATING_JOBS)
+GATING_BAD := $(BUILD)/gating_bad
+
 gating-check: $(CELL_MODELS)
-	$(PYTHON) scripts/gating_check.py --build $(BUILD)/gating $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS)) \
-	  --jobs $(GATING_JOBS)
+	$(GATING_RUN) --build $(BUILD)/gating$(LANES_SUFFIX) $(if $(LANES),--lanes $(LANES))
+
+# The trace's register list against the synthesized netlist's registers
+# that the branch gate clocks with no gate of their own between
+gating-check-registers: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/gating_check.py --build unused --registers $(SYNTH_NETLIST) $(if $(LANES),--lanes $(LANES))
+
+# The check must fail on two traces that differ in a line and on a trace cut
+# before its closing line; the four-lane bench must not build with a trace
+# that keeps the three-lane product-stream registers; and the three-lane
+# netlist must not match the four-lane register list.
+gating-check-bad: $(CELL_MODELS)
+	$(MAKE) synth LANES=
+	mkdir -p $(GATING_BAD)
+	! $(PYTHON) scripts/gating_check.py --build unused --compare tests/cases/gating/changed.trace \
+	  tests/cases/gating/reference.trace > $(GATING_BAD)/compare.txt
+	grep -qx "FAIL: line 2: gated '2176 0c', open '2176 0b'" $(GATING_BAD)/compare.txt
+	! $(PYTHON) scripts/gating_check.py --build unused --compare tests/cases/gating/cut.trace \
+	  tests/cases/gating/reference.trace > $(GATING_BAD)/cut.txt
+	grep -q 'does not end with its closing line' $(GATING_BAD)/cut.txt
+	sed '/^`ifndef OCSI_TRACE_LANES_4/,/^`endif/{/^`/d}' tests/gating/port_trace.sv > $(GATING_BAD)/port_trace.sv
+	! cmp -s tests/gating/port_trace.sv $(GATING_BAD)/port_trace.sv
+	! $(GATING_RUN) --build $(GATING_BAD)/lanes4 --lanes 4 --trace $(GATING_BAD)/port_trace.sv \
+	  > $(GATING_BAD)/lanes4.txt 2>&1
+	grep -q 'does not build' $(GATING_BAD)/lanes4.txt
+	grep -q 'g_product_stream' $(GATING_BAD)/lanes4/gated/build.log
+	! $(PYTHON) scripts/gating_check.py --build unused --registers build/synth/$(DESIGN).v --lanes 4 \
+	  > $(GATING_BAD)/registers.txt
+	grep -q 'FAIL: u_cov_banks.g_product_stream.head_valid is behind the branch gate only' $(GATING_BAD)/registers.txt
+	grep -q 'FAIL: u_opsel.g_lane.3..valid_value is in the trace and not behind' $(GATING_BAD)/registers.txt
+	cat $(GATING_BAD)/compare.txt $(GATING_BAD)/cut.txt $(GATING_BAD)/lanes4.txt
+	grep -m 3 '%Error' $(GATING_BAD)/lanes4/gated/build.log
+	grep '^FAIL' $(GATING_BAD)/registers.txt
 
 coverage-mutants:
 	signoff run $(CONFIG) --only coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/$(DESIGN).mutants

@@ -137,3 +137,40 @@ def test_clock_plan_fails_on_a_cell_added_to_the_trunk():
 def test_clock_plan_fails_on_a_chain_of_single_load_buffers():
     code, last = check("check_clock_plan.py", ROOT / "tests" / "cases" / "clock_plan" / "fail_chain.v", *PLAN)
     assert code == 1 and last.startswith("FAIL")
+
+
+# BRANCH GATING REGISTER LISTS
+def gating_registers(trace, lanes):
+    return check("gating_check.py", "--build", "unused", "--registers", GATING / "branch.v",
+                 "--trace", GATING / trace, "--lanes", lanes)
+
+
+def test_gating_register_list_matches_at_three_lanes():
+    code, last = gating_registers("trace_list.sv", 3)
+    assert code == 0 and last.endswith("2 in the trace at 3 lanes, 0 differences")
+
+
+def test_gating_register_list_of_four_lanes_fails_on_a_three_lane_netlist():
+    code, last = gating_registers("trace_list.sv", 4)
+    assert code == 1 and last.endswith("2 differences")
+
+
+def test_gating_register_list_fails_on_gated_and_root_clock_registers():
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "gating_check.py"), "--build", "unused",
+                             "--registers", str(GATING / "branch.v"), "--trace", str(GATING / "trace_list_extra.sv")],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1
+    assert "FAIL: u_unit.data is in the trace and not behind the branch gate only" in result.stdout
+    assert "FAIL: u_seq.state is in the trace and not behind the branch gate only" in result.stdout
+
+
+def test_port_trace_lists_by_lane_count():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    from gating_check import trace_registers
+    three = trace_registers(ROOT / "tests" / "gating" / "port_trace.sv", set())
+    four = trace_registers(ROOT / "tests" / "gating" / "port_trace.sv", {"OCSI_TRACE_LANES_4"})
+    assert len(three) == 70 and len(four) == 72
+    assert set(three) - set(four) == {"u_cov_banks.g_product_stream.head_valid",
+                                      "u_cov_banks.g_product_stream.sum_valid"}
+    assert set(four) - set(three) == {"g_lane[3].u_lane.product_valid", "g_lane[3].u_lane.sum_done",
+                                      "g_lane[3].u_lane.term_valid", "u_opsel.g_lane[3].valid_value"}

@@ -73,8 +73,10 @@ module ocsi_port_trace #(
 
 endmodule
 
-// The registers of the core branch that have no clock gate of their own, at
-// three lanes; a write that the stopped branch loses shows in the trace.
+// The registers of the core branch that have no clock gate of their own; a
+// write that the stopped branch loses shows in the trace. The gating check
+// sets OCSI_TRACE_LANES_4 for four lanes, and compares this list with a
+// synthesized netlist's flops clocked by the branch gate alone.
 bind ouidah_csi ocsi_port_trace u_port_trace (.*, .core_registers({
   g_lane[0].u_lane.product_valid,
   g_lane[0].u_lane.sum_done,
@@ -85,6 +87,11 @@ bind ouidah_csi ocsi_port_trace u_port_trace (.*, .core_registers({
   g_lane[2].u_lane.product_valid,
   g_lane[2].u_lane.sum_done,
   g_lane[2].u_lane.term_valid,
+`ifdef OCSI_TRACE_LANES_4
+  g_lane[3].u_lane.product_valid,
+  g_lane[3].u_lane.sum_done,
+  g_lane[3].u_lane.term_valid,
+`endif
   u_angle.group,
   u_angle.mul_im_cycle,
   u_angle.mul_re_cycle,
@@ -115,8 +122,11 @@ bind ouidah_csi ocsi_port_trace u_port_trace (.*, .core_registers({
   u_cov_banks.acc_valid,
   u_cov_banks.fetch_conj,
   u_cov_banks.fetch_valid,
+`ifndef OCSI_TRACE_LANES_4
+  // product stream, three lanes only
   u_cov_banks.g_product_stream.head_valid,
   u_cov_banks.g_product_stream.sum_valid,
+`endif
   u_cov_banks.lookup_valid,
   u_cov_banks.norm_done,
   u_cov_banks.read_pending,
@@ -130,6 +140,9 @@ bind ouidah_csi ocsi_port_trace u_port_trace (.*, .core_registers({
   u_opsel.g_lane[0].valid_value,
   u_opsel.g_lane[1].valid_value,
   u_opsel.g_lane[2].valid_value,
+`ifdef OCSI_TRACE_LANES_4
+  u_opsel.g_lane[3].valid_value,
+`endif
   u_pack.read_ptr,
   u_pack.report_empty,
   u_pack.rpt_first,
