@@ -595,9 +595,16 @@ the lockup latches come after it. It found the faults below.
        has no lanes option: the check with the branch gate held open
        covers the three-lane build only.
      - low
-     - None in release 1.3, which is built at three lanes.
-     - gating-check at three lanes
-     - open
+     - After release 1.3: the runner takes ``--lanes`` and the trace
+       holds each lane count's list of the branch's registers without a
+       gate of their own (70 at three lanes, 72 at four), each compared
+       with the registers that the synthesized netlist clocks from the
+       branch gate alone. The three-lane traces are unchanged, byte for
+       byte.
+     - ``make gating-check`` and ``make gating-check LANES=4`` (12 of 12
+       runs each), ``make gating-check-registers``,
+       ``make gating-check-bad``
+     - done
    * - DR-42
      - The comment on the global-route hold margin said that 12 ps keeps
        the flow's 10 ps margin after the losses of later steps, up to

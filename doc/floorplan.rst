@@ -365,9 +365,11 @@ and no register there without a gate of its own may have its data differ
 from its value. The gating check (``make gating-check``) holds the design to
 that rule in every bench run. It runs each run twice, once with the gate
 working and once with it held open (the define ``OCSI_BRANCH_GATES_OPEN``),
-and compares the block's outputs and the 74 registers of the branch that
-have no gate of their own (at three lanes) after every rising edge of either
-clock, from the end of the first core reset. In the gated run it also
+and compares the block's outputs and the registers of the branch that have
+no gate of their own (70 at three lanes, 72 at four, each list checked
+against the synthesized netlist by ``make gating-check-registers``) after
+every rising edge of either clock, from the end of the first core reset.
+``make gating-check LANES=4`` runs it at four lanes. In the gated run it also
 checks every unit gate behind the branch against the branch clock. Two kinds
 of gate in the register file, the quantizer read gate and the three lane
 read gates, stay enabled whenever the eigen engine is idle, and so between

@@ -150,7 +150,6 @@ with an empty HOME on a clean clone of 5fdfafe passed in 27 min 2 s.
   margin; at 1 GHz the lengths are exact (doc/interface.rst).
 - The locked run `gridwrite` does not decide a write in the cycle of a
   first beat; run `gridmeet`, outside the locked set, does (DR-45).
-- `make gating-check` runs at three lanes only (DR-41).
 - Mutants: the same five survivors in the two draws of release 1.2's and
   release 1.3's RTL, each worked from release 1.2's RTL in the design
   review; none of the lines they mutate changed in release 1.3.
@@ -188,7 +187,8 @@ make views-readback  # read the views back as chip integration would, with the 8
 make views-readback-1ghz  # the same with the 1 GHz constraints
 make signoff     # the whole sign-off runs of both levels and the project's own checks
 make power-ratio # the sign-off power check on the full, partial and idle workloads, at each grade's clock
-make gating-check  # every bench run with the core branch gate working and held open
+make gating-check  # every bench run with the core branch gate working and held open (LANES=4 at four lanes)
+make gating-check-registers gating-check-bad  # its register list against synthesis; the check fails on damaged inputs
 make clock-power # clock power by tree level for each workload, after power-ratio
 make cell-kinds  # cells by kind at synthesis, placement, global route and the final layout
 make clock-plan  # the clock tree's aims on the final netlist: cells above the branches and to every register, single-load buffers
