@@ -120,7 +120,7 @@ The outline is frozen at a die of 247.968 x 154.980 um and a core of
 243.648 x 150.660 um (lanes-01), and both levels' frozen check holds it and
 every pin to release 1.1's final layout. The RTL is that of commit 4382986
 but for beam selection's idle compare lane (commit 5ec8e3f). A run of `.ci/run`
-with an empty HOME on a clean clone of 5fdfafe passed in 27 min 2 s.
+with an empty HOME on a clean clone of bd80e45 passed in 26 min 42 s.
 
 ## Open
 
