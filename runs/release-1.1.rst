@@ -171,3 +171,39 @@ LVS traces the GDS's metal to the cells' pins without device extraction
 power rest on the macro's typical-only view. ``hclk`` slacks are the worst
 over endpoints whose register is clocked by ``hclk``, taken from the whole
 run's timing tables; sign-off reports the worst over both clocks.
+
+Aims in later releases
+----------------------
+
+Release 1.1's two missed aims were not reopened. Their figures in the
+releases that followed, each at its grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim of release 1.1
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2, 850 MHz
+     - Release 1.2, 1 GHz
+     - Release 1.3, 850 MHz
+     - Release 1.3, 1 GHz
+   * - full-load standard-cell power, at least 5% below release 1.0
+     - 13.074 mW
+     - 13.243 mW
+     - 15.161 mW
+     - 17.781 mW
+     - 13.262 mW
+     - 15.552 mW
+   * - routed cells without taps and fill, at least 10% fewer than
+       release 1.0
+     - 69,267
+     - 68,966
+     - 77,374
+     - 77,374
+     - 69,298
+     - 69,298
+
+Neither aim is met in release 1.2 or 1.3 (runs/release-1.2.rst,
+runs/release-1.3.rst). The 1 GHz figures are at that grade's clock and
+are not comparable with the 850 MHz aim.

@@ -118,6 +118,16 @@ power is the typical-only view's estimate.
      - 546
      - 546
      - 546
+   * - angle computation
+     - at most 26 cycles
+     - 24 cycles
+     - 24 cycles (RTL assertion, every run)
+     - 24 cycles
+   * - starting utilization
+     - 54% sized the outline
+     - 54.08%
+     - 57.2% in the frozen core (recorded)
+     - same
    * - cells at synthesis
      - about 50,000 placed
      - 61,131
@@ -193,6 +203,16 @@ power is the typical-only view's estimate.
      - 0, 0
      - 0, 0
      - same
+   * - LVS
+     - clean
+     - by traced connectivity
+     - by traced connectivity (the kit has no LVS deck)
+     - same
+   * - scan flush, four-state check
+     - pass
+     - 16 chains pass; 8 of 8 outputs known after reset
+     - 16 chains pass; 8 of 8 outputs known after reset
+     - same netlist
 
 Cells by kind (``make cell-kinds``; release 1.1 from power-03):
 

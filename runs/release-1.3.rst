@@ -74,6 +74,28 @@ nothing. Times are wall-clock times from the machine's clock.
        to a register, one ``BUFx8`` between the root buffer and both
        branches, 61 single-load buffers on ``clk``
 
+Changes against release 1.2
+---------------------------
+
+On the same outline, pins and frozen check:
+
+- Synthesis allows the full adder ``FAx1`` again with its delay counted 1.4
+  times, so adders stay where sums have time: 61,837 cells against 68,831
+  (runs/recovery-02.rst).
+- The 23 clock gates that input ports enable in the same cycle take the
+  SLVT twin, whose enable setup is about 25 ps shorter.
+- The scan stitch keeps a late flop inside its clock group, and the hold
+  repair after global routing pads only ends under 12 ps: 306 hold cells
+  against 1,225 (runs/hold-01.rst).
+- Beam selection's idle compare lane is 0, so that the power read stays
+  inside its array (synthesis warning SV-276, commit 5ec8e3f). Every read
+  that the warning names has its reason and an assertion beside it, which
+  every bench run checks (commit 9ca2835, simulation only).
+- Run ``gridmeet`` places an occasion's first beat against a grid write's
+  decision in 12 phases at both grades' periods (``make gridmeet``, in
+  ``make test``).
+- Design review of the changes: DR-40 to DR-45 (doc/design_review.rst).
+
 Figures
 -------
 
@@ -160,7 +182,7 @@ workload at each grade's clock; the SRAMs are shown apart.
      - 13.243 mW
      - 15.161 mW
      - 17.781 mW
-     - 13.263 mW
+     - 13.262 mW
      - 15.552 mW
    * - SRAMs (estimate)
      - 44.75 mW
@@ -204,6 +226,10 @@ workload at each grade's clock; the SRAMs are shown apart.
      - same
      - 28 of 30 / 85%
      - same
+
+The standard cells' total is the sign-off power figure less the SRAMs'
+(13.262 mW at 850 MHz). Earlier versions of this table gave 13.263 mW, the
+sum of the three rounded parts.
 
 Both power and cell aims of release 1.3 are met: full-load power is 12.5%
 below release 1.2 at each grade (aims 13.95 and 16.36 mW) and the routed
@@ -257,8 +283,10 @@ The whole runs' power step (standard cells at TT, each grade's clock):
      - 0.803 mW (5.2%)
 
 The ``rtl`` check passes at both levels with the note that 719 of its
-50,911 compare points (the lanes' product bits) rest on 20,000 random
-cycles and are not proved.
+50,911 compare points (the lanes' product bits, from
+``g_lane[0].u_lane.imag_high[10]`` on) rest on 20,000 random cycles and are
+not proved, against 718 of 50,910 in release 1.2. ``make equiv`` proves the
+placed netlist equal to the RTL by the project's own job.
 
 The sign-off mutant draws of release 1.3's RTL leave the same five
 survivors as those of release 1.2 (two over all modules, three in the
@@ -377,6 +405,139 @@ its recording runs', and of ``make signoff``'s own checks.
      - same
      - 16 chains; XCHECK PASS
      - same
+
+The README's port rows come from the per-endpoint tables of release-07's
+release runs (``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv`` of
+each level), which give each endpoint's worst path and its start point.
+An output's figure is that of its own check. An input's figure is the worst
+endpoint whose worst path starts at that interface, and an endpoint whose
+worst path starts elsewhere can hide a worse path from the input. At SS
+every endpoint with less setup slack than the estimate or report figure
+lies in the angle unit or the lanes, which neither stream's inputs reach,
+so those two setup figures are the streams' worst. So is the AHB-Lite
+inputs' figure at 850 MHz, where no ``hclk`` endpoint has less. At 1 GHz
+some ``hclk`` endpoints have less, with scan inputs and synchronizers as
+their start points. Of these only the grid-write error flag
+(``u_ahb.grid_err``) can be reached from an AHB-Lite input
+(``ahb_hwdata[2]`` clears it), and it keeps +724.1 ps, so the inputs' worst
+lies between +724.1 and +741.6 ps. For hold at FF, 308
+endpoints have less slack than +17.8 ps, intake and AHB-Lite registers
+among them, so the README gives the inputs' hold as met (every path of the
+block keeps +8.3 ps or more).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS, 850 MHz
+     - Setup at SS, 1 GHz
+     - Hold at FF, both grades
+   * - ``est_*`` inputs
+     - +188.4 ps (``est_prb[7]`` to an intake slot gate's enable)
+     - +12.4 ps
+     - +17.8 ps listed (``est_data[70]``)
+   * - ``est_ready``
+     - +417.2 ps
+     - +241.2 ps
+     - +114.2 ps
+   * - ``rpt_ready``
+     - +272.8 ps (to ``u_pack.read_ptr[0]``)
+     - +96.8 ps
+     - +28.0 ps listed
+   * - ``rpt_*`` outputs
+     - +357.0 ps (``rpt_data[25]``)
+     - +181.0 ps
+     - +69.0 ps (``rpt_data[57]``)
+   * - ``ahb_*`` inputs
+     - +741.6 ps (``ahb_haddr[12]``)
+     - +741.6 ps listed, +724.1 ps at least
+     - +22.6 ps listed (``ahb_hwdata[0]``)
+   * - ``ahb_*`` outputs
+     - +714.4 ps (``ahb_hrdata[20]``)
+     - +714.4 ps
+     - +79.3 ps (``ahb_hrdata[9]``)
+   * - ``scan_out``
+     - +436.3 ps
+     - +330.7 ps
+     - +51.7 ps (``scan_out[5]``)
+
+The README's other rows that the table above does not hold, all from
+release-07 (the release runs' checks unless the row says otherwise):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz
+     - 1 GHz
+     - Source
+   * - ``clk`` hold at SS, func and shift
+     - +29.5 ps
+     - +29.5 ps
+     - ``slack``
+   * - skew at port registers, ``clk`` at SS (limit)
+     - 18.6 ps (58.8 ps)
+     - 18.6 ps (50 ps)
+     - ``clocks``
+   * - scan chains
+     - 16 of 1,038 or 1,039 flops, 3 lockup latches, every chain flushed
+     - same netlist
+     - ``make signoff`` (scan flush)
+   * - outline
+     - 247.968 x 154.980 um, 1.600:1, no change against the frozen start
+       view
+     - same
+     - ``frozen``, the report's die figures
+   * - signal pins by edge
+     - 112 west, 68 east, 94 north, 37 south
+     - same
+     - ``make views-readback`` (abstract)
+   * - layers
+     - no net above M7, no wire on M8 or M9; supply pins on M8 and M9
+     - same
+     - ``routing``, read-back of the abstract
+   * - IR drop, VDD and VSS
+     - 0.26%, 0.26%
+     - 0.31%, 0.31%
+     - ``ir``
+   * - slew, capacitance (limits 320 ps, 23.04 fF)
+     - 0 pins over
+     - 0 pins over
+     - ``electrical``
+   * - angle computation
+     - 24 cycles
+     - 24 cycles
+     - RTL assertion, every bench run
+   * - bench runs against the model; gate-level runs
+     - 12 of 12; synthesized and final netlists pass from four start
+       states
+     - same
+     - ``bench``, ``gatesim``
+   * - LVS
+     - 0 opens, 0 shorts, by traced connectivity
+     - same
+     - ``lvs``
+   * - four-state check
+     - 8 of 8 control outputs known after reset
+     - same RTL
+     - ``make signoff`` (XCHECK PASS)
+   * - coverage, lines and branches
+     - 98.5%, 98.0%
+     - same
+     - ``coverage``
+   * - mutants caught, all and control draws
+     - 93.3%, 85%
+     - same
+     - ``mutants``
+
+The ``hclk`` setup figure of the tables above, +714.4 ps, is the AHB-Lite
+output path. The worst ``hclk`` register endpoint keeps +741.6 ps.
+
+The starting utilization is that of release-07's synthesized netlist in
+the frozen core: ``scripts/utilization.py`` on ``build/synth/ouidah_csi.v``
+and the floorplan DEF gives 10,256.4 um2 of standard cells and 9,831.4 um2
+of SRAMs in 36,708.0 um2, 54.7%. The outline was sized at 54% at RTL
+freeze (lanes-01) and has been frozen since.
 
 Cells by kind (``make cell-kinds`` in release-07's build):
 
