@@ -18,7 +18,9 @@ netlist in run lanes-01: 10,022.1 um2 of standard cells and 9,831.4 um2 of
 macros give a core of 36,708 um2 at 54.08%. The script solves the die, not
 the core, at 1.6:1 and rounds the core's height down to whole rows, so the
 die is 1.6000:1 and the core 1.617:1. The outline was frozen from that run
-and is set in the flow's configuration.
+and is set in the flow's configuration. Release 1.3 keeps it: sign-off's
+frozen check holds the outline and every pin to release 1.1's final layout
+and finds no change in release-07.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +38,7 @@ and is set in the flow's configuration.
      - 150.660
      - 36,708
 
-The die is the core plus a 2.16 um margin on every side. The earlier
-four-lane outline (250.830 x 158.490 um, 1.583:1) was replaced when the lane
-count changed.
+The die is the core plus a 2.16 um margin on every side.
 
 Macros
 ------
@@ -62,18 +62,25 @@ and M7 tracks, with rows still wider than 14 um inside the 2 um halos so
 that they get taps. Banks that stand back to back abut, and the row is
 centred on the north edge with the macros snapped so that their M4 pins fall
 on tracks. The soft blockages over the channels that the plan held in reserve
-were not needed, because placement left the channel mouths uncongested.
+were not needed, because placement left the channel mouths uncongested
+(place-01). In release-07 the global router's final congestion report has no
+overflow in any channel or within 10 um of a channel mouth.
 
 Logic
 -----
 
 The plan put the lanes and operand selects in the centre under the channel
-mouths. The timing-driven placer instead put them at the west edge with the
-intake, the register file, beam selection and eigen engine in the centre and
-the angle unit, quantizer and packer in the east. Guiding the units to the
-plan's positions cost 71 ps of slack and 20% more wire (place-01), so only
-the AHB slave and its crossings are held in a 17.3 x 17.3 um region in the
-north-east corner, beside the grid table and the AHB pins.
+mouths. The timing-driven placer places the units by their paths instead.
+Guiding the units to the plan's positions cost 71 ps of slack and 20% more
+wire (place-01), so only the AHB slave and its crossings are held in a
+region in the north-east corner, beside the grid table and the AHB pins,
+17.4 x 17.4 um in release-07.
+
+In release-07 the placer put the register file at the west edge, the intake,
+the lanes and the operand select in the centre below the macro row (the
+lanes along the south edge), beam selection and the eigen engine east of the
+centre, and the angle unit, quantizer and packer in the east. These are the
+mean places of each unit's registers in the final database.
 
 Pins
 ----
@@ -93,13 +100,16 @@ Pins
      - ``clk``, ``hclk`` (middle of the edge), ``rst_n``, ``hresetn``,
        ``scan_en``, ``scan_in``, ``scan_out``
 
+The pins are those of release 1.1's final layout, which the frozen check
+holds in shape, edge and order.
+
 Power grid
 ----------
 
 Signals use M1 to M7. M8 and M9 carry the power grid, which reaches the M1
 and M2 rails through via stacks. The SRAM supply pins (M4) are joined from
-straps above them. The block's supply pins are its M9 straps, 23 for each
-rail.
+straps above them. The block's supply pins are its M9 straps, 22 for VDD and
+23 for VSS (release-07's LEF view).
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +132,10 @@ rail.
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
 and M9 0.114 um, which the deck's spacing rules need. The static drop limit
-is 2% per rail with 4 mW for each SRAM; the full-load workload gives 0.27% on
-VDD and 0.26% on VSS with every M9 strap held at the supply (signoff-01).
+is 2% per rail, with 4.0 mW for each SRAM at 850 MHz and 4.7 mW at 1 GHz.
+With every M9 strap held at the supply, the full-load workload gives 0.26%
+on either rail at 850 MHz and 0.31% at 1 GHz (sign-off's IR-drop check
+of release-07).
 
 Clock tree
 ----------
@@ -138,11 +150,11 @@ Clock tree
    * - ``clk``
      - ``ouidah_csi``
      - 1.176 ns
-     - from the south pin through the root buffer to the core branch gate
-       and the ungated registers and gates of the intake, grid, fabric
-       interface and sequencer; below the branch gate over the whole core
-       to 263 clock gates; the SRAM clock pins hang on the register tree
-       and are clocked early by a planned amount
+     - from the south pin through the root buffer and one ``BUFx8`` to the
+       core branch gate and the ungated registers and gates of the intake,
+       grid, fabric interface and sequencer; below the branch gate over the
+       whole core to 263 clock gates; the SRAM clock pins hang on the
+       register tree and are clocked early by a planned amount
    * - ``clk``
      - ``ouidah_csi_1ghz``
      - 1.000 ns
@@ -154,23 +166,26 @@ Clock tree
 
 One tree serves both grades. The flow builds it with the 1 GHz constraints,
 and the 850 MHz grade uses the same layout. The tree starts at the ``clk``
-pin in the middle of the south edge. The tree builder places the root
-buffer, a ``BUFx24`` LVT, 63 um north and 10 um east of the pin, 15 um south
-of the core's centre. The branch gate stands beside it on the root buffer's
-output, with one ``BUFx8`` that starts the ungated part. Below the branch
-gate a second ``BUFx24`` drives the tree of the units' gates, and each gate
-stands among its own registers, 4.5 um from their centre on average and 48.6
-um at most (release-06). Every buffer that the tree builder puts in is LVT,
-from ``BUFx8`` to ``BUFx24``. The 299 clock gates (``ICGx4``) and the seven
-SRAM clock buffers that the flow adds afterwards are RVT, but for the 23
-gates whose enables come from input ports in the same cycle, which take the
-SLVT twin after placement (``flow/place_repair.tcl``).
+pin in the middle of the south edge. In release-07 the tree builder placed
+the root buffer, a ``BUFx24`` LVT, beside the pin in the first row, 9 um east
+of it. The root buffer drives one ``BUFx8`` (``clkbuf_leaf_0_clk``) 55 um
+west and 9 um south of the core's centre, and that buffer drives the branch
+gate beside it and a second ``BUFx8`` that starts the ungated part. Below the
+branch gate a second ``BUFx24`` drives the tree of the units' gates. Each
+gate stands among its own registers, 11.3 um from their centre on average
+and 122.5 um at most. The places are those of the final database of
+release-07, and the distances come from its clock report. Every buffer that
+the tree builder puts in is LVT, from ``BUFx8`` to ``BUFx24``. The 299 clock
+gates (``ICGx4``) and the seven SRAM clock buffers that the flow adds
+afterwards are RVT, but for the 23 gates whose enables come from input ports
+in the same cycle, which take the SLVT twin after placement
+(``flow/place_repair.tcl``).
 
-Of the 1,443 clock buffers of release-07, 76 drive a single load, against
-134 of 1,486 in release-06 and 192 of 1,580 in release-05 (counted on the final netlists: the
-``clkbuf_*`` instances and the loads on their output nets). These are the
-delays with which the tree builder balances the nearer branches against the
-farther ones.
+Of the 1,443 clock buffers of release-07, 76 drive a single load: 61 of the
+1,411 on ``clk`` and 15 of the 32 on ``hclk`` (counted on the final netlist:
+the ``clkbuf_*`` instances and the loads on their output nets). These are
+the delays with which the tree builder balances the nearer branches against
+the farther ones.
 
 The figures below are from the clock report of the final database with
 extracted parasitics (``make final``, run release-07). They hold for both
@@ -211,85 +226,86 @@ registers unless a range is given.
      - 99.5
      - 116.7
 
-Release 1.3's tree is deeper than release 1.2's: its mean insertion at SS
-is 364.3 ps against 334.3 ps (release-06), with one level more above most
-gates, and its gates stand 11.3 um from the centre of their registers on
-average against 4.5 um. The tree builder made both trees from the same
-settings; the placement of release 1.3's netlist and scan order differs.
-A planned trunk from the core's centre was trialled on release-06's
-placement and not taken (runs/recovery-02.rst, Clock tree), so the aims of
-a mean insertion of at most 270 ps and fewer than nine cells from the port
-to any register stay open.
+Sign-off's clocks check of the same layout gives a mean ``clk`` arrival of
+363.8 ps at SS, with 42.0 ps of skew, and 222.0 ps at FF, and a mean
+``hclk`` arrival of 214.5 ps at SS and 133.9 ps at FF.
+
+The tree misses its aims: a mean insertion of at most 270 ps at SS
+(release-07 has 364.3 ps), fewer than nine cells from the port to any
+register, and no single-load buffer that the plan does not ask for. A
+planned trunk from the core's centre was trialled on release-06's placement
+(recovery-02, Clock tree). It took 20 to 40 ps off the insertion, which
+would not reach 270 ps either, and cost skew and buffers, so it was not
+taken and the aims stay open.
 
 ``make clock-plan`` counts these aims on the final netlist and fails on a
 layout that breaks them: the root buffer alone above the branch gate and
 above the ungated branch (``clkbuf_1_0_0_clk``), at most eight cells from
 the ``clk`` port to any register, and no clock buffer that drives one load
-unless the plan asks for a delay there. Both released trees break it (the
-check run on the netlists of the views). In release-06 the 16,300 registers
-of ``clk`` sit 7 to 10 cells from the port (124 at 10), and 113 of the 1,441
-buffers on ``clk`` drive one load. In release-07 they sit 9 to 11 cells from
-the port (1,943 at 9, 8,307 at 10, 6,050 at 11), and 61 of 1,411 buffers
-drive one load. Release-07's tree builder put a ``BUFx8``
-(``clkbuf_leaf_0_clk``) between the root buffer and both branches, which
-release-06 does not have, so every register of ``clk`` sits one cell further
-from the port; and 16 of its single-load buffers are ``BUFx24`` cells
-straight behind a unit gate, each driving one buffer. ``make
-clock-plan-bad`` shows the check failing on small netlists that break a
-plan and on a missing netlist.
+unless the plan asks for a delay there. Release-07's tree breaks it (the
+check run on the netlist of the views). Its tree builder put
+``clkbuf_leaf_0_clk`` between the root buffer and both branches, the 16,300
+registers of ``clk`` sit 9 to 11 cells from the port (1,943 at 9, 8,307 at
+10, 6,050 at 11), and 61 of the 1,411 buffers on ``clk`` drive one load.
+Sixteen of those are ``BUFx24`` cells straight behind a unit gate, each
+driving one buffer. ``make clock-plan-bad`` shows the check failing on small
+netlists that break a plan and on a missing netlist.
 
-The mean insertion of ``clk`` at SS fell from 376.4 ps in release 1.1
-(release-05) to 334.3 ps, because the tree is now built of LVT buffers
-(speed-01). The branch gate's clock pin is 57.7 ps from the port at SS,
-behind the root buffer. In release-05 it sat on the port's own net, 25.7 ps
-from the port.
+Two trials from release-07's placement looked at the extra ``BUFx8``
+(recovery-02, Clock tree). Taking it out after the tree (t08) took 19 ps off
+the mean insertion at global routing, but added 5 ps of spread and cost the
+16 intake slot gates 4.7 ps of setup there. Sign-off leaves those gates
+12.4 ps of setup at 1 GHz in release-07. Holding the branch gate at the
+core's centre (t11) removed the level too, but the mean insertion stayed at
+392 ps at global routing. The layout keeps the tree builder's tree.
 
-The four-lane design of scan-02 had a mean insertion of 399.2 ps at SS
-and 219.0 ps at FF, with a fifth and sixth level above most gates (see
-`Levels`_).
+The tree is built of LVT buffers, which make each level faster (speed-01,
+see `Levels`_). On the placement of trial i3, which has release 1.3's
+settings, trees of RVT buffers missed setup at global routing by 48 to
+53 ps, against 4.0 ps with LVT buffers (recovery-02, Threshold of the clock
+buffers).
 
 Levels
 ~~~~~~
 
 The registers of one gate are not together. Placement puts each register
 where its data paths want it, so the 55.4 registers of an average gate
-spread over 86.9 um of half perimeter (343.5 um at most, release-06). That
-spread, not the count, sets the levels below a gate: the tree builder gives
-most gates one or two levels of buffers, and more where the registers stand
-far apart. The levels above the gates carry the clock from the south pin
-through the root buffer and the branch gate to 298 gates and the ungated
-registers across the core. The report counts levels from the nearest gate
-above a register. A gate above that one counts as a level, so for the
-units' registers the levels above the gate include the root buffer and the
-branch gate, and the branch gate is the gate itself only for the registers
-behind no gate of their own.
+spread over 92.1 um of half perimeter (299.6 um at most). That spread, not
+the count, sets the levels below a gate: the tree builder gives most gates
+one or two levels of buffers, and more where the registers stand far
+apart. The levels above the gates carry the clock from the south pin
+through the root buffer, ``clkbuf_leaf_0_clk`` and the branch gate to 298
+gates and the ungated registers across the core. The report counts levels
+from the nearest gate above a register. A gate above that one counts as a
+level, so for the units' registers the levels above the gate include the
+root buffer, ``clkbuf_leaf_0_clk`` and the branch gate, and the branch gate
+is the gate itself only for the registers behind no gate of their own. The
+figures and the table are from the clock report of release-07.
 
 .. list-table::
    :header-rows: 1
 
    * - Buffer levels, ``clk`` and ``hclk``
      - Registers
-   * - 6 above the gate, 2 below
-     - 7,645
-   * - 5 above the gate, 2 below
-     - 3,336
-   * - 6 above the gate, 1 below
-     - 2,534
-   * - 7 above the gate, 1 below
-     - 1,787
+   * - 8 above the gate, 2 below
+     - 5,851
+   * - 7 above the gate, 2 below
+     - 4,426
+   * - 8 above the gate, 1 below
+     - 3,521
    * - 5 above the gate, 3 below
-     - 369
-   * - behind the branch gate alone, 1 above and 7 below
+     - 1,536
+   * - 7 above the gate, 1 below
+     - 368
+   * - behind the branch gate alone, 2 above and 7 below
      - 204
-   * - ungated, 6 to 10 levels
+   * - ungated, 6 to 11 levels
      - 101
    * - others
-     - 635
+     - 604
 
-The table gives release-06. In release-07 the commonest are 8 above the
-gate and 2 below (5,851 registers), 7 and 2 (4,426), 8 and 1 (3,521) and 5
-and 3 (1,536); the deepest are 10 above and none below (25) and ungated at
-11 levels (48).
+The deepest registers sit 10 levels above their gate and none below (25
+registers), or behind 11 levels with no gate (48).
 
 The levels above the gates are not stable from run to run. Run scan-01,
 whose chains differed from scan-02 in one flop's place, reached the gates of
@@ -306,24 +322,27 @@ up to 52 ps, at placement estimates on placements of the same netlist that
 were not kept as runs. Those trials used RVT buffers. The LVT buffers of the
 present tree took 45 to 80 ps off the insertion on the same placement
 (speed-01) by making each level faster, and the number of levels still
-varies with the layout. In release-06, 15,838 registers sit behind 5 to 7
-levels above their gate, the root buffer and the branch gate included, and
-277 behind 3 or 4. Fixing the number of levels above the gates would need
-the flow to build that part of the tree itself.
+varies with the layout. In release-07, 14,481 registers sit behind 7 to 10
+levels above their gate, the root buffer, ``clkbuf_leaf_0_clk`` and the
+branch gate included, 1,548 behind 5 and 277 behind 3 or 4. Fixing the
+number of levels above the gates would need the flow to build that part of
+the tree itself.
 
 ``hclk`` alone needs few levels for its 311 registers, and it arrives
-earlier than ``clk``: 53.3 ps at FF in release-06 (143.4 against 196.7 ps),
-52.4 ps in release-05. In scan shift both clocks come from one tester clock.
-Up to release 1.1 the shift constraints checked hold between the two clocks
-at every flop's data pin, and the repair after global routing paid for the
-early ``hclk`` with hold buffers on the paths from ``hclk`` to ``clk``
-registers (650 of 1,655 in release 1.0). In shift a scan flop takes its scan
-input and never stores its data pin, so the shift constraints now leave hold
-between the clocks at a scan flop's data pin unchecked (the proof stands in
-the shift constraints). The global-route database of release-05, timed again
-with these constraints, has 304 of its 1,436 hold buffers on endpoints that
-no mode times. Release-06 has 1,137 hold buffers at global routing, and
-none of them is needed by shift mode alone (``flow/report_hold.tcl``).
+earlier than ``clk``, by 88.6 ps at FF (132.5 against 221.1 ps). In scan
+shift both clocks come from one tester clock. Up to release 1.1 the shift
+constraints checked hold between the two clocks at every flop's data pin,
+and the repair after global routing paid for the early ``hclk`` with hold
+buffers on the paths from ``hclk`` to ``clk`` registers (650 of 1,655 in
+release 1.0). In shift a scan flop takes its scan input and never stores its
+data pin, so the shift constraints now leave hold between the clocks at a
+scan flop's data pin unchecked (the proof stands in the shift constraints).
+The global-route database of release-05, timed again with these constraints,
+has 304 of its 1,436 hold buffers on endpoints that no mode times.
+Release-07 has 233 hold buffers of the repairs at global routing, and none
+of them is needed by shift mode alone: at every one, the worst hold slack in
+shift is within 1 ps of that in the functional mode (``flow/report_hold.tcl``
+on release-07's global-route database with global-routing estimates).
 
 Branch gate
 ~~~~~~~~~~~
@@ -385,12 +404,13 @@ operand select, sequencer to the units) have the gate's delay on the
 capture side only.
 
 The enable path runs from the sequencer's state and idle registers and the
-core reset, at the register insertion, to the gate, whose clock pin is
-57.7 ps from the port at SS (release-06). The clock report's worst setup
-skew onto the gate starts at 350.2 ps (``u_seq.idle_settle[3]``). Less the
-8.1 ps of tree that both ends share, that is 284.4 ps of clock difference,
-and with 35 ps of uncertainty 319.4 ps. The rest of the period is left for
-a clock-to-output delay and a few gates:
+core reset, at the register insertion, to the gate. Behind the root buffer
+and ``clkbuf_leaf_0_clk``, the gate's clock pin is about 87 ps from the port
+at SS (sign-off's setup report at SS). The clock report's worst setup skew
+onto the gate starts at 387.5 ps (``u_seq.state[3]``) and takes the gate's
+early arrival, 75.4 ps. Less the 11.1 ps of tree that both ends share, that
+is about 301 ps of clock difference, and with 35 ps of uncertainty 336.1 ps.
+The rest of the period is left for a clock-to-output delay and a few gates:
 
 .. list-table::
    :header-rows: 1
@@ -401,16 +421,17 @@ a clock-to-output delay and a few gates:
      - Setup slack at the gate, SS, sign-off
    * - ``ouidah_csi``
      - 1,176 ps
-     - 856.6 ps
-     - +370.1 ps
+     - 839.9 ps
+     - +319.9 ps
    * - ``ouidah_csi_1ghz``
      - 1,000 ps
-     - 680.6 ps
-     - +194.1 ps
+     - 663.9 ps
+     - +143.9 ps
 
-The slacks are from sign-off's timing of the release-06 layout at each
-grade. The worst enable path starts at the state register
-(``u_seq.state[2]``).
+The skew is from the clock report of release-07's final database, and the
+slacks are from sign-off's timing of release-07 at each grade (functional
+mode, SS). The worst enable path starts at the state register
+(``u_seq.state[0]``).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -420,12 +441,14 @@ them. Clocking the macros early lets the hold requirement be met without a
 chain of hold buffers on each input; the read path (240 ps, then a capture
 register) and the input setup paths pay for it. The flow holds the SRAM clock
 pins off the tree builder and then hangs each on the register tree through
-its own buffer, at the tap that arrives 45 ps before the registers' mean at
-FF. The bank SRAMs hang on the tree below the branch gate, so their clocks
-stop with it, and the grid SRAM on the ungated part. The seven SRAM clock
-pins arrive 31.6 to 43.3 ps before the registers' mean at FF and 49.5 to
-70.6 ps before it at SS (release-06). The largest clock-pin slew is 47.4 ps
-at SS, at a register.
+its own buffer, at the tap that comes nearest to arriving 45 ps before the
+registers' mean at FF, with the wire to a far tap counted against it. The
+bank SRAMs hang on the tree below the branch gate, so their clocks stop with
+it, and the grid SRAM on the ungated part. In release-07 the seven SRAM
+clock pins arrive 23.5 to 37.0 ps before the registers' mean at FF and 38.5
+to 57.4 ps before it at SS (clock report). The largest clock-pin slew is
+47.6 ps at SS, at a register (clock report), and 32.7 ps at TT in sign-off's
+clocks check, whose limit is 60 ps.
 
 Scan
 ----
@@ -447,8 +470,8 @@ margin leaves. The chains are therefore ordered by clock gate:
 - The flops behind one gate form a group. An ungated flop is a group of its
   own.
 - The groups follow their gates' places along a serpentine of 32 columns of
-  equal flop count, north and south in turn, so that each chain of 1,062 or
-  1,063 flops starts and ends near its pins on the south edge.
+  equal flop count, north and south in turn, so that each chain of 1,038 or
+  1,039 flops starts and ends near its pins on the south edge.
 - Within a group the flops follow a short path, from the end of the previous
   group toward the next one. The tree builder clusters each gate's
   registers by place, so neighbours on that path mostly share a leaf
@@ -458,24 +481,37 @@ margin leaves. The chains are therefore ordered by clock gate:
   stitch is given a near successor, and if its hop is still over 5 um it
   goes in front of its nearest flop of the same clock group. Moved next to
   a flop of another gate, as before release 1.3, it left a hop across two
-  branches of the tree on both sides; keeping it in its group took the
-  hops between groups from 759 to 400 (runs/hold-01.rst).
+  branches of the tree on both sides. Keeping it in its group took the
+  hops between groups from 759 to 400 on release-06's placement (hold-01,
+  trial s1). Release-07's stitch also leaves 400 of its 16,595 hops between
+  groups.
 
-After the tree 86% of the 16,989 hops share a leaf buffer and 97% share a
-gate (scan-02). Where a chain's part of a domain would hold only first
-stages of synchronizers, one of them swaps places with the nearest flop of
-that domain in another chain, so that a lockup latch never takes its data
-from a first stage. The hold repair after the tree may use the kit's delay
-cells ``HB1xp67`` to ``HB4xp67``, which give about twice the delay of a
-buffer of the same area at FF. The platform bars them with the other
-fractional-drive cells to ease congestion, and detailed routing of scan-02
-ended with no violations with 613 of them placed. The repair after global
-routing runs in ``flow/port_repair.tcl`` in place of the flow's own:
-setup first, then hold only at ends under 12 ps at FF with the delay cells
-allowed, since the flow's repair kept padding ends that already met the
-margin. Scan inputs keep 40 ps of hold at global routing, which leaves
-them 42.6 to 77.3 ps at sign-off (runs/hold-01.rst). Release 1.3 has 441
-hold cells in the routed layout against 1,225 in release 1.2.
+In release-07's final netlist 88% of the 16,595 hops share a leaf buffer
+and 98% share a clock gate (counted along the stitch's chain order). Where
+a chain's part of a domain would hold only first stages of synchronizers,
+one of them swaps places with the nearest flop of that domain in another
+chain, so that a lockup latch never takes its data from a first stage.
+
+The hold repair after the tree may use the kit's delay cells ``HB1xp67`` to
+``HB4xp67``, which give about twice the delay of a buffer of the same area
+at FF. The platform bars them with the other fractional-drive cells to ease
+congestion, and detailed routing of release-07 ended with no violations
+with 331 of them placed. The repair after global routing runs in
+``flow/port_repair.tcl`` in place of the flow's own: setup first, then hold
+only at ends under 12 ps at FF with the delay cells allowed, since the
+flow's repair kept padding ends that already met the margin (hold-01).
+Scan inputs keep 40 ps of hold at global routing. At sign-off, in shift at
+FF, the 13 scan inputs that the port padding delayed keep 25.4 to 53.6 ps
+of hold and the other three 76.9 to 113.9 ps (release-07).
+
+Release-07's routed layout has 306 hold cells, counted by name on its final
+netlist as ``scripts/cell_kinds.py`` counts them: 233 hold buffers
+(``hold<n>``) from the repairs after the tree (155) and after global routing
+(78), and 73 delay cells (``port_hold<n>``) that ``flow/port_repair.tcl``
+puts on input ports. The global-route database holds the same 306.
+
+The order by clock gate was chosen on the four-lane design, against
+route-01's order by strip and serpentine (scan-02):
 
 .. list-table::
    :header-rows: 1
@@ -511,16 +547,17 @@ hold cells in the routed layout against 1,225 in release 1.2.
      - 73.2 uW
      - 67.0 uW
 
-The counts come from ``flow/report_hold.tcl`` and ``flow/report_leakage.tcl``
-on ``5_route`` with extracted parasitics, and the slacks from the sign-off
-slack check. The hold buffers on scan inputs fall by a factor of 17 to 21
-in every run below. Those on the other endpoints follow the clock tree, which changes from
-run to run (see `Levels`_): they sit on the inputs from the ports, whose
-registers the tree clocks later than the mean, and on the crossings from
-``hclk`` to ``clk`` in shift mode, and the repair after global routing fills
-them with chains of buffers. Two more placements, at a placement density of
-0.553 and 0.547 in place of 0.55, were taken to global routing with each
-order and counted the same way (not kept as runs):
+The counts come from ``flow/report_hold.tcl`` and
+``flow/report_leakage.tcl`` on ``5_route`` with extracted parasitics, and
+the slacks from the sign-off slack check. The hold buffers on scan inputs
+fall by a factor of 17 to 21 in every run below. Those on the other
+endpoints follow the clock tree, which changes from run to run (see
+`Levels`_): they sit on the inputs from the ports, whose registers the tree
+clocks later than the mean, and on the crossings from ``hclk`` to ``clk`` in
+shift mode, and the repair after global routing of these runs filled them
+with chains of buffers. Two more placements, at a placement density of 0.553
+and 0.547 in place of 0.55, were taken to global routing with each order and
+counted the same way (not kept as runs):
 
 .. list-table::
    :header-rows: 1
