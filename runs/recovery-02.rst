@@ -395,8 +395,10 @@ The level goes, and the insertion falls by 19 ps at SS. Had it fallen from
 global route to sign-off as release-07's did (392.0 to 363.8 ps), it would
 end near 345 ps, far above the aim of 270 ps. The spread
 grew by 5 ps, and the 16 intake slot gates, whose enables come from input
-ports in the same cycle, lost 4.7 ps at a margin that release-07 closes by
-only 11.1 ps at sign-off. t08 was therefore not routed or taken.
+ports in the same cycle, lost 4.7 ps of a margin that release-07's
+sign-off leaves at 12.4 ps at 1 GHz (an earlier version of this record gave
+the block's worst path, 11.1 ps in the angle unit, in its place). t08 was
+therefore not routed or taken.
 
 In release-07 the root buffer stands at the ``clk`` pin on the south edge,
 and the branch gate with the extra ``BUFx8`` beside it 55 um west of the
