@@ -33,9 +33,22 @@ lanes-01), and was frozen again at commit 15c68a1, the RTL of release 1.0.
 For release 1.1 it changed for the idle clock power of power-02: a clock
 gate above the core's units (design review DR-26 to DR-30) and clock gates of
 drive 4 (recovery-01). The RTL of release 1.1 is frozen at commit 4382986,
-and release 1.2, which adds the 1 GHz grade, keeps it unchanged. Any later
-RTL change names the report, review finding or failing test that calls for
-it.
+and release 1.2, which adds the 1 GHz grade, keeps it unchanged. Release 1.3
+(commit 1579a18, run release-07) changes it in two commits, both for the
+synthesis warning SV-276 on reads whose index can pass the end of an array:
+
+- Commit 9ca2835 puts a comment and an assertion beside each of the six
+  reads that synthesis flags, in beam selection, the covariance banks, the
+  eigen engine and the register file. The assertions stand in
+  ``ifndef SYNTHESIS`` blocks, so they serve simulation only.
+- Commit 5ec8e3f sets beam selection's idle compare lane to 0, so that at
+  three lanes the power read stays inside the array in the cycles without a
+  comparison, and its assertion now holds in every cycle (design review
+  DR-44). SV-276 still names that read, for counter values that the counter
+  never takes.
+
+Any later RTL change names the report, review finding or failing test that
+calls for it.
 
 Configuration
 -------------
@@ -220,8 +233,9 @@ the lane count, only the cycle counts do.
   the estimate lists end in the covariance banks' write data and the angle
   unit, and none of the listed paths passes through the operand select. The
   routed three-lane design met setup at SS in the flow, with +14.7 ps in the
-  final report of run lanes-01. Both are the flow's figures, because
-  sign-off has not yet been run on the three-lane design.
+  final report of run lanes-01. Both are the flow's figures from before
+  sign-off. The released three-lane layout meets setup at SS at sign-off
+  with +187.1 ps at 850 MHz and +11.1 ps at 1 GHz (run release-07).
 
 Projection schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -546,27 +560,35 @@ measured count stays well above the estimate:
    * - Stage
      - Cells
    * - synthesis, three lanes
-     - 60,162 (16,607 registers)
-   * - detailed placement, with tap cells
-     - 71,327
+     - 61,837 (16,611 registers)
+   * - detailed placement and its repair, with tap cells
+     - 72,364
    * - routed, with tap cells
-     - 74,339
+     - 74,370
    * - routed, without tap and fill cells (sign-off's count)
-     - 69,267
+     - 69,298
 
-The counts are from release-04, the flow's reports and its sign-off run.
-Three things set the count, and the lanes are a small share of it:
+The counts are those of release-07, without the seven SRAMs. Synthesis and
+the routed count without taps and fill are sign-off's figures. Synthesis'
+own report counts 61,844 cells, the SRAMs included. The placed count is that
+of the placement stage's final layout and the routed count with taps that of
+the flow's final report. Both include the 5,072 tap cells that the DEFs of
+both stages hold. Three things set the count, and the lanes are a small
+share of it:
 
 - The register file holds one subband's beam-domain matrix A, its
-  eigenvectors V and the projection's Y as 6,443 flops, because the
-  rotation loop reads and writes several entries a cycle and an SRAM cannot
-  serve it.
-- The kit's flops have an inverted output only, which brings about 8,900
-  inverters at synthesis.
-- The clock tree, the hold buffers and the repair after the tree add about
-  3,000 cells after placement.
+  eigenvectors V and the projection's Y as 6,394 flops, 6,144 of them for
+  the entries, because the rotation loop reads and writes several entries a
+  cycle and an SRAM cannot serve it.
+- The kit's flops have an inverted output only. Of the 9,314 inverters at
+  synthesis, 3,845 take a flop's output. The full adders ``FAx1`` give
+  their outputs inverted too, and 2,298 inverters take those.
+- The clock tree (1,450 cells), the hold cells (306) and the repair after
+  the tree add 2,006 cells after placement.
 
-The design was neither padded nor cut to reach the estimate. Growth from
+The register-file flops are counted in the synthesis netlist by instance
+name, and the inverters by what drives them (``make cell-kinds``). The
+design was neither padded nor cut to reach the estimate. Growth from
 synthesis to placement is recorded in lanes-01.
 
 Latency
@@ -660,9 +682,10 @@ reads an A entry before the previous update's write of it has landed.
 The bench checks every run against this formula at the design's lane count
 and prints the result as ``FIGURE latency_cycles``. ``make bench`` builds
 three lanes and ``make bench LANES=4`` builds four. The figures below are
-those of the runs ``test=full`` and ``test=partial``: at three lanes from
-``make bench`` at commit d075008, and at four lanes from commit c500094,
-where four lanes were the default. Both columns equal the formula.
+those of the runs ``test=full`` and ``test=partial`` on the RTL of release
+1.3: at three lanes from the bench of release-07's sign-off, and at four
+lanes from the same bench built with four lanes, as ``make bench LANES=4``
+builds it. Both columns equal the formula.
 
 .. list-table::
    :header-rows: 1
@@ -710,13 +733,15 @@ workload with occasions offers its first beat at the start of each period.
 The block takes one occasion at a time. It accepts the next occasion's first
 beat only after the report has been sent and the configuration copied. At
 three lanes the bench's run ``test=full`` takes one PRB every 182 cycles and
-has a latency of 74,490 cycles, so a full-load occasion holds the block for
-at most 144 x 182 + 74,490 + 20 = 100,718 cycles and the copy. The cycle
-counts of that run, printed from a copy of the bench, give 100,456 cycles
-from the first beat to ``est_ready`` rising again, the copy included. The
-period is 1,544 cycles (1.5%) longer, so the full workload runs the block at
-the highest occasion rate that it sustains at full load and three lanes, to
-within that 1.5%. A partial-load occasion holds the block for 31,859 cycles
+has a latency of 74,490 cycles (release-07's sign-off), so a full-load
+occasion holds the block for at most 144 x 182 + 74,490 + 20 = 100,718
+cycles and the copy. The same run on release 1.3's RTL, from a copy of the
+bench that prints the cycle of each occasion's first beat and of each rise
+of ``est_ready``, gives 100,456 cycles from the first beat to ``est_ready``
+rising again, the copy included, for both occasions. The period is 1,544
+cycles (1.5%) longer, so the full workload runs the block at the highest
+occasion rate that it sustains at full load and three lanes, to within that
+1.5%. A partial-load occasion holds the block for 31,859 and 31,860 cycles
 of the same period, counted the same way. At four lanes the full-load
 occasion is shorter, since both the intake (136 cycles a PRB) and the
 latency (60,340 cycles) are.
@@ -769,35 +794,43 @@ writes from that layout).
 The layout is closed at 1 GHz. Synthesis and layout read the 1 GHz
 functional constraints (``constraints/ouidah_csi_1ghz_func.sdc``), and the
 850 MHz constraints are used by its sign-off and its views only. The
-changes that took the released RTL from 131 ps short of 1 GHz after global
-routing (trial g1) to a final layout that meets it (run release-06) are:
+changes that took release 1.1's RTL from 131.6 ps short of 1 GHz after
+global routing (trial g1) to a final layout that meets it with +11.1 ps of
+setup at SS at sign-off (run release-07) are:
 
 - Synthesis at its top effort. The kit's full adder ``FAx1`` has one drive
   only, so repair cannot size up the chains of it that the lanes' products
   are built from (134 ps short at global routing, trial s_max). Release
   1.2 barred it, which cost 7,271 cells and 1.55 mW of logic power at
-  1 GHz. Release 1.3 allows it again with its delay counted 1.4 times in
-  synthesis, so that adders stay where sums have time and leave the late
-  products. Synthesis also gives each clock gate's clock pin a latency of
-  -100 ps and the core branch gate's -250 ps. These were meant to build the
-  enables for the gates' early clock, but synthesis carries such a latency
-  to the registers behind the gate as well (design review DR-40), so they
-  offset whole groups of paths in its estimate; the layout and sign-off do
-  not see them. Synthesis gives 61,844 cells (runs/recovery-02.rst).
+  1 GHz (trials s_max and s_nofa). Release 1.3 allows it again with its
+  delay counted 1.4 times in synthesis, so that adders stay where sums have
+  time and leave the late products. Synthesis also gives each clock gate's
+  clock pin a latency of -100 ps and the core branch gate's -250 ps. These
+  were meant to build the enables for the gates' early clock, but synthesis
+  carries such a latency to the registers behind the gate as well (design
+  review DR-40), so they offset whole groups of paths in its estimate. The
+  layout and sign-off do not see them. In release-07 synthesis gives 61,837
+  cells without the SRAMs, 4,320 of them ``FAx1``.
 - A clock tree of LVT buffers from a ``BUFx24`` root (:doc:`floorplan`,
-  Clock tree). Its mean insertion at SS fell from 376 ps (release-05) to
-  334 ps (release-06), and so did the derated share of each path's clock
-  that its two ends do not share. An RVT tree missed by 48 to 53 ps at
-  global routing on release 1.3's placement (trials i4 and i5).
+  Clock tree). The derate falls on the share of each path's clock that its
+  two ends do not share, so a shorter insertion leaves less of it. LVT
+  buffers took 45 to 80 ps off the insertion of an RVT tree on the same
+  placement (trial c_lvt against s_max). The mean insertion at SS is
+  363.8 ps in release-07. An RVT tree missed by 48 to 53 ps at global
+  routing on release 1.3's placement (trials i4 and i5).
 - The 23 clock gates whose enables come from input ports in the same cycle
-  take the SLVT twin of the gate after placement. The tree clocks a gate
-  about 150 ps before the registers from whose mean the port budgets
-  count, and the SLVT gate's enable setup is about 25 ps shorter. The 16
-  intake slot gates went from 48 ps short at global routing to met.
+  take the SLVT twin of the gate after placement. In release-07's sign-off
+  at 1 GHz the tree clocks the worst of them, an intake slot gate, 196 ps
+  before the register from which the port budgets count (SS, with
+  derates), and its SLVT gate takes 43.6 ps of enable setup, against 72 ps
+  for the RVT gate in trial s6. The 16 intake slot gates went from 48 ps
+  short at global routing (trial i1) to met (trial i3), and keep +12.4 ps
+  at sign-off in release-07.
 
-The RTL is that of release 1.1 but for the idle lane of beam selection's
-power compare, which is now 0 so that the read stays inside the array
-(synthesis warning SV-276): no register moved and no cycle was added.
+The RTL is that of release 1.1 with the two changes for SV-276 given at the
+top of this specification. No register was added or removed (16,611 flops
+at synthesis in release-06 and release-07), and the full-load latency is
+74,490 cycles in both.
 
 Configuration copy
 ------------------
