@@ -14,9 +14,9 @@ grades (``signoff run ... --release``, SIGNOFF PASS at both levels), whose
 figures equal those of its recording runs, and its power runs at both
 grades. The views were read back at the checkout of commit 1579a18, whose
 design files equal 7f9e110's. Where a figure differs between the grades,
-both are given. Figures of earlier runs name their run, and a changed
-figure gives release-06's (release 1.2) beside it where the comparison
-helps.
+both are given. A figure of an earlier run names its run and stands only
+where it explains a decision. The comparisons with release 1.2 are in the
+run record of release 1.3 (Weaknesses against release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -106,10 +106,8 @@ strap held at the supply, comes from the sign-off IR check of each grade
 (release-07). At both grades VDD is worst at the SRAM of bank 1
 (``u_cov_banks.g_bank[1].u_sram.u_macro``), and VSS at one clock buffer
 (``clkbuf_leaf_6_clk``) in the channel between the SRAMs of banks 4 and 5.
-In release-06 both rails were worst at one clock buffer between the SRAMs
-of banks 0 and 1, with 0.378% on VDD at 850 MHz and 0.444% at 1 GHz. The
-specification allows 2% per rail, so the chip's own drop up to the straps
-must stay within the last column.
+The specification allows 2% per rail, so the chip's own drop up to the
+straps must stay within the last column.
 
 .. list-table::
    :header-rows: 1
@@ -173,43 +171,43 @@ clock pin (release-07), are the same at both grades:
      - Mean arrival at SS
      - Mean arrival at FF
    * - ``clk``
-     - 363.8 ps (release-06: 334.2 ps)
-     - 222.0 ps (release-06: 197.1 ps)
+     - 363.8 ps
+     - 222.0 ps
    * - ``hclk``
-     - 214.5 ps (release-06: 229.5 ps)
-     - 133.9 ps (release-06: 144.7 ps)
+     - 214.5 ps
+     - 133.9 ps
 
 The registers on port paths lie within 18.6 ps of their clock's mean
 arrival at SS, and the skew over all registers of ``clk`` is 42.0 ps
-(release-07; release-06: 13.7 ps and 35.3 ps). The timing models of
-release-07, which serve both grades, give the insertion range over the
-sinks, without derates, for an ideal edge at the pin: 292 to 411 ps at SS
-and 179 to 245 ps at FF for ``clk``, 187 to 231 ps and 120 to 151 ps for
-``hclk`` (release-06: 229 to 346, 140 to 209, 194 to 248 and 124 to 159 ps;
-release-05: 240 to 384, 134 to 215, 222 to 274 and 128 to 153 ps). The
-``clk`` range is wide because it holds clock pins that are clocked ahead of
-the registers by design, the SRAM clock pins among them (33 to 52 ps ahead
-of their mean at FF in release-05, 32 to 43 ps in release-06, 24 to 37 ps
-in release-07). The range of release-06 held most clock gates. We have not
-checked how many the range of release-07 holds. A chip that balances its
-tree against the block should aim at the mean arrival, not at either end
-of the range.
+(release-07). The timing models of release-07, which serve both grades,
+give the insertion range over the sinks, without derates, for an ideal edge
+at the pin: 292 to 411 ps at SS and 179 to 245 ps at FF for ``clk``, 187 to
+231 ps and 120 to 151 ps for ``hclk``. The range is that of the registers'
+and the SRAMs' clock pins. We timed the views' netlist with the SS
+parasitics, an ideal edge at each clock port and no derates, and the
+timer's clock latency report gives the same SS bounds on both edges of both
+clocks, to 0.01 ps, with the grid SRAM's clock pin at the low end of the
+``clk`` range. The ``clk`` range is wide because it holds clock pins that
+are clocked ahead of the registers by design, the SRAM clock pins among
+them (23.5 to 37.0 ps ahead of the registers' mean at FF in the final clock
+report of release-07). Most clock gates come before it. In the same timing,
+25 of the 291 clock gates on ``clk`` have their clock pin inside the
+``clk`` range and the other 266 come before it, and all 8 gates on ``hclk``
+come before the ``hclk`` range. A chip that balances its tree against the
+block should aim at the mean arrival, not at either end of the range.
 
 Near its root the tree of ``clk`` passes through the core branch gate
 (see the Branch gate section of :doc:`floorplan`), which stops the clock of
 the core's units between CSI-RS occasions. Its clock pin is 75.4 ps from
 the port at SS in the clock report of release-07, behind the root buffer
-and one more buffer (``clkbuf_leaf_0_clk``). In release-06 it was 57.7 ps
-from the port, behind the root buffer alone (25.7 ps in release-05). The
-range of the models above does not reach it, in release-05, release-06 or
-release-07. Nor does the ``hclk`` range reach the AHB commit gate
-(``u_ahb.u_commit_gate``, 110.8 ps from the port at SS in the same report;
-117.6 ps in release-06). We have not traced which clock pins the model
-writer leaves out of the range. The six bank SRAMs hang on the tree below
-the branch gate, so their clocks stop with it between occasions, and the
-grid SRAM stays on the ungated part. The SRAMs' power in the idle workload
-is therefore 31.2 mW at 850 MHz and 36.5 mW at 1 GHz (release-07 power
-runs, as in release-06), below the full-load figures in `SRAM`_.
+and one more buffer (``clkbuf_leaf_0_clk``), well before the range of the
+models above. So is the AHB commit gate on ``hclk``
+(``u_ahb.u_commit_gate``, 110.8 ps from the port at SS in the same report).
+The six bank SRAMs hang on the tree below the branch gate, so their clocks
+stop with it between occasions, and the grid SRAM stays on the ungated
+part. The SRAMs' power in the idle workload is therefore 31.2 mW at
+850 MHz and 36.5 mW at 1 GHz (release-07 power runs), below the full-load
+figures in `SRAM`_.
 
 Keep-outs and routing above the block
 -------------------------------------
@@ -282,12 +280,13 @@ constraints without the driving cell. The chip adds its own drivers.
   is safe for setup and unsafe for hold. In release-07, before the margins
   below, the worst early arrival was 0.26 ps later than in the netlist in
   the SS model and 0.14 ps later in the FF model (``scan_out[14]`` in both),
-  taken without the derates (release-06: 2.22 ps at SS, ``scan_out[9]``,
-  and 2.38 ps at FF, ``rpt_data[7]``). The derates are not the cause,
-  because the model and the netlist both scale by exactly 0.95 early. In the
-  SS model of release-07 one output, ``est_ready``, also arrived 0.06 ps
-  earlier on its late edge than in the netlist, which is unsafe for setup.
-  We have not traced why both differences changed from release-06.
+  taken without the derates. The derates are not the cause, because the
+  model and the netlist both scale by exactly 0.95 early. In the SS model
+  of release-07 one output, ``est_ready``, also arrived 0.06 ps earlier on
+  its late edge than in the netlist, which is unsafe for setup. The size of
+  these differences changes from layout to layout: in release-06 the early
+  excess was 2.22 ps at SS and 2.38 ps at FF. We have not traced what sets
+  it.
 - ``make views`` therefore reads each written model back against the flat
   netlist under the delivered SDC, with the derates, and moves the early
   output arcs of the delivered model earlier by the worst excess found at
@@ -295,15 +294,13 @@ constraints without the driving cell. The chip adds its own drivers.
   later in the same way when any output arrives earlier in the model than in
   the netlist. The amounts of each corner stand in the library's ``comment``
   attribute. In release-07 the early arcs moved 0.3 ps at SS and 0.2 ps at
-  FF, and the late arcs 0.1 ps at SS and not at FF (release-06: early arcs
-  2.3 ps and 2.4 ps, late arcs not moved). With the derates applied as above,
-  every output of both models arrives no later on its early edge and no
-  earlier on its late edge than in the flat netlist, and
+  FF, and the late arcs 0.1 ps at SS and not at FF. With the derates
+  applied as above, every output of both models arrives no later on its
+  early edge and no earlier on its late edge than in the flat netlist, and
   ``make views-readback`` fails on any output where this does not hold. In
   the read-back of release-07 the least margins are 0.04 ps early and
   0.04 ps late at SS, and 0.05 ps and 0.12 ps at FF, the same under the
-  constraints of both grades (release-06: 0.07 ps and 0.57 ps at SS,
-  0.02 ps and 0.40 ps at FF).
+  constraints of both grades.
 - One amount covers all outputs of a corner, so most outputs carry more hold
   margin than they need.
 - The margins were measured with a ``BUFx4`` driving each clock pin, as the
@@ -317,29 +314,26 @@ constraints without the driving cell. The chip adds its own drivers.
   hold.
 - Without the derates the outputs of the delivered models read up to
   30.9 ps early for setup and 28.5 ps late for hold at SS, and 17.8 ps and
-  17.0 ps at FF (release-07, with the output margins, at both grades;
-  release-06: 36.5, 30.7, 19.3 and 17.5 ps). A chip that leaves macros out
-  of its derates must add these margins.
+  17.0 ps at FF (release-07, with the output margins, at both grades). A
+  chip that leaves macros out of its derates must add these margins.
 - The models come from the place-and-route tool's timer, not from
   sign-off's. In views-01 that timer read ``ahb_hrdata[0]`` 7.9 ps later than
   sign-off at SS. In release-07 the flat netlist under the delivered SDC
   reads setup at SS 1.44 ps below sign-off's figure and hold at FF 0.06 ps
-  above it, at both grades (table below; release-06: 0.16 ps below and
-  1.0 ps above). The models inherit those differences.
+  above it, at both grades (table below). The models inherit those
+  differences.
 - Path exceptions with ``-to`` or ``-through`` are left out of the models, so
   a port check can be tighter than the block's constraints. Every port is
   checked against its own clock, except a scan input whose chain starts
-  among the ``hclk`` registers (``scan_in[15]`` in release-05,
-  ``scan_in[4]``, ``scan_in[13]`` and ``scan_in[15]`` in release-06, and
-  ``scan_in[6]``, ``scan_in[14]`` and ``scan_in[15]`` in release-07). Its
-  arcs are against ``hclk``, where the block's constraints bound it only by
-  the crossing bound into ``hclk``: 2.5 ns at 850 MHz and 1.000 ns at
-  1 GHz. At 1 GHz this is the tightest of the bounded paths, with +63.9 ps
-  at SS from ``scan_in[6]`` (release-07; release-06: +99.7 ps from
-  ``scan_in[4]``). The input delay counts from the reference register's
-  clock arrival, which the read-back puts at 414.4 ps at SS in release-07
-  against 378.9 ps in release-06, and that later arrival accounts for most
-  of the lower slack.
+  among the ``hclk`` registers (``scan_in[6]``, ``scan_in[14]`` and
+  ``scan_in[15]`` in release-07). Its arcs are against ``hclk``, where the
+  block's constraints bound it only by the crossing bound into ``hclk``:
+  2.5 ns at 850 MHz and 1.000 ns at 1 GHz. At 1 GHz this is the tightest
+  of the bounded paths, with +63.9 ps at SS from ``scan_in[6]`` in the
+  sign-off of release-07 (+63.53 ps in its read-back). The input delay
+  counts from the reference register's clock arrival, which the read-back
+  puts at 414.4 ps at SS, so a later clock at the registers leaves this
+  path less of the bound.
 - Ports without arcs: the eight ``ahb_hrdata`` bits that read 0 (one tie
   cell, joined to the other seven bits by ``assign`` statements in the
   netlist), the inputs that the slave does not read (``ahb_haddr[1:0]``,
@@ -349,10 +343,7 @@ constraints without the driving cell. The chip adds its own drivers.
   the netlist with ``ouidah_csi_shift.sdc``.
 
 The worst slacks of the flat netlist under the delivered SDC in the
-read-back of release-07, against the sign-off of release-07 at each grade
-(release-06: setup at SS +181.42 ps in the read-back and +181.58 ps at
-sign-off at 850 MHz, +5.42 ps and +5.58 ps at 1 GHz, hold at FF +10.00 ps
-and +8.99 ps):
+read-back of release-07, against the sign-off of release-07 at each grade:
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +384,7 @@ Liberty view only. The following figures rest on that and are estimates:
   the 55 ps of hold that their inputs need rest on it.
 - The SRAMs' power at full load is 44.8 mW at 850 MHz, which includes the
   4 mW that the specification adds for each SRAM, and 52.5 mW at 1 GHz,
-  which counts 4.7 mW for each (release-07 power runs, as in release-06).
+  which counts 4.7 mW for each (release-07 power runs).
   The static drop above counts that power.
 - The GDS holds each SRAM as an empty cell of the kit's name, placed as in
   the DEF. The SRAM's own layout must replace it at the chip's merge.
