@@ -623,3 +623,52 @@ Found in release-07's sign-off runs and the read-back of its views
 - The ``hclk`` budgets of the delivered SDC count from a reset
   synchronizer's first stage (``u_ahb.u_core_reset_sync.stage_1``), the
   register nearest the mean arrival; only its clock pin is used.
+
+Integration figures against release 1.2
+---------------------------------------
+
+The integration notes give release-07's figures alone. Against release-06
+(release 1.2), and release-05 (release 1.1) where the notes gave it:
+
+- Static drop, worse rail: 0.26% at 850 MHz and 0.31% at 1 GHz, VDD worst
+  at the SRAM of bank 1 and VSS at ``clkbuf_leaf_6_clk``. In release-06
+  both rails were worst at one clock buffer between the SRAMs of banks 0 and
+  1, with 0.378% on VDD at 850 MHz and 0.444% at 1 GHz.
+- Mean clock arrivals at the registers: ``clk`` 363.8 ps at SS and 222.0 ps
+  at FF (release-06: 334.2 and 197.1 ps), ``hclk`` 214.5 and 133.9 ps
+  (229.5 and 144.7 ps). The registers on port paths lie within 18.6 ps of
+  the mean at SS (13.7 ps), and the skew over all ``clk`` registers is
+  42.0 ps (35.3 ps).
+- Insertion range of the timing models, without derates, for ``clk`` at SS
+  and FF and ``hclk`` at SS and FF: 292 to 411, 179 to 245, 187 to 231 and
+  120 to 151 ps (release-06: 229 to 346, 140 to 209, 194 to 248 and 124 to
+  159 ps; release-05: 240 to 384, 134 to 215, 222 to 274 and 128 to
+  153 ps).
+- The SRAM clock pins come 23.5 to 37.0 ps ahead of the registers' mean at
+  FF (release-06: 32 to 43 ps, release-05: 33 to 52 ps). The models' range
+  of release-06 held most clock gates. That of release-07 holds 25 of the
+  291 gates on ``clk``.
+- The branch gate's clock pin is 75.4 ps from the port at SS, behind the
+  root buffer and ``clkbuf_leaf_0_clk`` (release-06: 57.7 ps behind the
+  root buffer alone, release-05: 25.7 ps on the port's own net). The
+  models' range does not reach it in any of the three. The AHB commit gate
+  is 110.8 ps from the ``hclk`` port (117.6 ps).
+- The SRAMs' idle power, 31.2 mW at 850 MHz and 36.5 mW at 1 GHz, is the
+  same as in release-06.
+- Output margins of the delivered models: the early arcs moved 0.3 ps at SS
+  and 0.2 ps at FF and the late arcs 0.1 ps at SS (release-06: early arcs
+  2.3 and 2.4 ps, late arcs not moved). The read-back's least margins are
+  0.04 ps early and 0.04 ps late at SS, 0.05 and 0.12 ps at FF (release-06:
+  0.07 and 0.57 ps at SS, 0.02 and 0.40 ps at FF). Without the derates the
+  outputs read up to 30.9 and 28.5 ps at SS and 17.8 and 17.0 ps at FF
+  (release-06: 36.5, 30.7, 19.3 and 17.5 ps).
+- The read-back's setup at SS lies 1.44 ps below sign-off's and its hold at
+  FF 0.06 ps above, at both grades (release-06: 0.16 ps below and 1.0 ps
+  above, with +181.42 against +181.58 ps at 850 MHz, +5.42 against
+  +5.58 ps at 1 GHz, and +10.00 against +8.99 ps of hold).
+- The scan inputs whose chains start among the ``hclk`` registers are
+  ``scan_in[6]``, ``scan_in[14]`` and ``scan_in[15]`` (release-06:
+  ``scan_in[4]``, ``scan_in[13]`` and ``scan_in[15]``, release-05:
+  ``scan_in[15]``). The read-back puts the ``clk`` reference register's
+  arrival at 414.4 ps at SS (378.9 ps), which takes most of the bounded
+  path's fall from +99.7 to +63.9 ps at 1 GHz.
