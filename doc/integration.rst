@@ -16,7 +16,8 @@ grades. The views were read back at the checkout of commit 1579a18, whose
 design files equal 7f9e110's. Where a figure differs between the grades,
 both are given. A figure of an earlier run names its run and stands only
 where it explains a decision. The comparisons with release 1.2 are in the
-run record of release 1.3 (Weaknesses against release 1.2).
+run record of release 1.3 (Weaknesses against release 1.2, and Integration
+figures against release 1.2).
 
 .. list-table::
    :header-rows: 1
