@@ -96,7 +96,7 @@ Port rows give the worst path of each interface. An input's figure is that of th
 
 | Release | Commit | Run | Change | Record |
 |---|---|---|---|---|
-| 1.3 | 1579a18 | release-07 | `FAx1` allowed again, scan stitch and hold repair by clock group: 12.5% less full-load power, 10.4% fewer cells | [release-1.3](runs/release-1.3.rst) |
+| 1.3 | 1579a18 | release-07 | `FAx1` allowed again, scan stitch by clock group, hold repair only under 12 ps: 12.5% less full-load power, 10.4% fewer cells | [release-1.3](runs/release-1.3.rst) |
 | 1.2 | 608a0b8 | release-06 | 1 GHz grade on release 1.1's outline, LVT clock tree | [release-1.2](runs/release-1.2.rst) |
 | 1.1 | 7fbd61a | release-05 | core branch clock gate and clock gates at drive 4 for idle power | [release-1.1](runs/release-1.1.rst) |
 | 1.0 | 1d663b2 | release-04 | first signed-off layout at 850 MHz | [release-1.0](runs/release-1.0.rst) |
