@@ -23,7 +23,7 @@ both levels in the release runs (`signoff run signoff/NAME.toml --release`,
 30 passed each, nothing open).** Its design files are those of commit
 7f9e110. The record is [runs/release-1.3.rst](runs/release-1.3.rst), with
 the recorded figures in `runs/signoff.csv` and the verdicts in
-`runs/excerpts/release-1.3_release.txt`. Every figure below is release-07's.
+`runs/excerpts/release-1.3_release.txt`. Every figure below is release-07's (commit 1579a18).
 The commits after 1579a18 add documents, records and checks (`make
 clock-plan`, the gating check at four lanes) and correct one comment in
 `flow/port_repair.tcl`, and none changes the RTL or how the layout is built.
@@ -34,7 +34,7 @@ the six array reads that synthesis flags (beam selection, the covariance
 banks, the eigen engine and the register file), and commit 5ec8e3f made beam
 selection's idle compare lane 0, so that the read stays inside its array.
 No other commit changed `rtl/`. A local run of `.ci/run` with an empty
-HOME on a clean clone of bd80e45 passed in 26 min 42 s.
+HOME on a clean clone of 074ab51 passed in 27 min 33 s.
 
 ## Targets
 
