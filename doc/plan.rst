@@ -171,7 +171,7 @@ the lane count, only the cycle counts do.
      - Lane use
      - Rate
    * - intake
-     - the 4E products ``h[i][a] conj(h[j][a])`` of a PRB form one stream in
+     - the 4E products ``conj(h[i][a]) h[j][a]`` of a PRB form one stream in
        entry and antenna order, ``LANES`` a cycle. At four lanes lane a takes
        antenna a of one entry. At three lanes every entry spans two cycles,
        its antennas split 3+1, 2+2 or 1+3 between them in turn, and its two
@@ -329,7 +329,7 @@ the low 12 bits and the imaginary part in the high 12 bits, Q1.11. Let
 
 For every PRB and every pair i <= j the contribution is::
 
-    x[i][j] = sum over a of h[i][a] * conj(h[j][a])
+    x[i][j] = sum over a of conj(h[i][a]) * h[j][a]
 
 which is exact in 27 bits. The subband covariance is the exact sum of its PRBs'
 contributions, stored as ``sat32``. Only the upper triangle is stored, in

@@ -50,7 +50,7 @@ Covariance
      - [-2048, 2047]
      - 12
      - input, Q1.11
-   * - one product part ``Re(h_i conj h_j)`` for one antenna
+   * - one product part ``Re(conj(h_i) h_j)`` for one antenna
      - 2^23
      - 25, held in 28
      - two products of at most 2^22 each, in a lane result

@@ -191,7 +191,7 @@ def prb_contribution(h):
     for i, j in entry_pairs(ports):
         total = (0, 0)
         for a in range(4):
-            total = cadd(total, cmul(h[i][a], conj(h[j][a])))
+            total = cadd(total, cmul(conj(h[i][a]), h[j][a]))
         entries.append(total)
     record("x", *entries)
     return entries

@@ -143,9 +143,11 @@ module ocsi_opsel #(
       next_first = 1'b1;
       next_last = 1'b1;
       next_shift = 5'd0;
-      next_a = {{12{row_imag[11]}}, row_imag, {12{row_real[11]}}, row_real};
-      b_real = 18'(column_real);
-      b_imag = 18'(column_imag);
+      // intake: x[i][j] takes conj(h[i][a]) h[j][a], operand A from slot j
+      // and the conjugated operand B from slot i
+      next_a = {{12{column_imag[11]}}, column_imag, {12{column_real[11]}}, column_real};
+      b_real = 18'(row_real);
+      b_imag = 18'(row_imag);
       b_conjugate = 1'b1;
       case (lane_owner)
         OWNER_INTAKE: begin
