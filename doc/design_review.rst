@@ -114,9 +114,14 @@ First review
    * - DR-12
      - SRAM timing taken without the 10% derate on its typical-only view.
      - medium
-     - 240 ps clock-to-output and 55 ps setup and hold in every budget.
-     - sign-off timing paths at the SRAM pins
-     - open
+     - 240 ps clock-to-output and 55 ps setup and hold in every budget:
+       the constraints of both grades and of shift mode derate the macro's
+       delay arcs (``-cell_delay``) and its setup and hold checks
+       (``-cell_check``) by 10%.
+     - sign-off timing paths at the 966 SRAM input pins, both grades and
+       modes
+     - passed (release-08: hold +18.1 ps at FF against a 55.0 ps library
+       hold time, setup +333.5 ps at SS at 850 MHz and +157.5 ps at 1 GHz)
 
 Second review
 -------------
@@ -130,7 +135,7 @@ Second review
      - Severity
      - Fix
      - Test or run
-     - passed (signoff-01: SRAM paths met with the 10% derate)
+     - State
    * - DR-13
      - Rank 2: a subband whose stronger eigenvector follows the second
        wideband layer is quantized against the first layer's strongest
