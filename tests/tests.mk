@@ -147,3 +147,68 @@ gridmeet-bad: $(CELL_MODELS) $(GRIDMEET_BENCH) $(GRIDMEET_BUILD)/bad/ocsi_grid.s
 	  grep -q 'BENCH FAIL occasion 0: first beat at offset -2 lead 0, the case places offset -3 lead 0' $$log \
 	    || exit 1; \
 	  grep -m 2 'BENCH FAIL occasion' $$log; done
+
+# PORT TIMING OF THE INTERFACE DESCRIPTION
+# The bench tests/ports/ports_tb.sv measures the intake rate, the length of a
+# configuration copy, the end of the grid table's use, the setting of
+# FRAME_ERR and what raises the configuration change flag, and checks PRB
+# indices past 511, the slave's outputs without a transfer and rpt_valid
+# within a report. Its runs are made at the clk period of each grade at three
+# lanes, and intake and gridend again at four.
+PORTS_BUILD  := $(BUILD)/ports
+PORTS_DESIGN := $(PORTS_BUILD)/design.json
+PORTS_JOBS   ?= 2
+PORTS_LOGS   := $(PORTS_BUILD)/lanes3/*.log $(PORTS_BUILD)/lanes4/*.log $(PORTS_BUILD)/range/*.log
+
+$(PORTS_DESIGN): design.json tests/ports/bench.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["bench"] = json.load(open("tests/ports/bench.json")); json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+
+define ports_bench
+$(PYTHON) scripts/run_bench.py --design $(PORTS_DESIGN) --jobs $(PORTS_JOBS) $(addprefix --model ,$(MACRO_MODELS) $(CELL_MODELS))
+endef
+
+.PHONY: ports ports-bad
+
+# CONFIG values out of range trip two of the RTL's own assertions (the angle
+# unit's result at L = 0, the report buffer's write range at 19 subbands), so
+# that run fails in the simulator. It must fail only by those two, and the
+# bench's own checks must pass in it.
+ports: $(CELL_MODELS) $(PORTS_DESIGN) tests/ports/ports_tb.sv
+	$(call ports_bench) --build $(PORTS_BUILD)/lanes3 $(addprefix --period ,$(GRIDMEET_PERIODS))
+	$(call ports_bench) --build $(PORTS_BUILD)/lanes4 --lanes 4 --run '+test=intake' --run '+test=gridend'
+	! $(call ports_bench) --build $(PORTS_BUILD)/range --run '+test=range +verilator+error+limit+100'
+	log=$(PORTS_BUILD)/range/test=range,verilatorerrorlimit100.log; \
+	  test $$(grep -c 'Assertion failed' $$log) -eq 2 && grep -q 'a_angle_result' $$log \
+	  && grep -q 'a_write_range' $$log && ! grep -q 'BENCH FAIL' $$log && grep -qx 'BENCH PASS' $$log
+	grep -h -E '^(test|INTAKE|COPY|GRIDEND|FRAME|FLAG|RANGE|PRBWRAP|FIGURE|NOTE|BENCH)|Assertion failed' $(PORTS_LOGS)
+
+# Each check of the bench must fail on a copy of the RTL with one fault, or on
+# values moved into their ranges for the range run. The faults come from the
+# sed scripts in tests/cases/ports_bad and act only under their plusarg, so one
+# build serves every run.
+PORTS_BAD := $(PORTS_BUILD)/bad
+PORTS_BAD_MODULES := ocsi_ahb ocsi_pack ocsi_seq ocsi_grid ocsi_intake
+PORTS_BAD_RUNS := flag:fault_flag_any_write flag:fault_no_transfer_error frame:fault_frame_early \
+  prbwrap:fault_rpt_valid_drop copy:fault_copy_early copy:fault_copy_slow gridend:fault_table_late intake:fault_intake_slow \
+  prbwrap:fault_prb_saturate range:range_in_bounds
+PORTS_BAD_MESSAGES := 'STATUS write lowers est_ready' 'data phase without a transfer: ahb_hreadyout 0, ahb_hresp 1' \
+  'FRAME_ERR set at hclk edge 1 after' 'rpt_valid fell before the report' 'copy state from cycle' 'est_ready rose in cycle' \
+  'write outcome differs from the table' 'took [0-9]* cycles, more than ceil' 'framing error on PRBs that wrap at 512' \
+  'L = 0 gave a report'
+
+$(PORTS_BAD)/%.sv: rtl/%.sv tests/cases/ports_bad/%.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/ports_bad/$*.sed $< > $@
+	! cmp -s $< $@
+
+ports-bad: $(CELL_MODELS) $(PORTS_DESIGN) tests/ports/ports_tb.sv $(addprefix $(PORTS_BAD)/,$(addsuffix .sv,$(PORTS_BAD_MODULES)))
+	! $(call ports_bench) --build $(PORTS_BAD) \
+	  $(foreach run,$(PORTS_BAD_RUNS),--run '+test=$(word 1,$(subst :, ,$(run))) +$(word 2,$(subst :, ,$(run)))') \
+	  $(foreach module,$(PORTS_BAD_MODULES),--swap rtl/$(module).sv=$(PORTS_BAD)/$(module).sv)
+	set -- $(PORTS_BAD_MESSAGES); for run in $(PORTS_BAD_RUNS); do \
+	  log=$(PORTS_BAD)/test=$${run%%:*},$${run#*:}.log; \
+	  grep -m 1 "BENCH FAIL .*$$1" $$log || { echo "$$run: no failure $$1"; exit 1; }; shift; done
+	grep -q 'BENCH FAIL no subbands gave a report' $(PORTS_BAD)/test=range,range_in_bounds.log
+	grep -q 'BENCH FAIL 19 subbands give other than 21 report beats' $(PORTS_BAD)/test=range,range_in_bounds.log
