@@ -52,7 +52,9 @@ Ports
      - in
      - 96
      - clk
-     - four antennas, 12-bit real and imaginary parts, Q1.11
+     - four antennas, 12-bit real and imaginary parts, Q1.11. Antenna a
+       carries h[p][a] for the beat's port p, the channel H[a][p] from CSI-RS
+       port p to receive antenna a, as in y = H W x
    * - ``est_port``
      - in
      - 4
@@ -201,17 +203,18 @@ PRB by PRB, ports 0 to P-1 within a PRB, and marks the last beat with
   the sample buffer has no free slot, and from the last beat of an occasion
   until the core can start the next one.
 
-With ``est_valid`` held high the intake takes one PRB every ceil(4E / 3)
-cycles: 182 cycles at 16 ports and 48 at 8 ports.
+With ``est_valid`` held high the intake takes at most ceil(4E / 3) cycles a
+PRB and 4E / 3 on average: 181, 181 and 182 in turn at 16 ports, 48 at 8
+ports (run ports-01).
 
 Report stream
 -------------
 
 The report sits in a buffer of 20 beats. ``rpt_valid`` rises when the whole
 report is in the buffer, a fixed number of cycles after the occasion's last
-beat (see `Latency`_). Beats leave in order, and ``rpt_ready`` only advances
-the buffer's read side, so a late reader delays nothing but the next
-occasion. ``rpt_first`` is high with beat 0 and ``rpt_last`` with the final
+beat (see `Latency`_), and stays high until the report's last beat is taken.
+Beats leave in order, and ``rpt_ready`` only advances the buffer's read side,
+so a late reader delays nothing but the next occasion. ``rpt_first`` is high with beat 0 and ``rpt_last`` with the final
 beat. A core reset empties the buffer, so the receiver must discard any
 report that it had not received up to ``rpt_last`` when it sees the next
 ``rpt_first``.
@@ -286,7 +289,9 @@ The slave decodes ``ahb_haddr[12:0]`` and answers every accepted transfer
 without wait states, except a grid-table commit (see `Grid-table writes`_).
 Only 32-bit transfers (``ahb_hsize`` = 2) are accepted; any other size gets
 a two-cycle ERROR response and changes nothing. Offsets 0x010 to 0xFFF are
-unmapped: reads return 0 with OKAY and writes are ignored.
+unmapped: reads return 0 with OKAY and writes are ignored. With no transfer
+in its data phase the slave drives ``ahb_hreadyout`` high and ``ahb_hresp``
+low.
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +383,9 @@ unmapped: reads return 0 with OKAY and writes are ignored.
 
 CONFIG resets to 0x0000_0048 (layout 0, L = 2, rank 1, one subband of 4
 PRBs, ``first_prb`` 0). Register bits not listed read 0 and ignore writes.
-CONFIG is stored as written, without a range check, and values outside the
-ranges of :doc:`plan` give an undefined report.
+CONFIG is stored as written, without a range check. Values outside the
+ranges of :doc:`plan` are not allowed. With them the report is undefined or
+never comes, and the core may stay in the occasion until a core reset.
 
 - CORE_READY is 1 when the core is out of reset, as the fabric side sees it
   through a two-stage synchronizer. It keeps following the core during a
@@ -388,7 +394,11 @@ ranges of :doc:`plan` give an undefined report.
   seen through a two-stage synchronizer.
 - GRID_ERR is set when a slice-3 grid-table write ends with ERROR, because
   the core refused it or was in reset. A wrong transfer size does not set it.
-- FRAME_ERR is set when an occasion had a framing error.
+- FRAME_ERR is set at the third rising edge of ``hclk`` after the ``clk``
+  edge that follows the transfer of an occasion's first wrong beat, or at
+  the fourth when the crossing delay makes the change miss the first of
+  them. Later wrong beats of the same occasion do not set it again, also
+  after software has cleared it.
 
 Grid-table writes
 ~~~~~~~~~~~~~~~~~
@@ -404,9 +414,13 @@ was last written to slices 0 to 2.
 
 - The core alone decides, in one cycle, between a pending grid write and an
   occasion's first beat. A write is refused while the table is in use, which
-  is from an occasion's first accepted beat until the beam selection has
-  copied the chosen beams' coefficients out of the table. A write that is
-  decided in the cycle in which a first beat is accepted is refused.
+  is from the cycle in which an occasion's first beat is accepted to the
+  cycle before T_grid. T_grid is counted from the cycle in which the
+  occasion's last beat transfers, as the latency is, and equals
+  T_entries + (W + 1) T_sum + P + T_beam + 24 in the terms of the latency
+  formula, 596 cycles for layout 3 with L = 2 and one subband (run
+  ports-01). A write that is decided in the cycle in which a first beat is
+  accepted is refused.
 - A refused write changes nothing in the table and sets STATUS.GRID_ERR.
 - A slice-3 write while the core is in reset, as the fabric side sees it,
   gets ERROR at once and sets STATUS.GRID_ERR.
@@ -427,6 +441,12 @@ first stage of the fabric side's answer synchronizer.
   wrote the word, and with ERROR at h + 4 Thclk when it refused it. Counted
   from t0, that is (h - t0) / Thclk + 3 ``hclk`` cycles for OKAY and one
   more for ERROR.
+- With E the ``clk`` edge at which an occasion's last beat transfers, a write
+  is decided in cycle T_grid or later, and written, when its launch comes
+  later than E + (T_grid - 3) Tclk - dr. It is refused when the launch comes
+  at that time or earlier. A layout's dr lies between 0 and the crossing
+  bound (1.176 ns at 850 MHz, 1.0 ns at 1 GHz), so a write launched less
+  than that bound before E + (T_grid - 3) Tclk can take either outcome.
 - c falls less than dr + Tclk after the launch, so the answer reaches the
   fabric side less than dr + da + 4 Tclk after it. h is then the third
   ``hclk`` edge after t0, 2 Thclk after the launch, whenever dr + da stays
@@ -703,7 +723,8 @@ Requests that meet
        first occasion that starts after the copy that follows its report
    * - CTRL or CONFIG write while the core is idle
      - the change reaches the core through a two-stage synchronizer,
-       ``est_ready`` falls in the next cycle and a copy is taken. A first
+       ``est_ready`` falls in the next cycle and stays low while a copy is
+       taken (its length is in :doc:`plan`, Configuration copy). A first
        beat accepted before ``est_ready`` falls starts an occasion with the
        previous copy, and the write then applies from the next occasion
    * - CTRL or CONFIG write in the ``hclk`` cycle of a snapshot
@@ -717,8 +738,8 @@ Requests that meet
      - ERROR, table unchanged, GRID_ERR set
    * - grid write decided in the core cycle of a first beat
      - the beat is accepted and the write is refused with ERROR
-   * - grid write after the beam selection of a running occasion, or between
-       occasions
+   * - grid write decided in cycle T_grid after an occasion's last beat or
+       later, or between occasions
      - the word is written and applies from the next occasion
    * - slice-3 write while the crossing still serves the previous commit
      - ``ahb_hreadyout`` stays low until the crossing is idle; no write is

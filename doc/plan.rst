@@ -120,9 +120,10 @@ The derived sizes are used throughout:
 
 An occasion covers ``num_subbands`` x ``subband_size`` consecutive PRBs, at
 most 288. Subband s holds the PRBs from ``first_prb + s * subband_size``
-onward. Ports 0 to N-1 are the first polarization and N to 2N-1 the second.
-Within a polarization, port n1 N2 + n2 sits at column n1 and row n2 of the
-array.
+onward. PRB indices count modulo 512, so an occasion from ``first_prb`` 510
+continues with PRBs 511, 0, 1 and so on. Ports 0 to N-1 are the first
+polarization and N to 2N-1 the second. Within a polarization, port
+n1 N2 + n2 sits at column n1 and row n2 of the array.
 
 Occasion schedule
 -----------------
@@ -176,8 +177,9 @@ the lane count, only the cycle counts do.
        antenna a of one entry. At three lanes every entry spans two cycles,
        its antennas split 3+1, 2+2 or 1+3 between them in turn, and its two
        partial sums are added in a stage of their own
-     - one PRB every ceil(4E / ``LANES``) cycles: 136 and 36 at four lanes,
-       182 and 48 at three (16 and 8 ports)
+     - at most ceil(4E / ``LANES``) cycles a PRB and 4E / ``LANES`` on
+       average: 136 and 36 at four lanes (16 and 8 ports), and at three
+       181, 181 and 182 in turn at 16 ports, 48 at 8 ports (run ports-01)
    * - beam power
      - lane l holds one grid beam; the normalized wideband covariance is
        streamed to all lanes
@@ -325,7 +327,8 @@ Estimates and covariance
 
 Beat data holds antenna a (0 to 3) in bits ``24a+23 : 24a``: the real part in
 the low 12 bits and the imaginary part in the high 12 bits, Q1.11. Let
-``h[p][a]`` be the estimate of port p at antenna a.
+``h[p][a]`` be the estimate of port p at antenna a, that is the channel
+H[a][p] from CSI-RS port p to receive antenna a, as in y = H W x.
 
 For every PRB and every pair i <= j the contribution is::
 
@@ -732,11 +735,12 @@ workload with occasions offers its first beat at the start of each period.
 
 The block takes one occasion at a time. It accepts the next occasion's first
 beat only after the report has been sent and the configuration copied. At
-three lanes the bench's run ``test=full`` takes one PRB every 182 cycles and
-has a latency of 74,490 cycles (release-07's sign-off), so a full-load
-occasion holds the block for at most 144 x 182 + 74,490 + 20 = 100,718
-cycles and the copy. The same run on release 1.3's RTL, from a copy of the
-bench that prints the cycle of each occasion's first beat and of each rise
+three lanes the intake takes 181, 181 and 182 cycles a PRB in turn, 544 / 3
+on average (run ports-01), and the bench's run ``test=full`` has a latency
+of 74,490 cycles (release-07's sign-off), so a full-load occasion holds the
+block for at most 144 x 544 / 3 + 74,490 + 20 = 100,622 cycles and the
+copy. The same run on release 1.3's RTL, from a copy of the bench that
+prints the cycle of each occasion's first beat and of each rise
 of ``est_ready``, gives 100,456 cycles from the first beat to ``est_ready``
 rising again, the copy included, for both occasions. The period is 1,544
 cycles (1.5%) longer, so the full workload runs the block at the highest
@@ -756,7 +760,8 @@ the workloads' window shrinks with the clock (102,000 cycles are 102 us at
 1 GHz). Where a request crosses between ``hclk`` and ``clk`` (the
 configuration copy, grid-table writes, BUSY and the framing error), its
 length in core cycles follows the ratio of the clocks, as it does for any
-phase of them; :doc:`interface` gives those lengths for both grades.
+phase of them. :doc:`interface` and `Configuration copy`_ give those lengths
+for both grades.
 
 .. list-table::
    :header-rows: 1
@@ -837,11 +842,56 @@ Configuration copy
 
 The core asks the fabric side for a snapshot of CTRL and CONFIG after each
 core reset, after each report has been sent and whenever the fabric side
-flags a change, provided no occasion is running. A register write and a
-fabric reset both raise that flag. While a copy is pending or in flight
-``est_ready`` is low. The copy is what the intake uses to find an
+flags a change, provided no occasion is running. A write to CTRL or CONFIG,
+of any value, and a fabric reset raise that flag. While a copy is pending or
+in flight ``est_ready`` is low. The copy is what the intake uses to find an
 occasion's first beat, so a core reset alone never leaves the intake waiting
 for a PRB that the fabric registers no longer name.
+
+The copy is a request from the core and an answer from the fabric side, each
+taken through a two-stage synchronizer, and its length follows from their
+edges. With dr and da the crossing delays of the request and the answer, as
+for a grid-table write in :doc:`interface`, a CTRL or CONFIG write to an
+idle core runs as follows:
+
+- ``est_ready`` falls at the third rising edge of ``clk`` after the ``hclk``
+  edge that ends the write. The request rises two ``clk`` edges later, at R.
+- The fabric side samples the request at the first rising edge of ``hclk``
+  at least dr after R, takes the snapshot two edges later and answers at the
+  edge after that.
+- The core samples the answer at the first rising edge of ``clk`` at least da
+  after it, at A, and ``est_ready`` rises at A + 4 Tclk. It is therefore low
+  for (A - R) / Tclk + 6 cycles.
+- The request of a copy falls two ``clk`` edges before ``est_ready`` rises,
+  and the answer is withdrawn at the third ``hclk`` edge after that. A new
+  request waits until the third ``clk`` edge after the withdrawal, so a
+  write that reaches the core soon after a copy can hold ``est_ready`` low
+  for a few cycles more.
+- A write that lands after the snapshot of a copy in flight keeps the flag
+  set, so a second copy follows before ``est_ready`` rises.
+
+.. list-table:: ``est_ready`` low for a configuration copy, dr = da = 0
+   :header-rows: 1
+
+   * -
+     - 850 MHz
+     - 1 GHz
+   * - one copy, request without a wait
+     - 13 to 15 cycles
+     - 14 or 15 cycles
+   * - one copy, any time after the previous one
+     - 13 to 17 cycles
+     - 14 to 19 cycles
+   * - two copies, the second for a write after the first's snapshot
+     - 30 to 34 cycles
+     - 34 to 37 cycles
+
+The figures are those of the RTL over a sweep of the clock phase (run
+ports-01). Within the crossing bounds of the functional constraints each
+delay can move its sampling edge one edge later, the request's by up to
+three ``clk`` cycles and the answer's by one. A copy in a layout can
+therefore take up to four cycles more than the table gives, and the wait
+for a withdrawal can grow by as much again.
 
 Reset
 -----
