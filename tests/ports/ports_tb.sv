@@ -771,7 +771,7 @@ module ports_tb;
   // TEST: END OF THE GRID TABLE'S USE
   // First one occasion without a write gives the latency and the first cycle without the
   // table. Then each occasion has one slice-3 write placed so that the core decides it in
-  // a set cycle after the last beat, from five reports_before that cycle to four after it.
+  // a set cycle after the last beat, from five before that cycle to four after it.
   task automatic table_release(input int layout, input int beams, input int rank, input int subbands,
                                output int release_offset);
     int ports;
@@ -797,7 +797,7 @@ module ports_tb;
              release_offset - to_beam);
   endtask
 
-  task automatic write_at_offset(input int layout, input int beams, input int subbands, input int offset,
+  task automatic write_at_offset(input int layout, input int subbands, input int offset,
                                  output int status);
     int ports;
     int reports_before;
@@ -815,7 +815,7 @@ module ports_tb;
     send_occasion(ports, 4 * subbands, 0);
     last_cycle = beat_cycle[ports * 4 * subbands - 1];
 
-    // launch in the middle of the cycle reports_before the core's sample
+    // launch in the middle of the cycle before the core's sample
     launch_ps = clk_edge_ps(last_cycle + longint'(offset) - 2) + clk_ps / 2;
     address_target = launch_ps - HCLK_PS;
     @(posedge hclk);
@@ -834,17 +834,20 @@ module ports_tb;
 
   task automatic test_gridend();
     int configs [5][4];
+    int offsets [5];
     int release_offset;
     int status;
     int first_written;
     logic [31:0] data;
     configs = '{'{3, 2, 1, 1}, '{2, 3, 1, 2}, '{1, 2, 2, 1}, '{0, 4, 2, 2}, '{0, 2, 1, 3}};
-    foreach (configs[c]) table_release(configs[c][0], configs[c][1], configs[c][2], configs[c][3], release_offset);
+    foreach (configs[c]) table_release(configs[c][0], configs[c][1], configs[c][2], configs[c][3], offsets[c]);
 
-    table_release(3, 2, 1, 1, release_offset);
+    // writes around the end of the first configuration's use of the table
+    release_offset = offsets[0];
+    configure(config_word(3, 2, 1, 1, 0, 0));
     first_written = -1;
     for (int offset = release_offset - 5; offset <= release_offset + 4; offset++) begin
-      write_at_offset(3, 2, 1, offset, status);
+      write_at_offset(3, 1, offset, status);
       reg_read(ADDR_STATUS, data);
       $display("GRIDEND write decided %0d cycles after the last beat: %0s, GRID_ERR %b", offset,
                status == AHB_OKAY ? "OKAY" : "ERROR", data[GRID_ERR]);
