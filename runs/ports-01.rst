@@ -6,8 +6,9 @@ does not do, and left the cycle of others open: the intake rate at three
 lanes, what CONFIG values out of range do, what raises the configuration
 change flag, how long a configuration copy holds ``est_ready`` low, the last
 cycle in which the grid table refuses a write, and the edge at which
-FRAME_ERR is set. We measured each on the RTL at commit b1ee637 with a
-bench of its own, and wrote the figures into the documents. No RTL, testbench or layout file changed.
+FRAME_ERR is set. We measured each with a bench of its own, at commit
+8f0831f (the RTL has not changed since commit 4a76de6), and wrote the
+figures into the documents. No RTL, testbench or layout file changed.
 
 Bench
 -----
