@@ -418,8 +418,8 @@ was last written to slices 0 to 2.
   cycle before T_grid. T_grid is counted from the cycle in which the
   occasion's last beat transfers, as the latency is, and equals
   T_entries + (W + 1) T_sum + P + T_beam + 24 in the terms of the latency
-  formula, 596 cycles for layout 3 with L = 2 and one subband (run
-  ports-01). A write that is decided in the cycle in which a first beat is
+  formula, 596 cycles at three lanes and 435 at four for layout 3 with L = 2
+  and one subband (run ports-01). A write that is decided in the cycle in which a first beat is
   accepted is refused.
 - A refused write changes nothing in the table and sets STATUS.GRID_ERR.
 - A slice-3 write while the core is in reset, as the fabric side sees it,
