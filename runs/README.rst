@@ -320,6 +320,16 @@ area without taps.
      - n/a
      - n/a
      - n/a
+   * - ports-01
+     - 8f0831f
+     - RTL simulation of the port timing at both clk periods, three and four lanes (make ports, make ports-bad)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 
 Records
@@ -349,3 +359,4 @@ Records
    hold-01
    recovery-02
    release-1.3
+   ports-01
