@@ -44,6 +44,14 @@ def steering(cfg, f1, f2):
     return np.exp(2j * np.pi * phase).reshape(-1)
 
 
+def beam_ports(cfg, m1, m2):
+    """Port weights of a plane wave that grid beam (m1, m2) serves best."""
+    # The estimate of port p at antenna a is H[a][p], and |H[a] w| is largest for w along conj(H[a]),
+    # so the ports carry the conjugate of the beam's coefficients.
+    size1, size2 = cfg.n1 * cfg.o1, cfg.n2 * cfg.o2
+    return steering(cfg, m1 / size1, m2 / size2).conj()
+
+
 def complex_normal(rng, size):
     return (rng.normal(size=size) + 1j * rng.normal(size=size)) / math.sqrt(2)
 
@@ -92,9 +100,8 @@ SWAP_SUBBAND = 2
 
 def two_paths(cfg, rng, beam_u, beam_v, gain_u, gain_v, noise=0.02, rms=450.0):
     """Two beam-domain paths u and v whose antenna patterns are orthogonal in every PRB."""
-    size1, size2 = cfg.n1 * cfg.o1, cfg.n2 * cfg.o2
-    vector_u = steering(cfg, beam_u[0] / size1, beam_u[1] / size2)
-    vector_v = steering(cfg, beam_v[0] / size1, beam_v[1] / size2)
+    vector_u = beam_ports(cfg, *beam_u)
+    vector_v = beam_ports(cfg, *beam_v)
     ports_u = np.concatenate([vector_u, 0.6 * np.exp(1j * np.pi / 3) * vector_u])
     ports_v = np.concatenate([vector_v, 0.5 * np.exp(-2j * np.pi / 5) * vector_v])
     antennas_u = np.array([1, 1, 1, 1])

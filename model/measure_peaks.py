@@ -38,7 +38,7 @@ def constant_corners(cfg, rng):
 def aligned(cfg, rng):
     m1 = int(rng.integers(cfg.n1 * cfg.o1))
     m2 = int(rng.integers(cfg.n2 * cfg.o2))
-    vector = gen_cases.steering(cfg, m1 / (cfg.n1 * cfg.o1), m2 / (cfg.n2 * cfg.o2))
+    vector = gen_cases.beam_ports(cfg, m1, m2)
     ports = np.concatenate([vector, vector * np.exp(2j * np.pi * rng.uniform())]) * 2900
     row = [[gen_cases.quantize_estimate(x)] * 4 for x in ports]
     return [row] * cfg.num_prbs
