@@ -46,8 +46,8 @@ def steering(cfg, f1, f2):
 
 def beam_ports(cfg, m1, m2):
     """Port weights of a plane wave that grid beam (m1, m2) serves best."""
-    # The estimate of port p at antenna a is H[a][p], and |H[a] w| is largest for w along conj(H[a]),
-    # so the ports carry the conjugate of the beam's coefficients.
+    # The estimate of port p at antenna a is H[a][p], and |H[a] w| is largest
+    # for w along conj(H[a]), so the ports carry the conjugate of the beam.
     size1, size2 = cfg.n1 * cfg.o1, cfg.n2 * cfg.o2
     return steering(cfg, m1 / size1, m2 / size2).conj()
 
@@ -152,15 +152,45 @@ def check_layer_swap(occasion, wanted):
         raise RuntimeError(f"layer swap case: overlaps {o11, o22, o12, o21}")
 
 
-# DECISION BOUNDARIES
-# Occasions whose subbands sit on quantizer decisions follow the extremes run's own.
+# PLANE WAVE
+# Beam m1 = 9 of the 8x1 layout is not its own mirror image (m1 = 23), so a
+# covariance formed on the conjugate estimates would name group 3, not group 1.
+
+PLANE_WAVE_BEAM = (9, 0)
+
+
+def plane_wave(cfg, beam, amplitude=1400.0):
+    ports = beam_ports(cfg, *beam)
+    row = []
+    for t in range(2):
+        for n in range(cfg.n):
+            row.append([quantize_estimate(amplitude * ports[n] * np.exp(1j * (0.9 * a + 0.4 * t)))
+                        for a in range(4)])
+    return [row] * cfg.num_prbs
+
+
+def plane_wave_occasion(cfg, grid, beam):
+    h = plane_wave(cfg, beam)
+    selection = om.run_occasion(cfg, grid, h).selection
+    built = om.grid_index(cfg, *beam)
+    if selection.strongest != built:
+        raise RuntimeError(f"plane wave on beam {built}: strongest beam {selection.strongest}")
+    return h
+
+
+# APPENDED OCCASIONS
+# Occasions whose subbands sit on quantizer decisions follow the extremes run's
+# own, and a plane wave follows the random occasions of l2_8x1.
 
 def appended_occasions(name, cfg):
+    grid = om.grid_table(cfg.layout)
+    if name == "l2_8x1":
+        return [Occasion(plane_wave_occasion(cfg, grid, PLANE_WAVE_BEAM))]
     if name != "extremes":
         return []
     # imported here, since the boundary search builds on this module's channels
     import boundary_cases
-    return [Occasion(h) for h in boundary_cases.occasions(cfg, om.grid_table(cfg.layout))]
+    return [Occasion(h) for h in boundary_cases.occasions(cfg, grid)]
 
 
 # RUNS
