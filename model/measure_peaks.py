@@ -70,7 +70,7 @@ def stress_job(index):
 def case_job(name):
     cfg, make = gen_cases.runs()[name]
     om.peaks = {}
-    for occasion in make():
+    for occasion in make() + gen_cases.appended_occasions(name, cfg):
         om.run_occasion(cfg, om.grid_table(cfg.layout), occasion.h)
     return om.peaks
 
