@@ -226,10 +226,12 @@ Quantizer
 Measured peaks
 --------------
 
-``model/measure_peaks.py`` runs the model over every generated case and 80
-occasions of random full-scale estimates and records the largest magnitude
-of each signal. Every peak lies within its static bound, and none reaches a
-saturation bound.
+``model/measure_peaks.py`` runs the model over every case that
+``model/gen_cases.py`` writes and 80 occasions of random full-scale
+estimates and records the largest magnitude of each signal. Every peak lies
+within its static bound, and none reaches a saturation bound. The figures
+are from run conjugate-01 (``python3 model/measure_peaks.py --stress 80`` at
+commit 4d556b0).
 
 .. list-table::
    :header-rows: 1
@@ -250,25 +252,25 @@ saturation bound.
      - 65,514
      - 2^16 + 1
    * - beam power p[b]
-     - 697,783
+     - 979,943
      - 2^20 (1 + 2^-12)
    * - projection Y
-     - 159,107
+     - 173,231
      - 2^20 (1 + 2^-13)
    * - matrix entry C, A
-     - 407,947
+     - 489,992
      - 2^20 + 2^8
    * - eigenvector entry V
-     - 4,195,904
+     - 4,195,584
      - 1.03 x 2^22
    * - c, sigma
      - 65,541, 65,542
      - 2^17
    * - coefficient power P
-     - 245,803,048
+     - 248,241,680
      - 2^29.1
    * - relative coefficient z
-     - 960,168
+     - 969,694
      - 2^21.1
 
 Error bound of the report
