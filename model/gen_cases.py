@@ -44,6 +44,14 @@ def steering(cfg, f1, f2):
     return np.exp(2j * np.pi * phase).reshape(-1)
 
 
+def beam_ports(cfg, m1, m2):
+    """Port weights of a plane wave that grid beam (m1, m2) serves best."""
+    # The estimate of port p at antenna a is H[a][p], and |H[a] w| is largest
+    # for w along conj(H[a]), so the ports carry the conjugate of the beam.
+    size1, size2 = cfg.n1 * cfg.o1, cfg.n2 * cfg.o2
+    return steering(cfg, m1 / size1, m2 / size2).conj()
+
+
 def complex_normal(rng, size):
     return (rng.normal(size=size) + 1j * rng.normal(size=size)) / math.sqrt(2)
 
@@ -92,9 +100,8 @@ SWAP_SUBBAND = 2
 
 def two_paths(cfg, rng, beam_u, beam_v, gain_u, gain_v, noise=0.02, rms=450.0):
     """Two beam-domain paths u and v whose antenna patterns are orthogonal in every PRB."""
-    size1, size2 = cfg.n1 * cfg.o1, cfg.n2 * cfg.o2
-    vector_u = steering(cfg, beam_u[0] / size1, beam_u[1] / size2)
-    vector_v = steering(cfg, beam_v[0] / size1, beam_v[1] / size2)
+    vector_u = beam_ports(cfg, *beam_u)
+    vector_v = beam_ports(cfg, *beam_v)
     ports_u = np.concatenate([vector_u, 0.6 * np.exp(1j * np.pi / 3) * vector_u])
     ports_v = np.concatenate([vector_v, 0.5 * np.exp(-2j * np.pi / 5) * vector_v])
     antennas_u = np.array([1, 1, 1, 1])
@@ -145,15 +152,45 @@ def check_layer_swap(occasion, wanted):
         raise RuntimeError(f"layer swap case: overlaps {o11, o22, o12, o21}")
 
 
-# DECISION BOUNDARIES
-# Occasions whose subbands sit on quantizer decisions follow the extremes run's own.
+# PLANE WAVE
+# Beam m1 = 9 of the 8x1 layout is not its own mirror image (m1 = 23), so a
+# covariance formed on the conjugate estimates would name group 3, not group 1.
+
+PLANE_WAVE_BEAM = (9, 0)
+
+
+def plane_wave(cfg, beam, amplitude=1400.0):
+    ports = beam_ports(cfg, *beam)
+    row = []
+    for t in range(2):
+        for n in range(cfg.n):
+            row.append([quantize_estimate(amplitude * ports[n] * np.exp(1j * (0.9 * a + 0.4 * t)))
+                        for a in range(4)])
+    return [row] * cfg.num_prbs
+
+
+def plane_wave_occasion(cfg, grid, beam):
+    h = plane_wave(cfg, beam)
+    selection = om.run_occasion(cfg, grid, h).selection
+    built = om.grid_index(cfg, *beam)
+    if selection.strongest != built:
+        raise RuntimeError(f"plane wave on beam {built}: strongest beam {selection.strongest}")
+    return h
+
+
+# APPENDED OCCASIONS
+# Occasions whose subbands sit on quantizer decisions follow the extremes run's
+# own, and a plane wave follows the random occasions of l2_8x1.
 
 def appended_occasions(name, cfg):
+    grid = om.grid_table(cfg.layout)
+    if name == "l2_8x1":
+        return [Occasion(plane_wave_occasion(cfg, grid, PLANE_WAVE_BEAM))]
     if name != "extremes":
         return []
     # imported here, since the boundary search builds on this module's channels
     import boundary_cases
-    return [Occasion(h) for h in boundary_cases.occasions(cfg, om.grid_table(cfg.layout))]
+    return [Occasion(h) for h in boundary_cases.occasions(cfg, grid)]
 
 
 # RUNS
