@@ -330,6 +330,16 @@ area without taps.
      - n/a
      - n/a
      - n/a
+   * - conjugate-01
+     - 4d556b0
+     - model tests, bench at three and four lanes, gridmeet and gating check; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 
 Records
@@ -360,3 +370,4 @@ Records
    recovery-02
    release-1.3
    ports-01
+   conjugate-01
