@@ -484,24 +484,24 @@ first stage of the fabric side's answer synchronizer.
    * - Lengths under the bounds, OKAY and ERROR
      - 6 to 8 and 7 to 9 cycles
      - 6 or 7 and 7 or 8 cycles
-   * - dr + da of release-06 at SS
-     - 0.208 + 0.202 = 0.410 ns
-     - 0.208 + 0.202 = 0.410 ns
-   * - Lengths of release-06 at SS, OKAY and ERROR
+   * - dr + da of release-08 at SS
+     - 0.202 + 0.247 = 0.449 ns
+     - 0.202 + 0.247 = 0.449 ns
+   * - Lengths of release-08 at SS, OKAY and ERROR
      - 6 or 7 and 7 or 8 cycles
      - 6 and 7 cycles
 
-The release-06 delays are sign-off's at SS, the bound less the slack of the
+The release-08 delays are sign-off's at SS, the bound less the slack of the
 paths from ``u_ahb.u_grid_handshake.request`` and
 ``u_ahb.u_grid_handshake.answer`` to the first stages of the synchronizers.
 They are the same at both grades, since the layout is one. At 1 GHz they
-leave 0.59 ns of the margin for skew and jitter, and the clock pins of the
-handshake's flops lie within 3.3 ps of each other in each clock. At
-850 MHz they exceed the margin by 0.114 ns at SS. A write whose request
-reaches the core's synchronizer less than 0.114 ns after a ``clk`` edge,
-about one phase in ten, then ends one ``hclk`` cycle later than the table's
-6 and 7. At TT the sum is 0.267 ns and at FF 0.193 ns, within the margin,
-though at TT with only 29 ps left for skew and jitter.
+leave 0.55 ns of the margin for skew and jitter, and the clock pins of the
+handshake's flops lie within 0.6 ps of each other in each clock. At
+850 MHz they exceed the margin by 0.153 ns at SS. A write whose request
+reaches the core's synchronizer less than 0.153 ns after a ``clk`` edge,
+about one phase in eight, then ends one ``hclk`` cycle later than the
+table's 6 and 7. At TT the sum is 0.294 ns and at FF 0.211 ns, within the
+margin, though at TT with only 2 ps left for skew and jitter.
 
 The testbench runs the RTL without delays (dr = da = 0) and checks the
 length of every timed commit against its clock phase. It sees 6 cycles for
@@ -509,7 +509,7 @@ OKAY and 7 for ERROR at both periods.
 
 The crossing is idle again at most two ``hclk`` cycles after a slice-3 write
 ends, while dr + da stays below 2 Thclk - 3 Tclk (1.472 ns at 850 MHz,
-2.0 ns at 1 GHz), which release-06 meets at both grades. A slice-3 write
+2.0 ns at 1 GHz), which release-08 meets at both grades. A slice-3 write
 whose address phase is sampled earlier is launched at the end of the first
 cycle in which the crossing is idle instead of at t0 + Thclk, and takes
 correspondingly longer.
