@@ -7,7 +7,7 @@
 # delay cells free as after the clock tree. Placement and routing after the
 # repair took up to 3.7 ps from such ends in the trials, more than the 2 ps
 # by which GRT_HOLD_MARGIN stands above HOLD_SLACK_MARGIN: a padded end can
-# finish under the flow's margin (8.3 ps in release-07), not under zero.
+# finish under the flow's margin, not under zero.
 if { $::env(SKIP_INCREMENTAL_REPAIR) } {
   repair_design_helper
   global_route -start_incremental
