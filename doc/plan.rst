@@ -572,34 +572,38 @@ measured count stays well above the estimate:
    * - Stage
      - Cells
    * - synthesis, three lanes
-     - 61,837 (16,611 registers)
+     - 61,632 (16,611 registers)
    * - detailed placement and its repair, with tap cells
-     - 72,364
+     - 71,809
+   * - global routing and its repair, with tap cells
+     - 73,800
    * - routed, with tap cells
-     - 74,370
+     - 73,800
    * - routed, without tap and fill cells (sign-off's count)
-     - 69,298
+     - 68,728
 
-The counts are those of release-07, without the seven SRAMs. Synthesis and
-the routed count without taps and fill are sign-off's figures. Synthesis'
-own report counts 61,844 cells, the SRAMs included. The placed count is that
-of the placement stage's final layout and the routed count with taps that of
-the flow's final report. Both include the 5,072 tap cells that the DEFs of
-both stages hold. Three things set the count, and the lanes are a small
-share of it:
+The counts are those of run release-08, without the seven SRAMs. Synthesis
+and the routed count without taps and fill are sign-off's figures.
+Synthesis' own report counts 61,639 cells, the SRAMs included. The placed
+and globally routed counts are those of the DEFs that the two stages write,
+and the routed count with taps that of the flow's final report. All three
+include the 5,072 tap cells, and routing adds only fill cells. Three
+things set the count, and the lanes are a small share of it:
 
 - The register file holds one subband's beam-domain matrix A, its
   eigenvectors V and the projection's Y as 6,394 flops, 6,144 of them for
   the entries, because the rotation loop reads and writes several entries a
   cycle and an SRAM cannot serve it.
-- The kit's flops have an inverted output only. Of the 9,314 inverters at
-  synthesis, 3,845 take a flop's output. The full adders ``FAx1`` give
-  their outputs inverted too, and 2,298 inverters take those.
-- The clock tree (1,450 cells), the hold cells (306) and the repair after
-  the tree add 2,006 cells after placement.
+- The kit's flops have an inverted output only. Of the 9,178 inverters at
+  synthesis, 3,802 take a flop's output. The full adders ``FAx1`` give
+  their outputs inverted too, and 2,244 inverters take those.
+- The clock tree (1,366 cells), the hold cells (498, all but 16 of them
+  added after placement) and the repair after the tree add 1,991 cells
+  after placement.
 
 The register-file flops are counted in the synthesis netlist by instance
-name, and the inverters by what drives them (``make cell-kinds``). The
+name, the inverters by what drives them and the cells that the flow adds by
+the names that it gives them (``make cell-kinds``). The
 design was neither padded nor cut to reach the estimate. Growth from
 synthesis to placement is recorded in lanes-01.
 
