@@ -245,8 +245,8 @@ the lane count, only the cycle counts do.
   unit, and none of the listed paths passes through the operand select. The
   routed three-lane design met setup at SS in the flow, with +14.7 ps in the
   final report of run lanes-01. Both are the flow's figures from before
-  sign-off. The released three-lane layout meets setup at SS at sign-off
-  with +187.1 ps at 850 MHz and +11.1 ps at 1 GHz (run release-07).
+  sign-off. The three-lane layout of run release-08 meets setup at SS at
+  sign-off with +199.8 ps at 850 MHz and +23.8 ps at 1 GHz.
 
 Projection schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -698,10 +698,10 @@ reads an A entry before the previous update's write of it has landed.
 The bench checks every run against this formula at the design's lane count
 and prints the result as ``FIGURE latency_cycles``. ``make bench`` builds
 three lanes and ``make bench LANES=4`` builds four. The figures below are
-those of the runs ``test=full`` and ``test=partial`` on the RTL of release
-1.3: at three lanes from the bench of release-07's sign-off, and at four
-lanes from the same bench built with four lanes, as ``make bench LANES=4``
-builds it. Both columns equal the formula.
+those of the runs ``test=full`` and ``test=partial`` on the RTL of commit
+4a76de6: at three lanes from the bench of release-08's sign-off, and at
+four lanes from the same bench built with four lanes, as ``make bench
+LANES=4`` builds it. Both columns equal the formula.
 
 .. list-table::
    :header-rows: 1
@@ -750,7 +750,7 @@ The block takes one occasion at a time. It accepts the next occasion's first
 beat only after the report has been sent and the configuration copied. At
 three lanes the intake takes 181, 181 and 182 cycles a PRB in turn, 544 / 3
 on average (run ports-01), and the bench's run ``test=full`` has a latency
-of 74,490 cycles (release-07's sign-off), so a full-load occasion holds the
+of 74,490 cycles (release-08's sign-off), so a full-load occasion holds the
 block for at most 144 x 544 / 3 + 74,490 + 20 = 100,622 cycles and the
 copy. The same run on release 1.3's RTL, from a copy of the bench that
 prints the cycle of each occasion's first beat and of each rise
@@ -759,7 +759,9 @@ rising again, the copy included, for both occasions. The period is 1,544
 cycles (1.5%) longer, so the full workload runs the block at the highest
 occasion rate that it sustains at full load and three lanes, to within that
 1.5%. A partial-load occasion holds the block for 31,859 and 31,860 cycles
-of the same period, counted the same way. At four lanes the full-load
+of the same period, counted the same way. These occupancies were not
+measured again on the RTL of commit 4a76de6, whose latencies and intake
+cycles in the bench are those of release 1.3. At four lanes the full-load
 occasion is shorter, since both the intake (136 cycles a PRB) and the
 latency (60,340 cycles) are.
 
@@ -813,8 +815,8 @@ The layout is closed at 1 GHz. Synthesis and layout read the 1 GHz
 functional constraints (``constraints/ouidah_csi_1ghz_func.sdc``), and the
 850 MHz constraints are used by its sign-off and its views only. The
 changes that took release 1.1's RTL from 131.6 ps short of 1 GHz after
-global routing (trial g1) to a final layout that meets it with +11.1 ps of
-setup at SS at sign-off (run release-07) are:
+global routing (trial g1) to a final layout that meets it with +23.8 ps of
+setup at SS at sign-off (run release-08) are:
 
 - Synthesis at its top effort. The kit's full adder ``FAx1`` has one drive
   only, so repair cannot size up the chains of it that the lanes' products
@@ -827,28 +829,28 @@ setup at SS at sign-off (run release-07) are:
   were meant to build the enables for the gates' early clock, but synthesis
   carries such a latency to the registers behind the gate as well (design
   review DR-40), so they offset whole groups of paths in its estimate. The
-  layout and sign-off do not see them. In release-07 synthesis gives 61,837
-  cells without the SRAMs, 4,320 of them ``FAx1``.
+  layout and sign-off do not see them. In release-08 synthesis gives 61,632
+  cells without the SRAMs, 4,331 of them ``FAx1``.
 - A clock tree of LVT buffers from a ``BUFx24`` root (:doc:`floorplan`,
   Clock tree). The derate falls on the share of each path's clock that its
   two ends do not share, so a shorter insertion leaves less of it. LVT
   buffers took 45 to 80 ps off the insertion of an RVT tree on the same
   placement (trial c_lvt against s_max). The mean insertion at SS is
-  363.8 ps in release-07. An RVT tree missed by 48 to 53 ps at global
+  337.4 ps in release-08. An RVT tree missed by 48 to 53 ps at global
   routing on release 1.3's placement (trials i4 and i5).
 - The 23 clock gates whose enables come from input ports in the same cycle
-  take the SLVT twin of the gate after placement. In release-07's sign-off
-  at 1 GHz the tree clocks the worst of them, an intake slot gate, 196 ps
+  take the SLVT twin of the gate after placement. In release-08's sign-off
+  at 1 GHz the tree clocks the worst of them, an intake slot gate, 192 ps
   before the register from which the port budgets count (SS, with
-  derates), and its SLVT gate takes 43.6 ps of enable setup, against 72 ps
+  derates), and its SLVT gate takes 41.8 ps of enable setup, against 72 ps
   for the RVT gate in trial s6. The 16 intake slot gates went from 48 ps
-  short at global routing (trial i1) to met (trial i3), and keep +12.4 ps
-  at sign-off in release-07.
+  short at global routing (trial i1) to met (trial i3), and keep +42.0 ps
+  at sign-off in release-08.
 
-The RTL is that of release 1.1 with the two changes for SV-276 given at the
-top of this specification. No register was added or removed (16,611 flops
-at synthesis in release-06 and release-07), and the full-load latency is
-74,490 cycles in both.
+The RTL is that of release 1.1 with the two changes for SV-276 and the
+covariance change given at the top of this specification. No register was
+added or removed (16,611 flops at synthesis in release-06 and release-08),
+and the full-load latency is 74,490 cycles in both.
 
 Configuration copy
 ------------------
