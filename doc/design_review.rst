@@ -7,7 +7,7 @@ cases against the plan and the requirements followed. Each finding below names i
 severity, the fix that went into the specification, and the test or run that
 shows the fix. The state column says whether that test or run has passed on
 the current design. "passed (bench)" means that all twelve testbench runs
-passed in the sign-off command's bench check at commit 2b31fb9; runs named
+passed in the sign-off command's bench check of run release-08; runs named
 like place-01 are recorded in ``runs/``.
 
 First review
@@ -619,7 +619,8 @@ the lockup latches come after it. It found the faults below.
        sign-off's own margin is 0. The comment now says that a padded end
        can finish under the flow's margin, after release 1.3 (its build
        keeps the old comment).
-     - hold-01 trial c1, run release-07 (+8.3 ps hold at FF)
+     - hold-01 trial c1, run release-08 (+6.1 ps hold at FF, at a scan
+       hop without a hold cell)
      - done
    * - DR-43
      - The scan inputs' 40 ps hold margin at global routing rests on one
