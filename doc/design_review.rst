@@ -635,12 +635,15 @@ the lockup latches come after it. It found the faults below.
        the flow's 10 ps margin after the losses of later steps, up to
        3.7 ps; an end padded to 12 ps can end at 8.3 ps.
      - low
-     - None to the figure: an end padded to 12 ps keeps over 8 ps, and
-       sign-off's own margin is 0. The comment now says that a padded end
-       can finish under the flow's margin, after release 1.3 (its build
-       keeps the old comment).
-     - hold-01 trial c1, run release-08 (+6.1 ps hold at FF, at a scan
-       hop without a hold cell)
+     - None to the figure: sign-off's own margin is 0. The comment now
+       says that a padded end can finish under the flow's margin, after
+       release 1.3 (its build keeps the old comment). Later steps can take
+       more than 3.7 ps: in run release-08 a scan hop without a hold cell,
+       which kept 12.0 ps or more at the end of the repair after global
+       routing (that stage's estimate), ends at +5.0 ps in the flow's
+       final report.
+     - hold-01 trial c1, run release-08 (+6.1 ps hold at FF at sign-off,
+       on that scan hop)
      - done
    * - DR-43
      - The scan inputs' 40 ps hold margin at global routing rests on one
