@@ -18,9 +18,9 @@ netlist in run lanes-01: 10,022.1 um2 of standard cells and 9,831.4 um2 of
 macros give a core of 36,708 um2 at 54.08%. The script solves the die, not
 the core, at 1.6:1 and rounds the core's height down to whole rows, so the
 die is 1.6000:1 and the core 1.617:1. The outline was frozen from that run
-and is set in the flow's configuration. Release 1.3 keeps it: sign-off's
-frozen check holds the outline and every pin to release 1.1's final layout
-and finds no change in release-07.
+and is set in the flow's configuration. Sign-off's frozen check holds the
+outline and every pin to release 1.1's final layout, and finds no change in
+release-08.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +63,12 @@ that they get taps. Banks that stand back to back abut, and the row is
 centred on the north edge with the macros snapped so that their M4 pins fall
 on tracks. The soft blockages over the channels that the plan held in reserve
 were not needed, because placement left the channel mouths uncongested
-(place-01). In release-07 the global router's final congestion report has no
-overflow in any channel or within 10 um of a channel mouth.
+(place-01). In release-08 the global router's last congestion report, after
+the repairs at global routing, lists overflows of one to three tracks at 21
+places near the channel between banks 2 and 3: 19 along bank 2's pin edge in
+the northern 18 um of the channel and in the die margin above it, and two
+about 7 um south of the channel's mouth. Detailed routing ended with no
+violations.
 
 Logic
 -----
@@ -74,13 +78,15 @@ mouths. The timing-driven placer places the units by their paths instead.
 Guiding the units to the plan's positions cost 71 ps of slack and 20% more
 wire (place-01), so only the AHB slave and its crossings are held in a
 region in the north-east corner, beside the grid table and the AHB pins,
-17.4 x 17.4 um in release-07.
+17.4 x 17.4 um.
 
-In release-07 the placer put the register file at the west edge, the intake,
-the lanes and the operand select in the centre below the macro row (the
-lanes along the south edge), beam selection and the eigen engine east of the
-centre, and the angle unit, quantizer and packer in the east. These are the
-mean places of each unit's registers in the final database.
+In release-08 the placer put two lanes at the west edge beside the macro
+row and the third below the row east of the centre, the register file along
+the south edge west of the centre, the operand select and half of the intake
+below the row west of the centre, the covariance banks' logic and the rest of
+the intake in the channels, beam selection and the eigen engine east of the
+centre, and the quantizer, angle unit and packer in the east. These are the
+places of each unit's registers in the final database.
 
 Pins
 ----
@@ -109,7 +115,7 @@ Power grid
 Signals use M1 to M7. M8 and M9 carry the power grid, which reaches the M1
 and M2 rails through via stacks. The SRAM supply pins (M4) are joined from
 straps above them. The block's supply pins are its M9 straps, 22 for VDD and
-23 for VSS (release-07's LEF view).
+23 for VSS (release-08's LEF view).
 
 .. list-table::
    :header-rows: 1
@@ -133,9 +139,9 @@ straps above them. The block's supply pins are its M9 straps, 22 for VDD and
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
 and M9 0.114 um, which the deck's spacing rules need. The static drop limit
 is 2% per rail, with 4.0 mW for each SRAM at 850 MHz and 4.7 mW at 1 GHz.
-With every M9 strap held at the supply, the full-load workload gives 0.26%
-on either rail at 850 MHz and 0.31% at 1 GHz (sign-off's IR-drop check
-of release-07).
+With every M9 strap held at the supply, the full-load workload gives 0.29%
+on VDD and 0.42% on VSS at 850 MHz, and 0.34% and 0.49% at 1 GHz (sign-off's
+IR-drop check of release-08).
 
 Clock tree
 ----------
