@@ -156,11 +156,11 @@ Clock tree
    * - ``clk``
      - ``ouidah_csi``
      - 1.176 ns
-     - from the south pin through the root buffer and one ``BUFx8`` to the
-       core branch gate and the ungated registers and gates of the intake,
-       grid, fabric interface and sequencer; below the branch gate over the
-       whole core to 263 clock gates; the SRAM clock pins hang on the
-       register tree and are clocked early by a planned amount
+     - from the south pin through the root buffer to the core branch gate,
+       and through one more ``BUFx24`` to the ungated registers and gates of
+       the intake, grid, fabric interface and sequencer; below the branch
+       gate over the whole core to 263 clock gates; the SRAM clock pins hang
+       on the register tree and are clocked early by a planned amount
    * - ``clk``
      - ``ouidah_csi_1ghz``
      - 1.000 ns
@@ -172,29 +172,29 @@ Clock tree
 
 One tree serves both grades. The flow builds it with the 1 GHz constraints,
 and the 850 MHz grade uses the same layout. The tree starts at the ``clk``
-pin in the middle of the south edge. In release-07 the tree builder placed
-the root buffer, a ``BUFx24`` LVT, beside the pin in the first row, 9 um east
-of it. The root buffer drives one ``BUFx8`` (``clkbuf_leaf_0_clk``) 55 um
-west and 9 um south of the core's centre, and that buffer drives the branch
-gate beside it and a second ``BUFx8`` that starts the ungated part. Below the
-branch gate a second ``BUFx24`` drives the tree of the units' gates. Each
-gate stands among its own registers, 11.3 um from their centre on average
-and 122.5 um at most. The places are those of the final database of
-release-07, and the distances come from its clock report. Every buffer that
+pin in the middle of the south edge. In release-08 the tree builder placed
+the root buffer, a ``BUFx24`` LVT, 56 um north and 15 um west of the pin,
+or 21 um south and 16 um west of the core's centre. The root buffer
+drives the branch gate beside it and a second ``BUFx24``
+(``clkbuf_1_0_0_clk``) near the core's centre, which starts the ungated part.
+Below the branch gate a third ``BUFx24`` drives the tree of the units' gates.
+Each gate stands among its own registers, 10.4 um from their centre on
+average and 120.0 um at most. The places are those of the final database of
+release-08, and the distances come from its clock report. Every buffer that
 the tree builder puts in is LVT, from ``BUFx8`` to ``BUFx24``. The 299 clock
 gates (``ICGx4``) and the seven SRAM clock buffers that the flow adds
 afterwards are RVT, but for the 23 gates whose enables come from input ports
 in the same cycle, which take the SLVT twin after placement
 (``flow/place_repair.tcl``).
 
-Of the 1,443 clock buffers of release-07, 76 drive a single load: 61 of the
-1,411 on ``clk`` and 15 of the 32 on ``hclk`` (counted on the final netlist:
+Of the 1,359 clock buffers of release-08, 83 drive a single load: 61 of the
+1,314 on ``clk`` and 22 of the 45 on ``hclk`` (counted on the final netlist:
 the ``clkbuf_*`` instances and the loads on their output nets). These are
 the delays with which the tree builder balances the nearer branches against
 the farther ones.
 
 The figures below are from the clock report of the final database with
-extracted parasitics (``make final``, run release-07). They hold for both
+extracted parasitics (``make final``, run release-08). They hold for both
 grades, since the layout is the same. Times are means over the rising-edge
 registers unless a range is given.
 
@@ -209,35 +209,35 @@ registers unless a range is given.
      - At the gate outputs (ps)
    * - ``clk``
      - SS
-     - 344.7 to 388.0, mean 364.3
-     - 43.4
-     - 270.8
-     - 303.2
+     - 315.6 to 353.7, mean 336.6
+     - 38.1
+     - 242.9
+     - 276.2
    * - ``clk``
      - FF
-     - 209.2 to 237.8, mean 221.1
-     - 28.5
-     - 166.4
-     - 183.3
+     - 183.6 to 217.8, mean 198.3
+     - 34.3
+     - 143.6
+     - 160.9
    * - ``hclk``
      - SS
-     - 209.7 to 218.2, mean 213.1
-     - 8.5
-     - 152.9
-     - 186.7
+     - 210.6 to 221.0, mean 214.4
+     - 10.4
+     - 153.4
+     - 185.9
    * - ``hclk``
      - FF
-     - 127.8 to 141.2, mean 132.5
-     - 13.4
-     - 99.5
-     - 116.7
+     - 129.1 to 138.6, mean 133.3
+     - 9.5
+     - 98.7
+     - 115.4
 
 Sign-off's clocks check of the same layout gives a mean ``clk`` arrival of
-363.8 ps at SS, with 42.0 ps of skew, and 222.0 ps at FF, and a mean
-``hclk`` arrival of 214.5 ps at SS and 133.9 ps at FF.
+337.4 ps at SS, with 38.8 ps of skew, and 199.3 ps at FF, and a mean
+``hclk`` arrival of 214.8 ps at SS and 133.9 ps at FF.
 
 The tree misses its aims: a mean insertion of at most 270 ps at SS
-(release-07 has 364.3 ps), fewer than nine cells from the port to any
+(release-08 has 336.6 ps), fewer than nine cells from the port to any
 register, and no single-load buffer that the plan does not ask for. A
 planned trunk from the core's centre was trialled on release-06's placement
 (recovery-02, Clock tree). It took 20 to 40 ps off the insertion, which
@@ -248,22 +248,14 @@ taken and the aims stay open.
 layout that breaks them: the root buffer alone above the branch gate and
 above the ungated branch (``clkbuf_1_0_0_clk``), at most eight cells from
 the ``clk`` port to any register, and no clock buffer that drives one load
-unless the plan asks for a delay there. Release-07's tree breaks it (the
-check run on the netlist of the views). Its tree builder put
-``clkbuf_leaf_0_clk`` between the root buffer and both branches, the 16,300
-registers of ``clk`` sit 9 to 11 cells from the port (1,943 at 9, 8,307 at
-10, 6,050 at 11), and 61 of the 1,411 buffers on ``clk`` drive one load.
+unless the plan asks for a delay there. Release-08's tree breaks it (the
+check run on the netlist of the views). The root buffer alone stands above
+the branch gate and above the ungated branch, as planned, but the 16,300
+registers of ``clk`` sit 8 to 10 cells from the port (3,056 at 8, 13,083 at
+9, 161 at 10), and 61 of the 1,314 buffers on ``clk`` drive one load.
 Sixteen of those are ``BUFx24`` cells straight behind a unit gate, each
 driving one buffer. ``make clock-plan-bad`` shows the check failing on small
 netlists that break a plan and on a missing netlist.
-
-Two trials from release-07's placement looked at the extra ``BUFx8``
-(recovery-02, Clock tree). Taking it out after the tree (t08) took 19 ps off
-the mean insertion at global routing, but added 5 ps of spread and cost the
-16 intake slot gates 4.7 ps of setup there. Sign-off leaves those gates
-12.4 ps of setup at 1 GHz in release-07. Holding the branch gate at the
-core's centre (t11) removed the level too, but the mean insertion stayed at
-392 ps at global routing. The layout keeps the tree builder's tree.
 
 The tree is built of LVT buffers, which make each level faster (speed-01,
 see `Levels`_). On the placement of trial i3, which has release 1.3's
@@ -276,42 +268,41 @@ Levels
 
 The registers of one gate are not together. Placement puts each register
 where its data paths want it, so the 55.4 registers of an average gate
-spread over 92.1 um of half perimeter (299.6 um at most). That spread, not
+spread over 91.2 um of half perimeter (335.3 um at most). That spread, not
 the count, sets the levels below a gate: the tree builder gives most gates
 one or two levels of buffers, and more where the registers stand far
 apart. The levels above the gates carry the clock from the south pin
-through the root buffer, ``clkbuf_leaf_0_clk`` and the branch gate to 298
-gates and the ungated registers across the core. The report counts levels
-from the nearest gate above a register. A gate above that one counts as a
-level, so for the units' registers the levels above the gate include the
-root buffer, ``clkbuf_leaf_0_clk`` and the branch gate, and the branch gate
-is the gate itself only for the registers behind no gate of their own. The
-figures and the table are from the clock report of release-07.
+through the root buffer, and for the units through the branch gate, to the
+298 other gates and the ungated registers across the core. The report counts
+levels from the nearest gate above a register. A gate above that one counts
+as a level, so for the units' registers the levels above the gate include
+the root buffer and the branch gate, and the branch gate is the gate itself
+only for the registers behind no gate of their own. The figures and the
+table are from the clock report of release-08.
 
 .. list-table::
    :header-rows: 1
 
    * - Buffer levels, ``clk`` and ``hclk``
      - Registers
-   * - 8 above the gate, 2 below
-     - 5,851
-   * - 7 above the gate, 2 below
-     - 4,426
-   * - 8 above the gate, 1 below
-     - 3,521
-   * - 5 above the gate, 3 below
-     - 1,536
+   * - 6 above the gate, 2 below
+     - 10,392
    * - 7 above the gate, 1 below
-     - 368
-   * - behind the branch gate alone, 2 above and 7 below
+     - 2,396
+   * - 4 above the gate, 3 below
+     - 1,536
+   * - 6 above the gate, 1 below
+     - 1,425
+   * - behind the branch gate alone, 1 above and 6 or 7 below
      - 204
-   * - ungated, 6 to 11 levels
+   * - ungated, 6 to 10 levels
      - 101
    * - others
-     - 604
+     - 557
 
-The deepest registers sit 10 levels above their gate and none below (25
-registers), or behind 11 levels with no gate (48).
+The deepest registers have 9 levels besides their own gate (24 with 9 above
+it, 28 with 8 above and 1 below, 56 with 7 above and 2 below), or sit behind
+10 levels with no gate (53).
 
 The levels above the gates are not stable from run to run. Run scan-01,
 whose chains differed from scan-02 in one flop's place, reached the gates of
@@ -328,14 +319,14 @@ up to 52 ps, at placement estimates on placements of the same netlist that
 were not kept as runs. Those trials used RVT buffers. The LVT buffers of the
 present tree took 45 to 80 ps off the insertion on the same placement
 (speed-01) by making each level faster, and the number of levels still
-varies with the layout. In release-07, 14,481 registers sit behind 7 to 10
-levels above their gate, the root buffer, ``clkbuf_leaf_0_clk`` and the
-branch gate included, 1,548 behind 5 and 277 behind 3 or 4. Fixing the
+varies with the layout. In release-08, 14,493 registers sit behind 6 to 9
+levels above their gate, the root buffer and the branch gate included, 1,677
+behind 4 and 136 behind 3. Fixing the
 number of levels above the gates would need the flow to build that part of
 the tree itself.
 
 ``hclk`` alone needs few levels for its 311 registers, and it arrives
-earlier than ``clk``, by 88.6 ps at FF (132.5 against 221.1 ps). In scan
+earlier than ``clk``, by 65.0 ps at FF (133.3 against 198.3 ps). In scan
 shift both clocks come from one tester clock. Up to release 1.1 the shift
 constraints checked hold between the two clocks at every flop's data pin,
 and the repair after global routing paid for the early ``hclk`` with hold
@@ -345,10 +336,10 @@ data pin, so the shift constraints now leave hold between the clocks at a
 scan flop's data pin unchecked (the proof stands in the shift constraints).
 The global-route database of release-05, timed again with these constraints,
 has 304 of its 1,436 hold buffers on endpoints that no mode times.
-Release-07 has 233 hold buffers of the repairs at global routing, and none
+The global-route database of release-08 holds 421 hold buffers, and none
 of them is needed by shift mode alone: at every one, the worst hold slack in
 shift is within 1 ps of that in the functional mode (``flow/report_hold.tcl``
-on release-07's global-route database with global-routing estimates).
+on that database with global-routing estimates).
 
 Branch gate
 ~~~~~~~~~~~
