@@ -402,12 +402,12 @@ capture side only.
 
 The enable path runs from the sequencer's state and idle registers and the
 core reset, at the register insertion, to the gate. Behind the root buffer
-and ``clkbuf_leaf_0_clk``, the gate's clock pin is about 87 ps from the port
-at SS (sign-off's setup report at SS). The clock report's worst setup skew
-onto the gate starts at 387.5 ps (``u_seq.state[3]``) and takes the gate's
-early arrival, 75.4 ps. Less the 11.1 ps of tree that both ends share, that
-is about 301 ps of clock difference, and with 35 ps of uncertainty 336.1 ps.
-The rest of the period is left for a clock-to-output delay and a few gates:
+alone, the gate's clock pin is about 66 ps from the port at SS (sign-off's
+setup report at SS). The clock report's worst setup skew onto the gate
+starts at 357.0 ps (``u_seq.state[2]``) and takes the gate's early arrival,
+57.9 ps. Less the 8.2 ps of tree that both ends share, that is about 291 ps
+of clock difference, and with 35 ps of uncertainty 325.9 ps. The rest of the
+period is left for a clock-to-output delay and a few gates:
 
 .. list-table::
    :header-rows: 1
@@ -418,34 +418,38 @@ The rest of the period is left for a clock-to-output delay and a few gates:
      - Setup slack at the gate, SS, sign-off
    * - ``ouidah_csi``
      - 1,176 ps
-     - 839.9 ps
-     - +319.9 ps
+     - 850.1 ps
+     - +327.2 ps
    * - ``ouidah_csi_1ghz``
      - 1,000 ps
-     - 663.9 ps
-     - +143.9 ps
+     - 674.1 ps
+     - +151.2 ps
 
-The skew is from the clock report of release-07's final database, and the
-slacks are from sign-off's timing of release-07 at each grade (functional
+The skew is from the clock report of release-08's final database, and the
+slacks are from sign-off's timing of release-08 at each grade (functional
 mode, SS). The worst enable path starts at the state register
 (``u_seq.state[0]``).
 
 SRAM clocks
 ~~~~~~~~~~~
 
-The SRAM inputs need 55 ps of hold at every corner, and there are 966 of
-them. Clocking the macros early lets the hold requirement be met without a
-chain of hold buffers on each input; the read path (240 ps, then a capture
-register) and the input setup paths pay for it. The flow holds the SRAM clock
-pins off the tree builder and then hangs each on the register tree through
-its own buffer, at the tap that comes nearest to arriving 45 ps before the
-registers' mean at FF, with the wire to a far tap counted against it. The
-bank SRAMs hang on the tree below the branch gate, so their clocks stop with
-it, and the grid SRAM on the ungated part. In release-07 the seven SRAM
-clock pins arrive 23.5 to 37.0 ps before the registers' mean at FF and 38.5
-to 57.4 ps before it at SS (clock report). The largest clock-pin slew is
-47.6 ps at SS, at a register (clock report), and 32.7 ps at TT in sign-off's
-clocks check, whose limit is 60 ps.
+The SRAM inputs need 55 ps of hold at every corner, the view's 50 ps with
+the 10% derate that the constraints put on the macro's checks, and there are
+966 of them. Clocking the macros early lets the hold requirement be met
+without a chain of hold buffers on each input; the read path (240 ps, then a
+capture register) and the input setup paths pay for it. The flow holds the
+SRAM clock pins off the tree builder and then hangs each on the register tree
+through its own buffer, at the tap that comes nearest to arriving 45 ps
+before the registers' mean at FF, with the wire to a far tap counted against
+it. The bank SRAMs hang on the tree below the branch gate, so their clocks
+stop with it, and the grid SRAM on the ungated part. In release-08 the seven
+SRAM clock pins arrive 34.2 to 43.2 ps before the registers' mean at FF and
+43.6 to 66.5 ps before it at SS (clock report). Sign-off's timing of
+release-08 leaves the SRAM inputs at least 18.1 ps of hold at FF
+(``wd_in[13]`` of the grid SRAM), and 333.5 ps of setup at SS at 850 MHz and
+157.5 ps at 1 GHz. The largest clock-pin slew is 46.5 ps at SS, at the clock
+pin of bank 1's SRAM (clock report), and 33.6 ps at TT in sign-off's clocks
+check, whose limit is 60 ps.
 
 Scan
 ----
