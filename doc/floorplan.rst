@@ -484,10 +484,10 @@ margin leaves. The chains are therefore ordered by clock gate:
   a flop of another gate, as before release 1.3, it left a hop across two
   branches of the tree on both sides. Keeping it in its group took the
   hops between groups from 759 to 400 on release-06's placement (hold-01,
-  trial s1). Release-07's stitch also leaves 400 of its 16,595 hops between
+  trial s1). Release-08's stitch leaves 401 of its 16,595 hops between
   groups.
 
-In release-07's final netlist 88% of the 16,595 hops share a leaf buffer
+In release-08's final netlist 89% of the 16,595 hops share a leaf buffer
 and 98% share a clock gate (counted along the stitch's chain order). Where
 a chain's part of a domain would hold only first stages of synchronizers,
 one of them swaps places with the nearest flop of that domain in another
@@ -496,20 +496,23 @@ chain, so that a lockup latch never takes its data from a first stage.
 The hold repair after the tree may use the kit's delay cells ``HB1xp67`` to
 ``HB4xp67``, which give about twice the delay of a buffer of the same area
 at FF. The platform bars them with the other fractional-drive cells to ease
-congestion, and detailed routing of release-07 ended with no violations
-with 331 of them placed. The repair after global routing runs in
+congestion, and detailed routing of release-08 ended with no violations
+with 368 of them placed. The repair after global routing runs in
 ``flow/port_repair.tcl`` in place of the flow's own: setup first, then hold
 only at ends under 12 ps at FF with the delay cells allowed, since the
 flow's repair kept padding ends that already met the margin (hold-01).
 Scan inputs keep 40 ps of hold at global routing. At sign-off, in shift at
-FF, the 13 scan inputs that the port padding delayed keep 25.4 to 53.6 ps
-of hold and the other three 76.9 to 113.9 ps (release-07).
+FF, the 11 scan inputs that the port padding delayed keep 26.1 to 49.5 ps
+of hold and the other five 13.6 to 72.3 ps (release-08). The least is
+``scan_in[9]``, which the padding left alone because it met the 40 ps at
+global routing.
 
-Release-07's routed layout has 306 hold cells, counted by name on its final
-netlist as ``scripts/cell_kinds.py`` counts them: 233 hold buffers
-(``hold<n>``) from the repairs after the tree (155) and after global routing
-(78), and 73 delay cells (``port_hold<n>``) that ``flow/port_repair.tcl``
-puts on input ports. The global-route database holds the same 306.
+Release-08's routed layout has 498 hold cells, counted by name on its final
+netlist as ``scripts/cell_kinds.py`` counts them: 421 hold buffers
+(``hold<n>``) from the repairs at placement (16), after the tree (327) and
+after global routing (78), and 77 delay cells (``port_hold<n>``) that
+``flow/port_repair.tcl`` puts on input ports. The global-route database
+holds the same 498.
 
 The order by clock gate was chosen on the four-lane design, against
 route-01's order by strip and serpentine (scan-02):
