@@ -52,7 +52,7 @@ Pins
 ----
 
 Every signal pin is a 0.024 x 0.084 um shape at the die edge. The counts
-below are those that the read-back of release-07 found in the abstract.
+below are those that the read-back of release-08 found in the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -104,9 +104,10 @@ abstract gives both layers as supply pins.
 
 The static drop inside the block at the full-load workload, with every M9
 strap held at the supply, comes from the sign-off IR check of each grade
-(release-07). At both grades VDD is worst at the SRAM of bank 1
-(``u_cov_banks.g_bank[1].u_sram.u_macro``), and VSS at one clock buffer
-(``clkbuf_leaf_6_clk``) in the channel between the SRAMs of banks 4 and 5.
+(release-08). At both grades VDD is worst at a clock buffer
+(``clkbuf_leaf_1_clk``) in the channel between the SRAMs of banks 2 and 3,
+and VSS at another (``clkbuf_2_0__f__017531_``) in the channel between the
+SRAMs of banks 0 and 1.
 The specification allows 2% per rail, so the chip's own drop up to the
 straps must stay within the last column.
 
@@ -119,20 +120,20 @@ straps must stay within the last column.
      - Chip's share, at most
    * - 850 MHz
      - VDD
-     - 0.261% (1.82 mV)
-     - 1.73%
+     - 0.287% (2.01 mV)
+     - 1.71%
    * - 850 MHz
      - VSS
-     - 0.260% (1.82 mV)
-     - 1.73%
+     - 0.419% (2.93 mV)
+     - 1.58%
    * - 1 GHz
      - VDD
-     - 0.305% (2.14 mV)
-     - 1.69%
+     - 0.337% (2.36 mV)
+     - 1.66%
    * - 1 GHz
      - VSS
-     - 0.306% (2.14 mV)
-     - 1.69%
+     - 0.493% (3.45 mV)
+     - 1.50%
 
 A chip that runs the block at 1 GHz must keep to the 1 GHz rows. A chip
 grid that reaches only some of the straps raises the block's share, which
