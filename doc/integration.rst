@@ -164,7 +164,7 @@ capture cycle, or mask the captures of the registers that these crossings
 reach.
 
 The insertion delay and skew at sign-off, with a ``BUFx4`` driving each
-clock pin (release-07), are the same at both grades:
+clock pin (release-08), are the same at both grades:
 
 .. list-table::
    :header-rows: 1
@@ -173,42 +173,43 @@ clock pin (release-07), are the same at both grades:
      - Mean arrival at SS
      - Mean arrival at FF
    * - ``clk``
-     - 363.8 ps
-     - 222.0 ps
+     - 337.4 ps
+     - 199.3 ps
    * - ``hclk``
-     - 214.5 ps
+     - 214.8 ps
      - 133.9 ps
 
-The registers on port paths lie within 18.6 ps of their clock's mean
-arrival at SS, and the skew over all registers of ``clk`` is 42.0 ps
-(release-07). The timing models of release-07, which serve both grades,
+The registers on port paths lie within 18.2 ps of their clock's mean
+arrival at SS, and the skew over all registers of ``clk`` is 38.8 ps
+(release-08). The timing models of release-08, which serve both grades,
 give the insertion range over the sinks, without derates, for an ideal edge
-at the pin: 292 to 411 ps at SS and 179 to 245 ps at FF for ``clk``, 187 to
-231 ps and 120 to 151 ps for ``hclk``. The range is that of the registers'
+at the pin: 236 to 353 ps at SS and 142 to 226 ps at FF for ``clk``, 190 to
+235 ps and 119 to 143 ps for ``hclk``. The range is that of the registers'
 and the SRAMs' clock pins. We timed the views' netlist with the SS
 parasitics, an ideal edge at each clock port and no derates, and the
 timer's clock latency report gives the same SS bounds on both edges of both
-clocks, to 0.01 ps, with the grid SRAM's clock pin at the low end of the
-``clk`` range. The ``clk`` range is wide because it holds clock pins that
-are clocked ahead of the registers by design, the SRAM clock pins among
-them (23.5 to 37.0 ps ahead of the registers' mean at FF in the final clock
-report of release-07). Most clock gates come before it. In the same timing,
-25 of the 291 clock gates on ``clk`` have their clock pin inside the
-``clk`` range and the other 266 come before it, and all 8 gates on ``hclk``
-come before the ``hclk`` range. A chip that balances its tree against the
-block should aim at the mean arrival, not at either end of the range.
+clocks to within 0.11 ps, with the clock pin of bank 0's SRAM at the low
+end of the ``clk`` range. The ``clk`` range is wide because it holds clock
+pins that are clocked ahead of the registers by design, the SRAM clock pins
+among them (34.2 to 43.2 ps ahead of the registers' mean at FF in the final
+clock report of release-08), and because the falling edge reaches the sinks
+14 to 23 ps after the rising one. Most clock gates come before the range.
+In the same timing, 24 of the 291 clock gates on ``clk`` have their clock
+pin inside the ``clk`` range and the other 267 come before it (taking the
+mean of each pin's early and late arrival), and all 8 gates on ``hclk`` come
+before the ``hclk`` range. A chip that balances its tree against the block
+should aim at the mean arrival, not at either end of the range.
 
 Near its root the tree of ``clk`` passes through the core branch gate
 (see the Branch gate section of :doc:`floorplan`), which stops the clock of
-the core's units between CSI-RS occasions. Its clock pin is 75.4 ps from
-the port at SS in the clock report of release-07, behind the root buffer
-and one more buffer (``clkbuf_leaf_0_clk``), well before the range of the
-models above. So is the AHB commit gate on ``hclk``
-(``u_ahb.u_commit_gate``, 110.8 ps from the port at SS in the same report).
-The six bank SRAMs hang on the tree below the branch gate, so their clocks
-stop with it between occasions, and the grid SRAM stays on the ungated
-part. The SRAMs' power in the idle workload is therefore 31.2 mW at
-850 MHz and 36.5 mW at 1 GHz (release-07 power runs), below the full-load
+the core's units between CSI-RS occasions. Its clock pin is 57.9 ps from
+the port at SS in the clock report of release-08, behind the root buffer
+alone, well before the range of the models above. So is the AHB commit gate
+on ``hclk`` (``u_ahb.u_commit_gate``, 106.0 ps from the port at SS in the
+same report). The six bank SRAMs hang on the tree below the branch gate, so
+their clocks stop with it between occasions, and the grid SRAM stays on the
+ungated part. The SRAMs' power in the idle workload is therefore 31.2 mW at
+850 MHz and 36.5 mW at 1 GHz (release-08 power runs), below the full-load
 figures in `SRAM`_.
 
 Keep-outs and routing above the block
