@@ -8,16 +8,17 @@ section of :doc:`plan`). ``make views`` writes its views into
 ``build/views/`` from the final database, and ``make views-readback`` reads
 them back as the chip does, with the 850 MHz constraints
 (``make views-readback-1ghz`` with the 1 GHz ones). The figures below come
-from run release-07 (a clean clone of commit 7f9e110, release 1.3): its
-views, their read-back at both grades, its release sign-off runs at both
-grades (``signoff run ... --release``, SIGNOFF PASS at both levels), whose
-figures equal those of its recording runs, and its power runs at both
-grades. The views were read back at the checkout of commit 1579a18, whose
-design files equal 7f9e110's. Where a figure differs between the grades,
-both are given. A figure of an earlier run names its run and stands only
-where it explains a decision. The comparisons with release 1.2 are in the
-run record of release 1.3 (Weaknesses against release 1.2, and Integration
-figures against release 1.2).
+from run release-08, built from the design files of commit 3531a22 with an
+empty build folder: its views, their read-back at both grades, its sign-off
+runs at both grades and its power runs at both grades. The sign-off checks
+of release-08 ran in two recording runs for each grade, one of the layout
+and one of the bench, coverage, mutants and gate simulation. Every check
+passed in the run that holds it, but neither run of a grade signs off on its
+own, because its goals check errs on the figures that only the other run
+measures. No release run (``signoff run ... --release``) of release-08 has
+been made. Where a figure differs between the grades, both are given. A
+figure of an earlier run names its run and stands only where it explains a
+decision. Comparisons with earlier layouts are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -254,13 +255,14 @@ to the encoder, and its budget assumes a registered input at the encoder.
 
 The SDC files are written from the routed database and source nothing. Each
 counts its budgets from one register clock pin per clock, the one whose
-arrival is nearest the registers' mean at both SS and FF. On release-07 these
-are ``u_angle.direction[9]$_DFFE_PP_/CLK`` for ``clk`` (0.04 ps from the
-mean at SS, 0.03 ps at FF) and ``u_ahb.u_core_reset_sync.stage_1$_DFF_P_/CLK``
-for ``hclk`` (0.24 ps and 0.29 ps), in the SDC of both grades. On
-release-06 they were ``u_beam_sel.best_beam[1]$_DFF_P_/CLK`` and
-``u_ahb.commit_data[34]$_DFF_P_/CLK``. The pins change with every new
-layout, so the SDC must always come from the same ``make views`` as the
+arrival is nearest the registers' mean at both SS and FF. On release-08 these
+are ``u_beam_sel.g_coef_lane[3].g_coef_word[0].word_data[59]$_DFF_P_/CLK``
+for ``clk`` (0.13 ps from the mean at SS, 0.07 ps at FF) and
+``u_rst_sync_fabric.stage_2$_DFF_P_/CLK`` for ``hclk`` (0.90 ps and
+0.26 ps), in the SDC of both grades and of shift mode. On release-07 they
+were ``u_angle.direction[9]$_DFFE_PP_/CLK`` and
+``u_ahb.u_core_reset_sync.stage_1$_DFF_P_/CLK``. The pins change with every
+new layout, so the SDC must always come from the same ``make views`` as the
 netlist.
 
 Timing models
@@ -280,30 +282,30 @@ constraints without the driving cell. The chip adds its own drivers.
   resistance of the clock net hides part of that load from the driver. The
   driver's delay can read longer at the chip, and the clocked outputs of the
   model then arrive that much later than in the netlist on both edges. This
-  is safe for setup and unsafe for hold. In release-07, before the margins
-  below, the worst early arrival was 0.26 ps later than in the netlist in
-  the SS model and 0.14 ps later in the FF model (``scan_out[14]`` in both),
-  taken without the derates. The derates are not the cause, because the
-  model and the netlist both scale by exactly 0.95 early. In the SS model
-  of release-07 one output, ``est_ready``, also arrived 0.06 ps earlier on
-  its late edge than in the netlist, which is unsafe for setup. The size of
-  these differences changes from layout to layout: in release-06 the early
-  excess was 2.22 ps at SS and 2.38 ps at FF. We have not traced what sets
-  it.
+  is safe for setup and unsafe for hold. In release-08, before the margins
+  below, the worst early arrival was 1.81 ps later than in the netlist in
+  the SS model (``rpt_data[36]``) and 1.90 ps later in the FF model
+  (``rpt_data[61]``), taken without the derates. The derates are not the
+  cause, because the model and the netlist both scale by exactly 0.95
+  early. No output arrived earlier on its late edge than in the netlist,
+  which would be unsafe for setup: the least late margin of the written
+  models is +0.30 ps at SS and +0.20 ps at FF. The size of these
+  differences changes from layout to layout: in release-07 the early excess
+  was 0.26 ps at SS and 0.14 ps at FF. We have not traced what sets it.
 - ``make views`` therefore reads each written model back against the flat
   netlist under the delivered SDC, with the derates, and moves the early
   output arcs of the delivered model earlier by the worst excess found at
-  that corner, rounded up to the next 0.1 ps. The late output arcs are moved
-  later in the same way when any output arrives earlier in the model than in
-  the netlist. The amounts of each corner stand in the library's ``comment``
-  attribute. In release-07 the early arcs moved 0.3 ps at SS and 0.2 ps at
-  FF, and the late arcs 0.1 ps at SS and not at FF. With the derates
-  applied as above, every output of both models arrives no later on its
-  early edge and no earlier on its late edge than in the flat netlist, and
-  ``make views-readback`` fails on any output where this does not hold. In
-  the read-back of release-07 the least margins are 0.04 ps early and
-  0.04 ps late at SS, and 0.05 ps and 0.12 ps at FF, the same under the
-  constraints of both grades.
+  that corner, taken without the derates and rounded up to the next 0.1 ps.
+  The late output arcs are moved later in the same way when any output
+  arrives earlier in the model than in the netlist. The amounts of each
+  corner stand in the library's ``comment`` attribute. In release-08 the
+  early arcs moved 1.9 ps at SS and 2.0 ps at FF, and the late arcs did not
+  move. With the derates applied as above, every output of both models
+  arrives no later on its early edge and no earlier on its late edge than in
+  the flat netlist, and ``make views-readback`` fails on any output where
+  this does not hold. In the read-back of release-08 the least margins are
+  0.09 ps early and 0.30 ps late at SS, and 0.09 ps and 0.20 ps at FF, the
+  same under the constraints of both grades.
 - One amount covers all outputs of a corner, so most outputs carry more hold
   margin than they need.
 - The margins were measured with a ``BUFx4`` driving each clock pin, as the
@@ -316,26 +318,26 @@ constraints without the driving cell. The chip adds its own drivers.
   optimistic for setup on the inputs, and a late data pin is optimistic for
   hold.
 - Without the derates the outputs of the delivered models read up to
-  30.9 ps early for setup and 28.5 ps late for hold at SS, and 17.8 ps and
-  17.0 ps at FF (release-07, with the output margins, at both grades). A
+  32.3 ps early for setup and 29.3 ps late for hold at SS, and 16.8 ps and
+  16.9 ps at FF (release-08, with the output margins, at both grades). A
   chip that leaves macros out of its derates must add these margins.
 - The models come from the place-and-route tool's timer, not from
   sign-off's. In views-01 that timer read ``ahb_hrdata[0]`` 7.9 ps later than
-  sign-off at SS. In release-07 the flat netlist under the delivered SDC
-  reads setup at SS 1.44 ps below sign-off's figure and hold at FF 0.06 ps
+  sign-off at SS. In release-08 the flat netlist under the delivered SDC
+  reads setup at SS 0.32 ps below sign-off's figure and hold at FF 0.04 ps
   above it, at both grades (table below). The models inherit those
   differences.
 - Path exceptions with ``-to`` or ``-through`` are left out of the models, so
   a port check can be tighter than the block's constraints. Every port is
   checked against its own clock, except a scan input whose chain starts
-  among the ``hclk`` registers (``scan_in[6]``, ``scan_in[14]`` and
-  ``scan_in[15]`` in release-07). Its arcs are against ``hclk``, where the
+  among the ``hclk`` registers (``scan_in[8]``, ``scan_in[13]`` and
+  ``scan_in[15]`` in release-08). Its arcs are against ``hclk``, where the
   block's constraints bound it only by the crossing bound into ``hclk``:
   2.5 ns at 850 MHz and 1.000 ns at 1 GHz. At 1 GHz this is the tightest
-  of the bounded paths, with +63.9 ps at SS from ``scan_in[6]`` in the
-  sign-off of release-07 (+63.53 ps in its read-back). The input delay
+  of the bounded paths, with +126.5 ps at SS from ``scan_in[8]`` in the
+  sign-off of release-08 (+129.63 ps in its read-back). The input delay
   counts from the reference register's clock arrival, which the read-back
-  puts at 414.4 ps at SS, so a later clock at the registers leaves this
+  puts at 369.9 ps at SS, so a later clock at the registers leaves this
   path less of the bound.
 - Ports without arcs: the eight ``ahb_hrdata`` bits that read 0 (one tie
   cell, joined to the other seven bits by ``assign`` statements in the
@@ -346,7 +348,7 @@ constraints without the driving cell. The chip adds its own drivers.
   the netlist with ``ouidah_csi_shift.sdc``.
 
 The worst slacks of the flat netlist under the delivered SDC in the
-read-back of release-07, against the sign-off of release-07 at each grade:
+read-back of release-08, against the sign-off of release-08 at each grade:
 
 .. list-table::
    :header-rows: 1
@@ -357,24 +359,24 @@ read-back of release-07, against the sign-off of release-07 at each grade:
      - Sign-off
    * - 850 MHz
      - functional setup at SS
-     - +185.65 ps
-     - +187.09 ps
+     - +199.44 ps
+     - +199.76 ps
    * - 850 MHz
      - functional hold at FF
-     - +8.38 ps
-     - +8.32 ps
+     - +6.16 ps
+     - +6.12 ps
    * - 1 GHz
      - functional setup at SS
-     - +9.65 ps
-     - +11.09 ps
+     - +23.44 ps
+     - +23.76 ps
    * - 1 GHz
      - functional hold at FF
-     - +8.38 ps
-     - +8.32 ps
+     - +6.16 ps
+     - +6.12 ps
    * - both
      - shift setup at SS, hold at FF
-     - +4708.86 ps, +8.38 ps
-     - +4709.12 ps, +8.32 ps
+     - +4758.95 ps, +6.16 ps
+     - +4759.02 ps, +6.12 ps
 
 SRAM
 ----
@@ -382,12 +384,21 @@ SRAM
 The kit gives the SRAM ``fakeram_256x128`` a LEF abstract and a typical
 Liberty view only. The following figures rest on that and are estimates:
 
-- Every SRAM delay at SS and FF is the typical view with 10% derates (0.90
-  early, 1.10 late). The slack of the paths into and out of the SRAMs and
-  the 55 ps of hold that their inputs need rest on it.
+- Every SRAM delay and check at SS and FF is the typical view with a 10%
+  derate. The constraints of both grades and of shift mode, and the
+  delivered SDCs written from them, scale the clock-to-output arcs by 0.90
+  early and 1.10 late (``-cell_delay``) and the setup and hold times at the
+  input pins by 1.10 (``-cell_check``), so the view's 218 ps clock-to-output
+  counts as 240 ps late and its 50 ps setup and hold as 55 ps. A chip that
+  times the netlist under its own constraints must carry both derates on
+  ``fakeram_256x128``. The slack of the paths into and out of the SRAMs
+  rests on them. In release-08 the 966 SRAM input pins keep at least
+  18.1 ps of hold at FF in both modes (``wd_in[13]`` of the grid SRAM,
+  23.1 ps without the check derate), and 333.5 ps of setup at SS at 850 MHz
+  and 157.5 ps at 1 GHz.
 - The SRAMs' power at full load is 44.8 mW at 850 MHz, which includes the
   4 mW that the specification adds for each SRAM, and 52.5 mW at 1 GHz,
-  which counts 4.7 mW for each (release-07 power runs).
+  which counts 4.7 mW for each (release-08 power runs).
   The static drop above counts that power.
 - The GDS holds each SRAM as an empty cell of the kit's name, placed as in
   the DEF. The SRAM's own layout must replace it at the chip's merge.
