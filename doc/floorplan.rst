@@ -173,18 +173,18 @@ Clock tree
 One tree serves both grades. The flow builds it with the 1 GHz constraints,
 and the 850 MHz grade uses the same layout. The tree starts at the ``clk``
 pin in the middle of the south edge. In release-08 the tree builder placed
-the root buffer, a ``BUFx24`` LVT, 56 um north and 15 um west of the pin,
-or 21 um south and 16 um west of the core's centre. The root buffer
-drives the branch gate beside it and a second ``BUFx24``
-(``clkbuf_1_0_0_clk``) near the core's centre, which starts the ungated part.
-Below the branch gate a third ``BUFx24`` drives the tree of the units' gates.
-Each gate stands among its own registers, 10.4 um from their centre on
-average and 120.0 um at most. The places are those of the final database of
-release-08, and the distances come from its clock report. Every buffer that
-the tree builder puts in is LVT, from ``BUFx8`` to ``BUFx24``. The 299 clock
-gates (``ICGx4``) and the seven SRAM clock buffers that the flow adds
-afterwards are RVT, but for the 23 gates whose enables come from input ports
-in the same cycle, which take the SLVT twin after placement
+the root buffer, a ``BUFx24`` LVT, 56 um north and 15 um west of the pin, or
+21 um south and 16 um west of the core's centre. The root buffer drives the
+branch gate beside it and a second ``BUFx24`` (``clkbuf_1_0_0_clk``) near
+the core's centre, which starts the ungated part. Below the branch gate a
+third ``BUFx24`` drives the tree of the units' gates. Each gate stands among
+its own registers, 10.4 um from their centre on average and 120.0 um at
+most. The places are those of the final database of release-08, and the
+distances come from its clock report. Every buffer that the tree builder
+puts in is LVT, from ``BUFx8`` to ``BUFx24``. The 299 clock gates
+(``ICGx4``) and the seven SRAM clock buffers that the flow adds afterwards
+are RVT, but for the 23 gates whose enables come from input ports in the
+same cycle, which take the SLVT twin after placement
 (``flow/place_repair.tcl``).
 
 Of the 1,359 clock buffers of release-08, 83 drive a single load: 61 of the
