@@ -18,9 +18,9 @@ netlist in run lanes-01: 10,022.1 um2 of standard cells and 9,831.4 um2 of
 macros give a core of 36,708 um2 at 54.08%. The script solves the die, not
 the core, at 1.6:1 and rounds the core's height down to whole rows, so the
 die is 1.6000:1 and the core 1.617:1. The outline was frozen from that run
-and is set in the flow's configuration. Release 1.3 keeps it: sign-off's
-frozen check holds the outline and every pin to release 1.1's final layout
-and finds no change in release-07.
+and is set in the flow's configuration. Sign-off's frozen check holds the
+outline and every pin to release 1.1's final layout, and finds no change in
+release-08.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +63,12 @@ that they get taps. Banks that stand back to back abut, and the row is
 centred on the north edge with the macros snapped so that their M4 pins fall
 on tracks. The soft blockages over the channels that the plan held in reserve
 were not needed, because placement left the channel mouths uncongested
-(place-01). In release-07 the global router's final congestion report has no
-overflow in any channel or within 10 um of a channel mouth.
+(place-01). In release-08 the global router's last congestion report, after
+the repairs at global routing, lists overflows of one to three tracks at 21
+places near the channel between banks 2 and 3: 19 along bank 2's pin edge in
+the northern 18 um of the channel and in the die margin above it, and two
+about 7 um south of the channel's mouth. Detailed routing ended with no
+violations.
 
 Logic
 -----
@@ -74,13 +78,15 @@ mouths. The timing-driven placer places the units by their paths instead.
 Guiding the units to the plan's positions cost 71 ps of slack and 20% more
 wire (place-01), so only the AHB slave and its crossings are held in a
 region in the north-east corner, beside the grid table and the AHB pins,
-17.4 x 17.4 um in release-07.
+17.4 x 17.4 um.
 
-In release-07 the placer put the register file at the west edge, the intake,
-the lanes and the operand select in the centre below the macro row (the
-lanes along the south edge), beam selection and the eigen engine east of the
-centre, and the angle unit, quantizer and packer in the east. These are the
-mean places of each unit's registers in the final database.
+In release-08 the placer put two lanes at the west edge beside the macro
+row and the third below the row east of the centre, the register file along
+the south edge west of the centre, the operand select and half of the intake
+below the row west of the centre, the covariance banks' logic and the rest of
+the intake in the channels, beam selection and the eigen engine east of the
+centre, and the quantizer, angle unit and packer in the east. These are the
+places of each unit's registers in the final database.
 
 Pins
 ----
@@ -109,7 +115,7 @@ Power grid
 Signals use M1 to M7. M8 and M9 carry the power grid, which reaches the M1
 and M2 rails through via stacks. The SRAM supply pins (M4) are joined from
 straps above them. The block's supply pins are its M9 straps, 22 for VDD and
-23 for VSS (release-07's LEF view).
+23 for VSS (release-08's LEF view).
 
 .. list-table::
    :header-rows: 1
@@ -133,9 +139,9 @@ straps above them. The block's supply pins are its M9 straps, 22 for VDD and
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
 and M9 0.114 um, which the deck's spacing rules need. The static drop limit
 is 2% per rail, with 4.0 mW for each SRAM at 850 MHz and 4.7 mW at 1 GHz.
-With every M9 strap held at the supply, the full-load workload gives 0.26%
-on either rail at 850 MHz and 0.31% at 1 GHz (sign-off's IR-drop check
-of release-07).
+With every M9 strap held at the supply, the full-load workload gives 0.29%
+on VDD and 0.42% on VSS at 850 MHz, and 0.34% and 0.49% at 1 GHz (sign-off's
+IR-drop check of release-08).
 
 Clock tree
 ----------
@@ -150,11 +156,11 @@ Clock tree
    * - ``clk``
      - ``ouidah_csi``
      - 1.176 ns
-     - from the south pin through the root buffer and one ``BUFx8`` to the
-       core branch gate and the ungated registers and gates of the intake,
-       grid, fabric interface and sequencer; below the branch gate over the
-       whole core to 263 clock gates; the SRAM clock pins hang on the
-       register tree and are clocked early by a planned amount
+     - from the south pin through the root buffer to the core branch gate,
+       and through one more ``BUFx24`` to the ungated registers and gates of
+       the intake, grid, fabric interface and sequencer; below the branch
+       gate over the whole core to 263 clock gates; the SRAM clock pins hang
+       on the register tree and are clocked early by a planned amount
    * - ``clk``
      - ``ouidah_csi_1ghz``
      - 1.000 ns
@@ -166,29 +172,29 @@ Clock tree
 
 One tree serves both grades. The flow builds it with the 1 GHz constraints,
 and the 850 MHz grade uses the same layout. The tree starts at the ``clk``
-pin in the middle of the south edge. In release-07 the tree builder placed
-the root buffer, a ``BUFx24`` LVT, beside the pin in the first row, 9 um east
-of it. The root buffer drives one ``BUFx8`` (``clkbuf_leaf_0_clk``) 55 um
-west and 9 um south of the core's centre, and that buffer drives the branch
-gate beside it and a second ``BUFx8`` that starts the ungated part. Below the
-branch gate a second ``BUFx24`` drives the tree of the units' gates. Each
-gate stands among its own registers, 11.3 um from their centre on average
-and 122.5 um at most. The places are those of the final database of
-release-07, and the distances come from its clock report. Every buffer that
-the tree builder puts in is LVT, from ``BUFx8`` to ``BUFx24``. The 299 clock
-gates (``ICGx4``) and the seven SRAM clock buffers that the flow adds
-afterwards are RVT, but for the 23 gates whose enables come from input ports
-in the same cycle, which take the SLVT twin after placement
+pin in the middle of the south edge. In release-08 the tree builder placed
+the root buffer, a ``BUFx24`` LVT, 56 um north and 15 um west of the pin, or
+21 um south and 16 um west of the core's centre. The root buffer drives the
+branch gate beside it and a second ``BUFx24`` (``clkbuf_1_0_0_clk``) near
+the core's centre, which starts the ungated part. Below the branch gate a
+third ``BUFx24`` drives the tree of the units' gates. Each gate stands among
+its own registers, 10.4 um from their centre on average and 120.0 um at
+most. The places are those of the final database of release-08, and the
+distances come from its clock report. Every buffer that the tree builder
+puts in is LVT, from ``BUFx8`` to ``BUFx24``. The 299 clock gates
+(``ICGx4``) and the seven SRAM clock buffers that the flow adds afterwards
+are RVT, but for the 23 gates whose enables come from input ports in the
+same cycle, which take the SLVT twin after placement
 (``flow/place_repair.tcl``).
 
-Of the 1,443 clock buffers of release-07, 76 drive a single load: 61 of the
-1,411 on ``clk`` and 15 of the 32 on ``hclk`` (counted on the final netlist:
+Of the 1,359 clock buffers of release-08, 83 drive a single load: 61 of the
+1,314 on ``clk`` and 22 of the 45 on ``hclk`` (counted on the final netlist:
 the ``clkbuf_*`` instances and the loads on their output nets). These are
 the delays with which the tree builder balances the nearer branches against
 the farther ones.
 
 The figures below are from the clock report of the final database with
-extracted parasitics (``make final``, run release-07). They hold for both
+extracted parasitics (``make final``, run release-08). They hold for both
 grades, since the layout is the same. Times are means over the rising-edge
 registers unless a range is given.
 
@@ -203,35 +209,35 @@ registers unless a range is given.
      - At the gate outputs (ps)
    * - ``clk``
      - SS
-     - 344.7 to 388.0, mean 364.3
-     - 43.4
-     - 270.8
-     - 303.2
+     - 315.6 to 353.7, mean 336.6
+     - 38.1
+     - 242.9
+     - 276.2
    * - ``clk``
      - FF
-     - 209.2 to 237.8, mean 221.1
-     - 28.5
-     - 166.4
-     - 183.3
+     - 183.6 to 217.8, mean 198.3
+     - 34.3
+     - 143.6
+     - 160.9
    * - ``hclk``
      - SS
-     - 209.7 to 218.2, mean 213.1
-     - 8.5
-     - 152.9
-     - 186.7
+     - 210.6 to 221.0, mean 214.4
+     - 10.4
+     - 153.4
+     - 185.9
    * - ``hclk``
      - FF
-     - 127.8 to 141.2, mean 132.5
-     - 13.4
-     - 99.5
-     - 116.7
+     - 129.1 to 138.6, mean 133.3
+     - 9.5
+     - 98.7
+     - 115.4
 
 Sign-off's clocks check of the same layout gives a mean ``clk`` arrival of
-363.8 ps at SS, with 42.0 ps of skew, and 222.0 ps at FF, and a mean
-``hclk`` arrival of 214.5 ps at SS and 133.9 ps at FF.
+337.4 ps at SS, with 38.8 ps of skew, and 199.3 ps at FF, and a mean
+``hclk`` arrival of 214.8 ps at SS and 133.9 ps at FF.
 
 The tree misses its aims: a mean insertion of at most 270 ps at SS
-(release-07 has 364.3 ps), fewer than nine cells from the port to any
+(release-08 has 336.6 ps), fewer than nine cells from the port to any
 register, and no single-load buffer that the plan does not ask for. A
 planned trunk from the core's centre was trialled on release-06's placement
 (recovery-02, Clock tree). It took 20 to 40 ps off the insertion, which
@@ -242,22 +248,14 @@ taken and the aims stay open.
 layout that breaks them: the root buffer alone above the branch gate and
 above the ungated branch (``clkbuf_1_0_0_clk``), at most eight cells from
 the ``clk`` port to any register, and no clock buffer that drives one load
-unless the plan asks for a delay there. Release-07's tree breaks it (the
-check run on the netlist of the views). Its tree builder put
-``clkbuf_leaf_0_clk`` between the root buffer and both branches, the 16,300
-registers of ``clk`` sit 9 to 11 cells from the port (1,943 at 9, 8,307 at
-10, 6,050 at 11), and 61 of the 1,411 buffers on ``clk`` drive one load.
+unless the plan asks for a delay there. Release-08's tree breaks it (the
+check run on the netlist of the views). The root buffer alone stands above
+the branch gate and above the ungated branch, as planned, but the 16,300
+registers of ``clk`` sit 8 to 10 cells from the port (3,056 at 8, 13,083 at
+9, 161 at 10), and 61 of the 1,314 buffers on ``clk`` drive one load.
 Sixteen of those are ``BUFx24`` cells straight behind a unit gate, each
 driving one buffer. ``make clock-plan-bad`` shows the check failing on small
 netlists that break a plan and on a missing netlist.
-
-Two trials from release-07's placement looked at the extra ``BUFx8``
-(recovery-02, Clock tree). Taking it out after the tree (t08) took 19 ps off
-the mean insertion at global routing, but added 5 ps of spread and cost the
-16 intake slot gates 4.7 ps of setup there. Sign-off leaves those gates
-12.4 ps of setup at 1 GHz in release-07. Holding the branch gate at the
-core's centre (t11) removed the level too, but the mean insertion stayed at
-392 ps at global routing. The layout keeps the tree builder's tree.
 
 The tree is built of LVT buffers, which make each level faster (speed-01,
 see `Levels`_). On the placement of trial i3, which has release 1.3's
@@ -270,42 +268,41 @@ Levels
 
 The registers of one gate are not together. Placement puts each register
 where its data paths want it, so the 55.4 registers of an average gate
-spread over 92.1 um of half perimeter (299.6 um at most). That spread, not
+spread over 91.2 um of half perimeter (335.3 um at most). That spread, not
 the count, sets the levels below a gate: the tree builder gives most gates
 one or two levels of buffers, and more where the registers stand far
 apart. The levels above the gates carry the clock from the south pin
-through the root buffer, ``clkbuf_leaf_0_clk`` and the branch gate to 298
-gates and the ungated registers across the core. The report counts levels
-from the nearest gate above a register. A gate above that one counts as a
-level, so for the units' registers the levels above the gate include the
-root buffer, ``clkbuf_leaf_0_clk`` and the branch gate, and the branch gate
-is the gate itself only for the registers behind no gate of their own. The
-figures and the table are from the clock report of release-07.
+through the root buffer, and for the units through the branch gate, to the
+298 other gates and the ungated registers across the core. The report counts
+levels from the nearest gate above a register. A gate above that one counts
+as a level, so for the units' registers the levels above the gate include
+the root buffer and the branch gate, and the branch gate is the gate itself
+only for the registers behind no gate of their own. The figures and the
+table are from the clock report of release-08.
 
 .. list-table::
    :header-rows: 1
 
    * - Buffer levels, ``clk`` and ``hclk``
      - Registers
-   * - 8 above the gate, 2 below
-     - 5,851
-   * - 7 above the gate, 2 below
-     - 4,426
-   * - 8 above the gate, 1 below
-     - 3,521
-   * - 5 above the gate, 3 below
-     - 1,536
+   * - 6 above the gate, 2 below
+     - 10,392
    * - 7 above the gate, 1 below
-     - 368
-   * - behind the branch gate alone, 2 above and 7 below
+     - 2,396
+   * - 4 above the gate, 3 below
+     - 1,536
+   * - 6 above the gate, 1 below
+     - 1,425
+   * - behind the branch gate alone, 1 above and 6 or 7 below
      - 204
-   * - ungated, 6 to 11 levels
+   * - ungated, 6 to 10 levels
      - 101
    * - others
-     - 604
+     - 557
 
-The deepest registers sit 10 levels above their gate and none below (25
-registers), or behind 11 levels with no gate (48).
+The deepest registers have 9 levels besides their own gate (24 with 9 above
+it, 28 with 8 above and 1 below, 56 with 7 above and 2 below), or sit behind
+10 levels with no gate (53).
 
 The levels above the gates are not stable from run to run. Run scan-01,
 whose chains differed from scan-02 in one flop's place, reached the gates of
@@ -322,14 +319,14 @@ up to 52 ps, at placement estimates on placements of the same netlist that
 were not kept as runs. Those trials used RVT buffers. The LVT buffers of the
 present tree took 45 to 80 ps off the insertion on the same placement
 (speed-01) by making each level faster, and the number of levels still
-varies with the layout. In release-07, 14,481 registers sit behind 7 to 10
-levels above their gate, the root buffer, ``clkbuf_leaf_0_clk`` and the
-branch gate included, 1,548 behind 5 and 277 behind 3 or 4. Fixing the
+varies with the layout. In release-08, 14,493 registers sit behind 6 to 9
+levels above their gate, the root buffer and the branch gate included, 1,677
+behind 4 and 136 behind 3. Fixing the
 number of levels above the gates would need the flow to build that part of
 the tree itself.
 
 ``hclk`` alone needs few levels for its 311 registers, and it arrives
-earlier than ``clk``, by 88.6 ps at FF (132.5 against 221.1 ps). In scan
+earlier than ``clk``, by 65.0 ps at FF (133.3 against 198.3 ps). In scan
 shift both clocks come from one tester clock. Up to release 1.1 the shift
 constraints checked hold between the two clocks at every flop's data pin,
 and the repair after global routing paid for the early ``hclk`` with hold
@@ -339,10 +336,10 @@ data pin, so the shift constraints now leave hold between the clocks at a
 scan flop's data pin unchecked (the proof stands in the shift constraints).
 The global-route database of release-05, timed again with these constraints,
 has 304 of its 1,436 hold buffers on endpoints that no mode times.
-Release-07 has 233 hold buffers of the repairs at global routing, and none
+The global-route database of release-08 holds 421 hold buffers, and none
 of them is needed by shift mode alone: at every one, the worst hold slack in
 shift is within 1 ps of that in the functional mode (``flow/report_hold.tcl``
-on release-07's global-route database with global-routing estimates).
+on that database with global-routing estimates).
 
 Branch gate
 ~~~~~~~~~~~
@@ -405,12 +402,12 @@ capture side only.
 
 The enable path runs from the sequencer's state and idle registers and the
 core reset, at the register insertion, to the gate. Behind the root buffer
-and ``clkbuf_leaf_0_clk``, the gate's clock pin is about 87 ps from the port
-at SS (sign-off's setup report at SS). The clock report's worst setup skew
-onto the gate starts at 387.5 ps (``u_seq.state[3]``) and takes the gate's
-early arrival, 75.4 ps. Less the 11.1 ps of tree that both ends share, that
-is about 301 ps of clock difference, and with 35 ps of uncertainty 336.1 ps.
-The rest of the period is left for a clock-to-output delay and a few gates:
+alone, the gate's clock pin is about 66 ps from the port at SS (sign-off's
+setup report at SS). The clock report's worst setup skew onto the gate
+starts at 357.0 ps (``u_seq.state[2]``) and takes the gate's early arrival,
+57.9 ps. Less the 8.2 ps of tree that both ends share, that is about 291 ps
+of clock difference, and with 35 ps of uncertainty 325.9 ps. The rest of the
+period is left for a clock-to-output delay and a few gates:
 
 .. list-table::
    :header-rows: 1
@@ -421,34 +418,38 @@ The rest of the period is left for a clock-to-output delay and a few gates:
      - Setup slack at the gate, SS, sign-off
    * - ``ouidah_csi``
      - 1,176 ps
-     - 839.9 ps
-     - +319.9 ps
+     - 850.1 ps
+     - +327.2 ps
    * - ``ouidah_csi_1ghz``
      - 1,000 ps
-     - 663.9 ps
-     - +143.9 ps
+     - 674.1 ps
+     - +151.2 ps
 
-The skew is from the clock report of release-07's final database, and the
-slacks are from sign-off's timing of release-07 at each grade (functional
+The skew is from the clock report of release-08's final database, and the
+slacks are from sign-off's timing of release-08 at each grade (functional
 mode, SS). The worst enable path starts at the state register
 (``u_seq.state[0]``).
 
 SRAM clocks
 ~~~~~~~~~~~
 
-The SRAM inputs need 55 ps of hold at every corner, and there are 966 of
-them. Clocking the macros early lets the hold requirement be met without a
-chain of hold buffers on each input; the read path (240 ps, then a capture
-register) and the input setup paths pay for it. The flow holds the SRAM clock
-pins off the tree builder and then hangs each on the register tree through
-its own buffer, at the tap that comes nearest to arriving 45 ps before the
-registers' mean at FF, with the wire to a far tap counted against it. The
-bank SRAMs hang on the tree below the branch gate, so their clocks stop with
-it, and the grid SRAM on the ungated part. In release-07 the seven SRAM
-clock pins arrive 23.5 to 37.0 ps before the registers' mean at FF and 38.5
-to 57.4 ps before it at SS (clock report). The largest clock-pin slew is
-47.6 ps at SS, at a register (clock report), and 32.7 ps at TT in sign-off's
-clocks check, whose limit is 60 ps.
+The SRAM inputs need 55 ps of hold at every corner, the view's 50 ps with
+the 10% derate that the constraints put on the macro's checks, and there are
+966 of them. Clocking the macros early lets the hold requirement be met
+without a chain of hold buffers on each input; the read path (240 ps, then a
+capture register) and the input setup paths pay for it. The flow holds the
+SRAM clock pins off the tree builder and then hangs each on the register tree
+through its own buffer, at the tap that comes nearest to arriving 45 ps
+before the registers' mean at FF, with the wire to a far tap counted against
+it. The bank SRAMs hang on the tree below the branch gate, so their clocks
+stop with it, and the grid SRAM on the ungated part. In release-08 the seven
+SRAM clock pins arrive 34.2 to 43.2 ps before the registers' mean at FF and
+43.6 to 66.5 ps before it at SS (clock report). Sign-off's timing of
+release-08 leaves the SRAM inputs at least 18.1 ps of hold at FF
+(``wd_in[13]`` of the grid SRAM), and 333.5 ps of setup at SS at 850 MHz and
+157.5 ps at 1 GHz. The largest clock-pin slew is 46.5 ps at SS, at the clock
+pin of bank 1's SRAM (clock report), and 33.6 ps at TT in sign-off's clocks
+check, whose limit is 60 ps.
 
 Scan
 ----
@@ -483,10 +484,10 @@ margin leaves. The chains are therefore ordered by clock gate:
   a flop of another gate, as before release 1.3, it left a hop across two
   branches of the tree on both sides. Keeping it in its group took the
   hops between groups from 759 to 400 on release-06's placement (hold-01,
-  trial s1). Release-07's stitch also leaves 400 of its 16,595 hops between
+  trial s1). Release-08's stitch leaves 401 of its 16,595 hops between
   groups.
 
-In release-07's final netlist 88% of the 16,595 hops share a leaf buffer
+In release-08's final netlist 89% of the 16,595 hops share a leaf buffer
 and 98% share a clock gate (counted along the stitch's chain order). Where
 a chain's part of a domain would hold only first stages of synchronizers,
 one of them swaps places with the nearest flop of that domain in another
@@ -495,20 +496,23 @@ chain, so that a lockup latch never takes its data from a first stage.
 The hold repair after the tree may use the kit's delay cells ``HB1xp67`` to
 ``HB4xp67``, which give about twice the delay of a buffer of the same area
 at FF. The platform bars them with the other fractional-drive cells to ease
-congestion, and detailed routing of release-07 ended with no violations
-with 331 of them placed. The repair after global routing runs in
+congestion, and detailed routing of release-08 ended with no violations
+with 368 of them placed. The repair after global routing runs in
 ``flow/port_repair.tcl`` in place of the flow's own: setup first, then hold
 only at ends under 12 ps at FF with the delay cells allowed, since the
 flow's repair kept padding ends that already met the margin (hold-01).
 Scan inputs keep 40 ps of hold at global routing. At sign-off, in shift at
-FF, the 13 scan inputs that the port padding delayed keep 25.4 to 53.6 ps
-of hold and the other three 76.9 to 113.9 ps (release-07).
+FF, the 11 scan inputs that the port padding delayed keep 26.1 to 49.5 ps
+of hold and the other five 13.6 to 72.3 ps (release-08). The least is
+``scan_in[9]``, which the padding left alone because it met the 40 ps at
+global routing.
 
-Release-07's routed layout has 306 hold cells, counted by name on its final
-netlist as ``scripts/cell_kinds.py`` counts them: 233 hold buffers
-(``hold<n>``) from the repairs after the tree (155) and after global routing
-(78), and 73 delay cells (``port_hold<n>``) that ``flow/port_repair.tcl``
-puts on input ports. The global-route database holds the same 306.
+Release-08's routed layout has 498 hold cells, counted by name on its final
+netlist as ``scripts/cell_kinds.py`` counts them: 421 hold buffers
+(``hold<n>``) from the repairs at placement (16), after the tree (327) and
+after global routing (78), and 77 delay cells (``port_hold<n>``) that
+``flow/port_repair.tcl`` puts on input ports. The global-route database
+holds the same 498.
 
 The order by clock gate was chosen on the four-lane design, against
 route-01's order by strip and serpentine (scan-02):
