@@ -85,6 +85,11 @@ def turned_coefficient(cfg, grid, context, row):
 # a crossing differ in several q. A crossing is kept when the turned coefficient's q is
 # among them, and the pair is scored by the read faults of that coefficient's V row that
 # change its report.
+# Scores count the faults of a four-lane design. At L = 4 both lane counts hold every
+# matrix entry of the row, and they differ only in where the stored Y lies.
+
+SCORE_LANES = 4
+
 
 def layer_mask(layer):
     return 0xFFFFFFFF << (32 * layer)
@@ -115,10 +120,10 @@ def crossings(cfg, grid, context, block, row, steps=48, halvings=40):
         low_angle, low = high_angle, high
 
 
-def row_faults(cfg, row, bits):
-    physical = rf.physical_index(row, cfg.beams)
-    return [rf.bit_fault(physical, column, part * 24 + bit)
-            for column in range(8) if rf.matrix_index(column, cfg.beams) is not None
+def row_faults(cfg, row, bits, lanes):
+    physical = rf.physical_index(row, cfg.beams, lanes)
+    return [rf.bit_fault(physical, column, part * 24 + bit, lanes)
+            for column in range(8) if rf.matrix_index(column, cfg.beams, lanes) is not None
             for part in (0, 1) for bit in bits]
 
 
@@ -210,7 +215,7 @@ def tune(cfg, grid, seed, targets, required, bits, limit):
         samples, context = build_samples(cfg, grid, recipe)
         size = cfg.subband_size
         block = samples[2 * pair * size:(2 * pair + 1) * size]
-        scored = row_faults(cfg, row, bits)
+        scored = row_faults(cfg, row, bits, SCORE_LANES)
         found = None
         for edge in edges(cfg, grid, context, block, row, scored, limit):
             trial = Recipe(seed, recipe.edges + [(edge.layer, row, edge.below, edge.above)])
@@ -236,7 +241,7 @@ def tune(cfg, grid, seed, targets, required, bits, limit):
 # occasion's report.
 
 CONFIG = om.Config(layout=2, beams=4, rank=2, num_subbands=9, subband_size=32, first_prb=200)
-REQUIRED = {0: {0: [rf.bit_fault(0, 5, 31)]}}
+REQUIRED = {0: {0: [rf.bit_fault(0, 5, 31, lanes=4)]}}
 TARGETS = [[0, 1, 2, 3], [4, 5, 6, 7], [0, 1, 2, 3], [4, 5, 6, 7]]
 RECIPES = [
     Recipe(303, [
@@ -284,7 +289,8 @@ def occasions(cfg, grid):
 
 
 # READ-FAULT COVERAGE
-# Counts, for every V entry, part and chosen bit, whether the inverted read changes a report.
+# Counts, for every V entry of a design with the given lanes, part and chosen bit, whether
+# the inverted read changes a report.
 
 def changes_a_report(job):
     fault, occasions, normal = job
@@ -293,10 +299,10 @@ def changes_a_report(job):
         return any(om.run_occasion(CONFIG, grid, h).reports != reports for h, reports in zip(occasions, normal))
 
 
-def coverage(occasions, bits, processes):
+def coverage(occasions, bits, lanes, processes):
     grid = om.grid_table(CONFIG.layout)
     normal = [om.run_occasion(CONFIG, grid, h).reports for h in occasions]
-    faults = [rf.bit_fault(row, column, part * 24 + bit)
+    faults = [rf.bit_fault(row, column, part * 24 + bit, lanes)
               for bit in bits for part in (0, 1) for row in range(8) for column in range(8)]
     with Pool(processes) as pool:
         results = pool.map(changes_a_report, [(fault, occasions, normal) for fault in faults])
@@ -311,10 +317,11 @@ def show_coverage(args):
         "boundary occasions": [occasion_estimates(CONFIG, grid, recipe) for recipe in RECIPES],
         "random occasions": [gen_cases.multipath(CONFIG, rng) for _ in RECIPES],
     }
-    for name, occasions in sets.items():
-        counts, total = coverage(occasions, args.bits, args.processes)
-        figures = ", ".join(f"bit {bit} {count} of {total}" for bit, count in counts.items())
-        print(f"{name} ({len(occasions)}): {figures}", flush=True)
+    for lanes in args.lanes:
+        for name, occasions in sets.items():
+            counts, total = coverage(occasions, args.bits, lanes, args.processes)
+            figures = ", ".join(f"bit {bit} {count} of {total}" for bit, count in counts.items())
+            print(f"{name} ({len(occasions)}), {lanes} lanes: {figures}", flush=True)
 
 
 def main():
@@ -324,6 +331,8 @@ def main():
     parser.add_argument("--first-seed", type=int, default=301)
     parser.add_argument("--tries", type=int, default=6)
     parser.add_argument("--bits", type=int, nargs="+", default=[4, 5, 6, 7, 8], help="bits of each part")
+    parser.add_argument("--lanes", type=int, nargs="+", choices=om.LANE_COUNTS, default=list(om.LANE_COUNTS),
+                        help="lane counts whose V places are counted")
     parser.add_argument("--limit", type=int, default=10, help="crossings scored for each pair")
     parser.add_argument("--processes", type=int, default=4)
     args = parser.parse_args()

@@ -9,17 +9,18 @@ import ocsi_model as om
 
 
 # PHYSICAL PLACES
-# Matrix index k sits in register-file row and column k for k < L and k - L + 4 above.
+# Matrix index k sits in the register-file row and column of its beam and polarization,
+# which depend on the lane count. At three lanes and L = 4, row 5 is matrix index 6.
 
-def physical_index(k, beams):
-    return k if k < beams else k - beams + 4
+def physical_index(k, beams, lanes):
+    polarization, beam = divmod(k, beams)
+    return om.beam_row(lanes, polarization, beam)
 
 
-def matrix_index(physical, beams):
-    if physical < beams:
-        return physical
-    if 4 <= physical < 4 + beams:
-        return physical - 4 + beams
+def matrix_index(physical, beams, lanes):
+    for k in range(2 * beams):
+        if physical_index(k, beams, lanes) == physical:
+            return k
     return None
 
 
@@ -28,6 +29,7 @@ class ReadFault:
     row: int            # physical row of the V entry
     column: int         # physical column
     mask: int           # bits inverted in the 48-bit word, imaginary part in 47:24
+    lanes: int          # lane count of the design that holds the entry
 
     def apply(self, value):
         word = (value[0] & 0xFFFFFF) | (value[1] & 0xFFFFFF) << 24
@@ -37,12 +39,12 @@ class ReadFault:
     def name(self):
         part = "imaginary" if self.mask >> 24 else "real"
         bit = (self.mask >> 24 if self.mask >> 24 else self.mask).bit_length() - 1
-        return f"V({self.row},{self.column}) {part} bit {bit}"
+        return f"V({self.row},{self.column}) {part} bit {bit} at {self.lanes} lanes"
 
 
-def bit_fault(row, column, bit):
+def bit_fault(row, column, bit, lanes):
     """Bit 0 to 47 of the stored word of physical V entry (row, column)."""
-    return ReadFault(row, column, 1 << bit)
+    return ReadFault(row, column, 1 << bit, lanes)
 
 
 # JACOBI SWEEPS WITH THE FAULTY READ
@@ -50,8 +52,8 @@ def bit_fault(row, column, bit):
 # writes V without reading it, and each update reads both columns before it writes them.
 
 def faulty_jacobi(fault, beams):
-    row = matrix_index(fault.row, beams)
-    column = matrix_index(fault.column, beams)
+    row = matrix_index(fault.row, beams, fault.lanes)
+    column = matrix_index(fault.column, beams, fault.lanes)
 
     def read_v(v, k, l):
         if k == row and l == column:
@@ -102,7 +104,7 @@ def faulty_project(fault, beams):
 
         def read_y(y, i, l):
             value = y[i][l]
-            if i >= n and i - n == fault.column and physical_index(l, beams) == fault.row:
+            if i >= n and i - n == fault.column and physical_index(l, beams, fault.lanes) == fault.row:
                 return fault.apply(value)
             return value
 
@@ -141,7 +143,8 @@ def injected(fault, beams):
     originals = (om.jacobi, om.project)
     if fault is not None:
         om.project = faulty_project(fault, beams)
-        if matrix_index(fault.row, beams) is not None and matrix_index(fault.column, beams) is not None:
+        if matrix_index(fault.row, beams, fault.lanes) is not None \
+                and matrix_index(fault.column, beams, fault.lanes) is not None:
             om.jacobi = faulty_jacobi(fault, beams)
     try:
         yield

@@ -16,11 +16,24 @@ def occasion(cfg, seed):
     return gen_cases.multipath(cfg, np.random.default_rng(seed))
 
 
+@pytest.mark.parametrize("lanes", om.LANE_COUNTS)
 @pytest.mark.parametrize("beams", [2, 3, 4])
-def test_physical_places_round_trip(beams):
-    places = [rf.physical_index(k, beams) for k in range(2 * beams)]
+def test_physical_places_round_trip(beams, lanes):
+    places = [rf.physical_index(k, beams, lanes) for k in range(2 * beams)]
     assert len(set(places)) == 2 * beams
-    assert [rf.matrix_index(p, beams) for p in places] == list(range(2 * beams))
+    assert [rf.matrix_index(p, beams, lanes) for p in places] == list(range(2 * beams))
+
+
+# rows of matrix indices 0 to 2L - 1, from the register file's beam_row
+@pytest.mark.parametrize("lanes, beams, rows", [
+    (4, 2, [0, 1, 4, 5]),
+    (4, 4, [0, 1, 2, 3, 4, 5, 6, 7]),
+    (3, 2, [0, 1, 3, 4]),
+    (3, 3, [0, 1, 2, 3, 4, 5]),
+    (3, 4, [0, 1, 2, 6, 3, 4, 5, 7]),
+])
+def test_physical_places_follow_the_register_file(lanes, beams, rows):
+    assert [rf.physical_index(k, beams, lanes) for k in range(2 * beams)] == rows
 
 
 @pytest.mark.parametrize("cfg", CONFIGS)
@@ -28,25 +41,26 @@ def test_empty_fault_leaves_the_model_unchanged(cfg):
     grid = om.grid_table(cfg.layout)
     h = occasion(cfg, 5)
     normal = om.run_occasion(cfg, grid, h)
-    with rf.injected(rf.ReadFault(0, 1, 0), cfg.beams):
+    with rf.injected(rf.ReadFault(0, 1, 0, 3), cfg.beams):
         faulty = om.run_occasion(cfg, grid, h)
     assert faulty.reports == normal.reports
     assert faulty.wideband_decomposition.v == normal.wideband_decomposition.v
     assert faulty.wideband_decomposition.c == normal.wideband_decomposition.c
 
 
+@pytest.mark.parametrize("lanes", om.LANE_COUNTS)
 @pytest.mark.parametrize("cfg", CONFIGS)
-def test_high_fault_changes_the_report(cfg):
+def test_high_fault_changes_the_report(cfg, lanes):
     grid = om.grid_table(cfg.layout)
     h = occasion(cfg, 5)
     normal = om.run_occasion(cfg, grid, h).reports
-    with rf.injected(rf.bit_fault(0, 0, 21), cfg.beams):
+    with rf.injected(rf.bit_fault(0, 0, 21, lanes), cfg.beams):
         assert om.run_occasion(cfg, grid, h).reports != normal
 
 
 def test_injection_is_undone():
     jacobi, project = om.jacobi, om.project
-    with rf.injected(rf.bit_fault(0, 0, 21), 2):
+    with rf.injected(rf.bit_fault(0, 0, 21, 3), 2):
         assert om.jacobi is not jacobi and om.project is not project
     assert om.jacobi is jacobi and om.project is project
 
@@ -75,22 +89,27 @@ def test_boundary_check_fails_on_a_moved_turn():
     assert not bc.edges_hold(cfg, grid, moved, bc.occasion_estimates(cfg, grid, moved))
 
 
-def test_required_fault_is_caught_only_on_the_edge():
+REQUIRED = [(number, fault) for number, pairs in bc.REQUIRED.items() for faults in pairs.values() for fault in faults]
+
+
+@pytest.mark.parametrize("number, fault", REQUIRED, ids=[fault.name() for _, fault in REQUIRED])
+def test_required_fault_is_caught_only_on_the_edge(number, fault):
     cfg = bc.CONFIG
     grid = om.grid_table(cfg.layout)
-    fault = bc.REQUIRED[0][0][0]
-    assert bc.caught(cfg, grid, bc.occasion_estimates(cfg, grid, bc.RECIPES[0]), fault)
-    unturned = bc.Recipe(bc.RECIPES[0].seed, [])
+    assert bc.caught(cfg, grid, bc.occasion_estimates(cfg, grid, bc.RECIPES[number]), fault)
+    unturned = bc.Recipe(bc.RECIPES[number].seed, [])
     assert not bc.caught(cfg, grid, bc.occasion_estimates(cfg, grid, unturned), fault)
 
 
-def test_fault_in_stored_y_changes_the_report():
-    # at L = 3, V column 7 holds only Y, and row 4 is matrix index 3 of the second polarization
+# At L = 3, V column 7 holds only Y. Row 4 is matrix index 3 of the second polarization at
+# four lanes and index 4 at three, so the fault reaches C[3][3] or C[4][4].
+@pytest.mark.parametrize("lanes, index", [(4, 3), (3, 4)])
+def test_fault_in_stored_y_changes_the_report(lanes, index):
     cfg = CONFIGS[0]
     grid = om.grid_table(cfg.layout)
     h = occasion(cfg, 5)
     normal = om.run_occasion(cfg, grid, h)
-    with rf.injected(rf.bit_fault(4, 7, 20), cfg.beams):
+    with rf.injected(rf.bit_fault(4, 7, 20, lanes), cfg.beams):
         faulty = om.run_occasion(cfg, grid, h)
-    assert faulty.wideband_decomposition.c[3][3] != normal.wideband_decomposition.c[3][3]
+    assert faulty.wideband_decomposition.c[index][index] != normal.wideband_decomposition.c[index][index]
     assert faulty.reports != normal.reports
