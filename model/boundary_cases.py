@@ -238,11 +238,12 @@ def tune(cfg, grid, seed, targets, required, bits, limit):
 # Written by --search (first seed 301) for the configuration of the extremes run. The two
 # report beats of each pair differ in one layer, whose turned coefficient is among the q
 # that differ. REQUIRED lists, by occasion and pair, the read faults that must change the
-# occasion's report.
+# occasion's report. Physical V(0,5) holds matrix entry (0,5) at four lanes and (0,6) at
+# three, so each lane count has an occasion of its own.
 
 CONFIG = om.Config(layout=2, beams=4, rank=2, num_subbands=9, subband_size=32, first_prb=200)
-REQUIRED = {0: {0: [rf.bit_fault(0, 5, 31, lanes=4)]}}
-TARGETS = [[0, 1, 2, 3], [4, 5, 6, 7], [0, 1, 2, 3], [4, 5, 6, 7]]
+REQUIRED = {0: {0: [rf.bit_fault(0, 5, 31, lanes=4)]}, 4: {0: [rf.bit_fault(0, 5, 31, lanes=3)]}}
+TARGETS = [[0, 1, 2, 3], [4, 5, 6, 7], [0, 1, 2, 3], [4, 5, 6, 7], [0, 1, 2, 3]]
 RECIPES = [
     Recipe(303, [
         (1, 0, 1.4696982034558324, 1.4696982034559514),
@@ -267,6 +268,12 @@ RECIPES = [
         (1, 5, 1.1740001458029221, 1.1740001458030411),
         (1, 6, 3.598705641187321, 3.59870564118744),
         (1, 7, 0.29350300546577107, 0.29350300546589014),
+    ]),
+    Recipe(318, [
+        (0, 0, 1.2127376885439707, 1.21273768854409),
+        (1, 1, 1.693028077560562, 1.693028077560681),
+        (1, 2, 1.7266485583267497, 1.7266485583268687),
+        (1, 3, 1.062289393660628, 1.062289393660747),
     ]),
 ]
 
@@ -329,7 +336,7 @@ def main():
     parser.add_argument("--search", action="store_true")
     parser.add_argument("--coverage", action="store_true", help="read faults of V caught, against random occasions")
     parser.add_argument("--first-seed", type=int, default=301)
-    parser.add_argument("--tries", type=int, default=6)
+    parser.add_argument("--tries", type=int, default=10)
     parser.add_argument("--bits", type=int, nargs="+", default=[4, 5, 6, 7, 8], help="bits of each part")
     parser.add_argument("--lanes", type=int, nargs="+", choices=om.LANE_COUNTS, default=list(om.LANE_COUNTS),
                         help="lane counts whose V places are counted")

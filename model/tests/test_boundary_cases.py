@@ -101,6 +101,13 @@ def test_required_fault_is_caught_only_on_the_edge(number, fault):
     assert not bc.caught(cfg, grid, bc.occasion_estimates(cfg, grid, unturned), fault)
 
 
+def test_required_faults_name_both_lane_counts():
+    # V(0,5) is matrix entry (0,5) at four lanes and (0,6) at three
+    places = {(fault.lanes, fault.row, fault.column, fault.mask) for _, fault in REQUIRED}
+    assert places == {(3, 0, 5, 1 << 31), (4, 0, 5, 1 << 31)}
+    assert [rf.matrix_index(5, bc.CONFIG.beams, lanes) for lanes in (3, 4)] == [6, 5]
+
+
 # At L = 3, V column 7 holds only Y. Row 4 is matrix index 3 of the second polarization at
 # four lanes and index 4 at three, so the fault reaches C[3][3] or C[4][4].
 @pytest.mark.parametrize("lanes, index", [(4, 3), (3, 4)])
