@@ -340,6 +340,16 @@ area without taps.
      - n/a
      - n/a
      - n/a
+   * - mutant-01
+     - 58f8758
+     - RTL simulation of survivor 20 of the 850 MHz draw at three and four lanes, model tests, bench at three and four lanes, gridmeet; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 
 Records
@@ -371,3 +381,4 @@ Records
    release-1.3
    ports-01
    conjugate-01
+   mutant-01
