@@ -378,12 +378,13 @@ assertion was moved off its read point. These copies and the sweep of
 configurations were scratch builds and are not kept in the repository.
 
 The draws of run release-08 (the RTL of commit 4a76de6, both levels) catch
-27 of 30 mutants over all modules and 17 of 20 in the control draw. They
-leave the same five survivors and a sixth in the draw over all modules, an
-inverted bit in the register file's read view of V. The RTL changes since
-commit 4382986 touch none of the lines that the five mutate, so their
-reasons below were not worked again. The sixth was worked from the RTL
-alone, and unlike the five it can change a report (last row).
+28 of 30 mutants over all modules and 17 of 20 in the control draw, and
+leave the same five survivors. The RTL changes since commit 4382986 touch
+none of the lines that the five mutate, so their reasons below were not
+worked again. A first draw of release-08 with the cases of the new
+covariance also left an inverted read of bit 31 of the register file's
+V(0,5). The extremes run now has an occasion that fails with it at three
+and four lanes, and the draws above catch it (run mutant-01).
 
 .. list-table::
    :header-rows: 1
@@ -431,22 +432,6 @@ alone, and unlike the five it can change a report (last row).
        load writes the same value. The quantizer reads ``sel_q1`` only for
        the header beat, after the wideband sweeps. At 8 ports the flag is
        1 anyway.
-   * - Bit 31 of ``u_regfile.g_row[0].g_col[5].v_q`` inverted in
-       ``v_view``
-     - Every read of V at register-file row 0, column 5 then has bit 7 of
-       its imaginary part flipped, the rounding bit of the quantizer's
-       ``rnd(v, 8)``. Row 0 holds coefficient 0 (beam ``s_0`` of the first
-       polarization) of each eigenvector, and column 5 is in use at three
-       lanes with L = 3 or 4 and at four lanes. The rotation updates that
-       read the entry carry an error of that size into row 0 of V, and the
-       quantized coefficient 0 moves by about one LSB of 16 bits. During
-       the projection the entry holds Y[13][0] at 16 ports, which feeds
-       only dropped results. A report field changes only where such a
-       coefficient lies about one LSB from an amplitude threshold or a
-       phase decision boundary, or decides the strongest coefficient by
-       that much, and the mutant passes the bench runs of the sign-off
-       draw. No test catches it yet. It needs an occasion that puts
-       coefficient 0 of a reported layer on such a boundary.
 
 1 GHz timing plan review
 ------------------------
