@@ -10,13 +10,9 @@ them back as the chip does, with the 850 MHz constraints
 (``make views-readback-1ghz`` with the 1 GHz ones). The figures below come
 from run release-08, built from the design files of commit 3531a22 with an
 empty build folder: its views, their read-back at both grades, its sign-off
-runs at both grades and its power runs at both grades. The sign-off checks
-of release-08 ran in two recording runs for each grade, one of the layout
-and one of the bench, coverage, mutants and gate simulation. Every check
-passed in the run that holds it, but neither run of a grade signs off on its
-own, because its goals check errs on the figures that only the other run
-measures. No release run (``signoff run ... --release``) of release-08 has
-been made. Where a figure differs between the grades, both are given. A
+runs at both grades and its power runs at both grades. Its release runs
+(``signoff run signoff/NAME.toml --release``) give SIGNOFF PASS at both
+grades. Where a figure differs between the grades, both are given. A
 figure of an earlier run names its run and stands only where it explains a
 decision. Comparisons with earlier layouts are in the run records.
 

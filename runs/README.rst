@@ -350,6 +350,16 @@ area without taps.
      - n/a
      - n/a
      - n/a
+   * - release-08
+     - 3531a22 (release 1.4 at 4fa6628)
+     - clean build to GDS, views and their read-back, sign-off slack checks, recording runs, power of the three workloads, release runs at both levels
+     - +16.1 (flow, 1 GHz), +199.8 and +23.8 (sign-off)
+     - 0
+     - +6.1
+     - n/a
+     - 0
+     - 68,728
+     - 12,327
 
 
 Records
@@ -382,3 +392,4 @@ Records
    ports-01
    conjugate-01
    mutant-01
+   release-1.4
