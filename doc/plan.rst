@@ -47,14 +47,13 @@ synthesis warning SV-276 on reads whose index can pass the end of an array:
   DR-44). SV-276 still names that read, for counter values that the counter
   never takes.
 
-After release 1.3, commit 4a76de6 changes the intake's operand select so
+Release 1.4 (commit 4fa6628, run release-08) changes it in one commit.
+Commit 4a76de6 changes the intake's operand select so
 that the block forms the transmit covariance, ``x[i][j] = sum over a of
 conj(h[i][a]) h[j][a]`` (see `Estimates and covariance`_), and the report
 names the channel's beam and not its mirror image (run conjugate-01).
 Operand A now comes from slot j and the conjugated operand B from slot i.
-The change adds no register and keeps every width and cycle count. It is
-the only RTL change since release 1.3, and the layout of run release-08 is
-built from it.
+The change adds no register and keeps every width and cycle count.
 
 Any later RTL change names the report, review finding or failing test that
 calls for it.

@@ -122,6 +122,7 @@ make views            # GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC in bu
 make views-readback   # the views read back with the 850 MHz constraints (-1ghz: 1 GHz)
 make signoff          # both levels' whole sign-off runs and the project's own checks
 make gating-check     # every bench run with the core branch gate working and held open
+make ports            # port timing of the RTL behind the interface's figures (runs/ports-01.rst)
 make clock-plan       # the clock tree's aims on the final netlist
 make excerpts RUN=name  # worst paths and clock report of each level, for runs/excerpts
 ```
