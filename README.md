@@ -40,6 +40,9 @@ and the register file), commit 5ec8e3f made beam selection's idle compare
 lane 0, so that the read stays inside its array, and commit 4a76de6 swapped
 the intake's operands at the operand select, so that the covariance takes
 conj(h[i][a]) h[j][a]. No other commit changed `rtl/`.
+A local run of `.ci/run` with an empty HOME on a clean clone of 312bd87
+passed in 27 min 49 s; the commits after it change only the plan and the
+README.
 
 ## Targets
 
